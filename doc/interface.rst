@@ -1,0 +1,412 @@
+Interface
+=========
+
+Chalcedony-SCB is seen through its top-level ports (scb_top) and its register ring. Each of the eight channels (scb_channel) has the same ports for one channel, and those are specified too, because the channel is hardened and verified as a block of its own. Everything here is synchronous to the rising edge of ``clk`` unless the ring is named. A transfer on a valid/ready interface takes place at an edge where both are high.
+
+Top-level ports
+---------------
+
+Per-channel buses are packed, channel 0 in the low bits (``obs_header[64*c+63:64*c]`` belongs to channel c).
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - edge
+     - description
+   * - clk
+     - in
+     - 1
+     - south
+     - core clock, 1.0 GHz
+   * - rst_n
+     - in
+     - 1
+     - south
+     - core reset, active low, asynchronous at the pin
+   * - ring_clk
+     - in
+     - 1
+     - north
+     - register-ring clock, 100 MHz, asynchronous to clk
+   * - ring_rst_n
+     - in
+     - 1
+     - north
+     - ring reset, active low, asynchronous at the pin
+   * - obs_valid
+     - in
+     - 8
+     - west
+     - observed beat valid, one per channel; never back-pressured
+   * - obs_header
+     - in
+     - 8 x 64
+     - west
+     - observed beat header
+   * - obs_beat
+     - in
+     - 8 x 128
+     - west
+     - observed beat data
+   * - exp_valid
+     - in
+     - 8
+     - north
+     - expected transaction valid
+   * - exp_ready
+     - out
+     - 8
+     - north
+     - expected transaction ready, from a register
+   * - exp_header
+     - in
+     - 8 x 72
+     - north
+     - expected transaction header
+   * - exp_signature
+     - in
+     - 8 x 32
+     - north
+     - expected CRC-32 data signature
+   * - trace_valid
+     - out
+     - 1
+     - east
+     - trace record valid, from a register
+   * - trace_ready
+     - in
+     - 1
+     - east
+     - trace record ready
+   * - trace_data
+     - out
+     - 128
+     - east
+     - trace record, from a register
+   * - status_enabled
+     - out
+     - 8
+     - east
+     - channel enabled and key table whole
+   * - status_rebuild
+     - out
+     - 8
+     - east
+     - key-table rebuild in progress
+   * - status_backpressure
+     - out
+     - 8
+     - east
+     - channel's expected stream is held (skid buffer full)
+   * - status_log_full
+     - out
+     - 8
+     - east
+     - channel's trace log holds 128 records
+   * - status_dropped
+     - out
+     - 8
+     - east
+     - BEAT_DROPS, RECORD_DROPS or DISCARDS of the channel is non-zero
+   * - ring_in_valid
+     - in
+     - 1
+     - north
+     - ring word valid, on ring_clk
+   * - ring_in_data
+     - in
+     - 16
+     - north
+     - ring word, on ring_clk
+   * - ring_out_valid
+     - out
+     - 1
+     - north
+     - ring word valid, on ring_clk, from a register
+   * - ring_out_data
+     - out
+     - 16
+     - north
+     - ring word, on ring_clk, from a register
+   * - scan_en
+     - in
+     - 1
+     - south
+     - scan shift enable
+   * - test_mode
+     - in
+     - 1
+     - south
+     - test mode: the ring node runs on clk
+   * - scan_in
+     - in
+     - 68
+     - south
+     - scan chain inputs: [3:0] top chains, [4+8p+c] chain c of channel p
+   * - scan_out
+     - out
+     - 68
+     - south
+     - scan chain outputs, numbered as scan_in
+
+Every status output comes from a register in scb_status, one cycle behind the channel's own status register. In functional operation scan_en and test_mode are low.
+
+Channel ports
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - description
+   * - clk
+     - in
+     - 1
+     - core clock
+   * - rst_n
+     - in
+     - 1
+     - core reset, active low, synchronous to clk
+   * - timestamp
+     - in
+     - 16
+     - global timestamp
+   * - obs_valid, obs_header, obs_beat
+     - in
+     - 1, 64, 128
+     - observed beat
+   * - exp_valid, exp_header, exp_signature
+     - in
+     - 1, 72, 32
+     - expected transaction
+   * - exp_ready
+     - out
+     - 1
+     - from a register
+   * - trace_valid, trace_data
+     - out
+     - 1, 128
+     - trace record, from a register
+   * - trace_ready
+     - in
+     - 1
+     - not registered at the pin (see Trace output)
+   * - reg_valid
+     - in
+     - 1
+     - register access request, one cycle
+   * - reg_write
+     - in
+     - 1
+     - 1 for a write
+   * - reg_address
+     - in
+     - 6
+     - register index
+   * - reg_write_data
+     - in
+     - 32
+     - write data
+   * - reg_read_valid
+     - out
+     - 1
+     - access complete, one cycle
+   * - reg_read_data
+     - out
+     - 32
+     - read data (0 for a write)
+   * - status_enabled, status_rebuild, status_backpressure, status_log_full, status_dropped
+     - out
+     - 1 each
+     - as the top's, for this channel
+   * - scan_en, test_mode
+     - in
+     - 1 each
+     - scan controls
+   * - scan_in, scan_out
+     - in, out
+     - 8 each
+     - scan chains
+
+Every channel input except trace_ready is registered next to its pin, and every output comes from a register. A register access takes exactly two cycles: reg_valid at edge n gives reg_read_valid high for the one cycle after edge n + 2. The register master issues one access at a time.
+
+Formats
+-------
+
+Expected header (exp_header, 72 bits):
+
+========= ===== ==========================================
+bits      name  meaning
+========= ===== ==========================================
+[11:0]    id    transaction ID
+[51:12]   addr  address
+[53:52]   resp  expected response code
+[61:54]   len   expected beat count of the response (1 to 255)
+[62]      dir   direction (1 for read)
+[71:63]         reserved, ignored
+========= ===== ==========================================
+
+Observed header (obs_header, 64 bits):
+
+========= ===== ==========================================
+bits      name  meaning
+========= ===== ==========================================
+[11:0]    id    transaction ID
+[51:12]   addr  address
+[53:52]   resp  response code
+[54]      dir   direction
+[55]      first first beat of a response
+[56]      last  last beat of a response
+[63:57]         reserved, ignored
+========= ===== ==========================================
+
+The key is ``{addr, id}`` (52 bits, id in the low bits). Only the header of a first beat is used for the lookup, and only that of the last beat for the response code and direction. A one-beat response has first and last set on one beat.
+
+Trace record (trace_data, 128 bits):
+
+=========== ========= =========================================================
+bits        name      meaning
+=========== ========= =========================================================
+[1:0]       kind      0 check mismatch, 1 unmatched response, 2 timeout
+[2]         sig_bad   observed signature differs from the expected one
+[3]         resp_bad  observed response code or direction differs
+[4]         len_bad   observed beat count differs from len (truncation included)
+[5]         framing   first beat in the cycle after another first beat
+[8:6]       channel   channel number, written by the top (0 at the channel's port)
+[15:9]                0
+[31:16]     time      insert time of the entry (kinds 0, 2); decision time (kind 1)
+[63:32]     signature observed CRC-32 (kind 0); expected (kind 2); 0 (kind 1)
+[71:64]     count     observed beat count (kind 0); expected len (kind 2); 0 (kind 1)
+[73:72]     resp      observed (kinds 0, 1); expected (kind 2)
+[74]        dir       observed (kinds 0, 1); expected (kind 2)
+[75]                  0
+[127:76]    key       the response's key (kinds 0, 1); the entry's key (kind 2)
+=========== ========= =========================================================
+
+Hash and signature
+------------------
+
+The key hash is a CRC-16 with the polynomial in POLYNOMIAL (bit j is the coefficient of x^j, x^16 implied). With K(x) the key as a polynomial (key bit i is the coefficient of x^i), the hash is H(x) = K(x) x^16 mod P(x). The default polynomial 0x1021 is loaded at reset. For bank b (0 to NUM_BANKS - 1), H is rotated left by 3b bits to give R, and the bank's index is R[6:0] ^ R[13:7] ^ {5'b0, R[15:14]}.
+
+The data signature is CRC-32 with the polynomial 0x04C11DB7, an initial value of all ones, no reflection and no final inversion, over the response's beats in order, each beat from bit 127 down to bit 0. The expected stream carries the same figure in exp_signature.
+
+Channel operation
+-----------------
+
+A channel holds up to NUM_BANKS x 128 expected entries (NUM_BANKS is 4). Each entry stores the key, signature, resp, len, dir and its insert time. Each bank has one entry at each index, so a key can occupy at most one entry per bank.
+
+Insert. An expected transaction taken from the channel's skid buffer is hashed, and written into the lowest-numbered bank whose entry at the key's index is free. The write edge is the edge at which its valid bit is set. The insert time is the channel's timestamp in that cycle. If every bank is full at its index, the insert waits, the skid buffer fills and exp_ready falls. It goes on as soon as a retire frees one of those entries; the choice sees every set and clear of the cycle before. Two inserts of one key in consecutive cycles therefore take different banks. The fifth insert of a key that has four live entries waits until one retires.
+
+Lookup. The first beat of a response is looked up in all banks. Of the live entries with the same key, the oldest is matched and retired, so duplicate keys retire in insert order. Oldest means the largest age, where an entry's age is the timestamp minus its insert time modulo 2^16. An entry is seen by a lookup if its write edge is on or before the lookup's read edge, and a retire or timeout decided before the lookup's decision is always seen. An insert and a lookup of one key whose write and read edges coincide therefore match. Reordering within and across IDs is accepted.
+
+Check. When the last beat arrives, the observed signature, resp, dir and beat count of a matched response are compared with the entry. A difference gives one check-mismatch record. An unmatched first beat gives one unmatched record at the lookup, and the rest of that response is received without a further record.
+
+Timeouts. An aging scanner uses every read cycle that a lookup does not use. It reads one index of all banks, and retires the oldest entry there whose age exceeds TIMEOUT, with a timeout record. If its read found an expired entry, its next step reads the same index again, otherwise the next index. In legal traffic every index is visited within 2 x 128 x (NUM_BANKS + 1) cycles, so an entry is retired by the timeout within that many cycles after its age first exceeds TIMEOUT. A timeout is taken only when the event queue has room for its record (see Trace log), otherwise the entry stays live and is found again.
+
+Framing. The observed stream cannot be stalled, so breaks in its framing have defined outcomes:
+
+- A beat with no open response is dropped and counted in BEAT_DROPS. This covers the beats after a lost first beat, after a core reset and after enabling the channel in mid-response.
+- A first beat inside an open response closes the open one as truncated. Its check uses the beats received so far, and fails on the beat count (len_bad).
+- A first beat in the cycle after another first beat is not looked up. It gives an unmatched record with the framing bit set and opens a response that is checked against nothing. This keeps every second read cycle free for the scanner.
+
+Registers
+---------
+
+A channel's registers are 32 bits wide and selected by reg_address. Unlisted indices read as 0 and ignore writes. Counters count up by one, wrap at 2^32 and clear on any write.
+
+===== ============= ====== ========== ================================================================
+index name          access reset      fields
+===== ============= ====== ========== ================================================================
+0     CONTROL       RW     0          [0] enable
+1     COMMAND       W      \-         [0] flush: write 1 to clear every valid bit (only while disabled)
+2     POLYNOMIAL    RW     0x00001021 [15:0] hash polynomial (written only while disabled)
+3     TIMEOUT       RW     0x00004000 [14:0] timeout in cycles, written values clamped to 1 to 30720
+4     STATUS        RO     \-         [0] enabled, [1] rebuild, [2] backpressure, [3] log full,
+                                      [4] log empty, [5] response open
+8     INSERTS       RC     0          inserts written
+9     MATCHES       RC     0          responses whose check passed
+10    MISMATCHES    RC     0          check-mismatch records produced
+11    UNMATCHED     RC     0          unmatched records produced, framing included
+12    TIMEOUTS      RC     0          entries retired by the timeout
+13    BEAT_DROPS    RC     0          beats dropped with no open response
+14    RECORD_DROPS  RC     0          records dropped because the queue or log had no room
+15    DISCARDS      RC     0          inserts discarded by a polynomial write or a flush
+===== ============= ====== ========== ================================================================
+
+Enable. The effective enable is CONTROL.enable with no rebuild running (STATUS.enabled, status_enabled). While it is low, no insert leaves the skid buffer (exp_ready falls once the buffer is full) and observed beats are ignored and not counted. Entries stay live and still time out. Clearing enable discards the open response, its running signature and any context waiting for it, without a record. After enabling again, beats are dropped and counted until the next first beat.
+
+Polynomial write. A write to POLYNOMIAL is taken only while CONTROL.enable is 0, and is ignored otherwise. It clears every valid bit, discards the inserts in the two hash stages and counts them in DISCARDS, and starts a 52-cycle rebuild of the key table (STATUS.rebuild, status_rebuild). The skid buffer is kept. An enable written during the rebuild takes effect when the rebuild ends.
+
+Flush. COMMAND.flush is taken only while CONTROL.enable is 0. It clears every valid bit with no records. An insert whose valid bit would be set in the same cycle is discarded and counted in DISCARDS.
+
+The top has its own registers, reached at ring target 8:
+
+===== ============= ====== ========== ================================================================
+index name          access reset      fields
+===== ============= ====== ========== ================================================================
+0     IDENTITY      RO     0x5CB00008 [31:16] 0x5CB0, [7:0] number of channels
+1     TIMESTAMP     RO     \-         [15:0] current timestamp
+2     SCRATCH       RW     0          [31:0] free for software
+3     ACCESSES      RO     0          core-side register accesses performed, reads and writes of every
+                                      target, wrapping at 2^32; the read returns the count before itself
+===== ============= ====== ========== ================================================================
+
+Trace log and output
+--------------------
+
+Records enter a four-entry event queue, which feeds the channel's 128-record log. At most three records can arise in one cycle: a check mismatch, a lookup or timeout record, and a framing record. They enter in that order of priority while the queue has room, counting the room before this cycle's removal. A timeout that finds no room is not taken. Any other record that finds no room is dropped and counted in RECORD_DROPS. The queue moves one record a cycle into the log, or drops it with a count when the log is full.
+
+The log drains through a prefetch register to the channel's trace_valid and trace_data. trace_ready is not registered in the channel. It enables the output register and the log read in the same cycle, so a record is taken at every edge where trace_valid and trace_ready are high and none is shown twice. Records of one channel leave in the order in which they entered its queue.
+
+At the top, each channel's records pass a two-entry slice with a registered ready, and a round-robin arbiter moves one record a cycle into the top's output register, writing the channel number into bits [8:6]. The order of records of different channels at trace_data is free. The order of records of one channel is kept.
+
+Register ring
+-------------
+
+The ring carries packets of four 16-bit words on consecutive ring_clk cycles, with ring_in_valid high for each word. At most one request is outstanding on the ring: the ring master sends the next request only after the response to the previous one has come back.
+
+====== ========= ==================================================================
+word   bits      meaning
+====== ========= ==================================================================
+0      [15:14]   kind: 0 write request, 1 read request, 2 response, 3 reserved
+0      [13:10]   hops: the number of nodes still to pass
+0      [9:6]     target: 0 to 7 a channel, 8 the top, 9 to 15 none
+0      [5:0]     register index
+1      [15:8]    tag, returned in the response
+1      [0]       error (responses)
+1      [7:1]     0
+2      [15:0]    data [31:16]
+3      [15:0]    data [15:0]
+====== ========= ==================================================================
+
+A packet that is not a request with hops 0 leaves ring_out with hops decreased by one for requests and unchanged otherwise, a fixed number of ring_clk cycles after it arrived. A request with hops 0 is taken by this node: it is performed once on the core side, and a response with the same word 0 (kind 2) and tag is sent when it completes, with the read data (0 for a write) and error 0. A request for target 9 to 15 gets a response with data 0 and error 1 and is performed nowhere.
+
+Clocks and resets
+-----------------
+
+Each reset is asynchronous at its pin and passes a two-stage synchronizer in its own domain. The minimum pulse width is three cycles of that domain's clock. Let edge k be the first rising clk edge at which rst_n is seen high. Core logic leaves reset at edge k + 2: beats sampled at the pins from edge k + 2 on are taken, exp_ready first rises after edge k + 2, and trace_valid is low until then. The ring side leaves reset in the same way on ring_clk.
+
+Core reset. exp_ready is low, observed beats are ignored, trace_valid is low, every channel returns to its reset state (no entry live, default polynomial, table whole), and the event queue, log and counters are cleared. The ring side keeps working. An access that is open on the core side when the core reset starts completes on the ring with data 0 and error 1. A request that arrives while the core is in reset, or before the ring side has seen the core leave reset, gets the same response. A core reset of any width of at least three clk cycles is seen by the ring side, even one that ends between two ring_clk edges, so no access is lost, left hanging or performed twice.
+
+Ring reset. The ring node drops every packet in flight, half-received and half-sent ones included, and ring_out_valid is low. An access that the core side has started is performed once and gives no ring response. The core side ignores requests while the ring side is in reset. The core side, the channels and their traffic are not affected.
+
+Test mode. With test_mode high the ring node runs on clk, so scan uses one clock. scan_en selects the scan path of every flop.
+
+Latencies
+---------
+
+These fix where a directed test puts its stimulus. Edges are counted at the top-level pins.
+
+================================================================= ===========
+from                                                              to
+================================================================= ===========
+expected transfer at the pins at edge t, no stall                 write edge t + 3 in the channel
+observed first beat sampled at the pins at edge t                 read edge t + 2, decision edge t + 4
+================================================================= ===========
+
+An insert taken at the pins at edge t1 is therefore seen by a lookup of a first beat sampled at edge t2 if t1 + 1 <= t2. With t1 + 1 = t2 the write and read edges coincide.
