@@ -1,0 +1,106 @@
+Design review
+=============
+
+Before design work the plan was checked against the requirements by working concrete cases through it and recomputing its budgets. Each row gives a case in which the plan as first written fails, the change made, and the testbench run or flow check that covers it. Every fix is part of the Plan, and of Interface where it is seen at the ports. No run has been made yet, so every cover is marked planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 36 16
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - trace_ready is registered at the channel pin, so the channel learns of a transfer one cycle late. Under random stalls a record is taken twice, and the record shown while ready was low is replaced and lost.
+     - serious
+     - trace_ready is the one channel input not registered at its pin. It enables the output register and the log read in the same cycle. The top's merge holds a two-entry slice per channel with a registered ready.
+     - test=trace_stall, planned
+   * - DR-2
+     - An enable about 25 cycles into the 52-cycle key-table rebuild, or inserts waiting in I1 and I2, are hashed by a half-rebuilt table. Their responses miss and the entries later time out falsely.
+     - serious
+     - The effective enable is the enable bit and rebuild done. A polynomial write clears the valid bits, discards and counts the inserts in I1 and I2, keeps the skid buffer and holds I1 and L1 until the rebuild ends. A status bit shows the rebuild.
+     - test=rebuild, planned
+   * - DR-3
+     - A scanner sweep takes 2 x 128 x (NUM_BANKS + 1) cycles, not 256. With the timeout at 2^15 - 1,024 and four full banks expiring together, an entry lives past age 2^15 and a later entry of the same key compares as older.
+     - serious
+     - The revisit bound is stated by that formula, and TIMEOUT is clamped to 1 to 2^15 - 2,048 = 30,720 cycles.
+     - test=timeout_cap, planned
+   * - DR-4
+     - One-beat responses on every cycle take every read cycle for lookups. The scanner never reads, and entries wrap past their timeout.
+     - serious
+     - A first beat in the cycle after another first beat is not looked up. It gives an unmatched record with the framing bit set.
+     - test=one_beat, planned
+   * - DR-5
+     - After a core reset in mid-response the remaining beats have no first beat, but the signature unit still offers a final signature. Every later context pairs with the wrong signature. A lost last beat overflows the context queue.
+     - serious
+     - An open-response flag, and a response number on every context and final signature. A beat with no open response is dropped and counted. A first beat inside an open response closes it as truncated, and its check fails on length.
+     - test=framing, test=resets, planned
+   * - DR-6
+     - The core resets while the ring side samples read data. The core's handshake clears on an edge unrelated to ring_clk, so the ring returns a mix of old and reset bits, or the core repeats a write after reset.
+     - serious
+     - The crossing is reset-aware on both sides, and each side sees a synchronized copy of the other's reset. An open access completes on the ring with data 0 and error 1, the core ignores requests while the ring side is in reset, and no access is performed twice.
+     - test=resets, planned
+   * - DR-7
+     - An insert's write and a lookup's read of the same key share one edge. The plan stated that the lookup does not see the entry, but the valid snapshot and the forwarding register make it match.
+     - minor
+     - Visibility is defined by the write edge. An entry written on or before the lookup's read edge is seen, through the forwarding register when the edges coincide.
+     - test=same_edge and the pipeline model (``make model``), planned
+   * - DR-8
+     - 160 mW of macro power gives about 1.6% of drop in the top grid with bumps 50 um apart, above a top share of 1.5%, while the channel uses about 0.2% of its 1.0%.
+     - serious
+     - The 2.5% limit is split as 0.5% in the channel and 2.0% in the top, in the locked limits. The top's feed model is given in the integration notes.
+     - signoff ir at both levels, the top with the channels' measured power, planned
+   * - DR-9
+     - At five or six banks a channel has 12 or 14 macros. At 15.36 um each with its pin channel they need 184 or 215 um, more than the 168 um channel width.
+     - serious
+     - The floorplan script places the macros by query for the chosen NUM_BANKS. At five or six banks they take two rows, and the outlines and die are derived again before the floorplan is frozen.
+     - scripts/check_floorplan.py on the chosen NUM_BANKS, planned
+   * - DR-10
+     - In the final die, 12 + 2 x 160 + 11 + 12 = 355 um leaves 8 um, which would widen a spacing past 11 um. Channels of 164 x 65 um instead grow the area by 2.3%.
+     - minor
+     - The final channel is about 164 x 63.5 um at the same area. The spare height goes to the north and south strips (13 and 11 um), so every spacing is 11 um.
+     - scripts/check_floorplan.py on the final revision, planned
+
+A second reading of the corrected plan gave six more cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 36 16
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-11
+     - A core reset of 4 ns that falls between two ring_clk edges is missed by the ring side's synchronizer. An open register access then hangs, or the core performs it a second time.
+     - serious
+     - Each reset event is latched in the crossing until the other side has acknowledged it, and requests are ignored until then. The minimum reset width is three cycles of the domain's own clock.
+     - test=resets, planned
+   * - DR-12
+     - Scan capture between the ring node and the core is timed in no mode. The func mode treats it as asynchronous, and a shift mode with scan_en set disables the D paths.
+     - serious
+     - The shift mode leaves scan_en free, so D and SI paths are both timed at 10 ns. It has no ring-to-core exception, because the ring node is on clk in test mode, and hold on those paths is fixed.
+     - signoff timing (shift mode), planned
+   * - DR-13
+     - A framing break, a timeout and a check mismatch in the same cycle give three records. The four-entry event queue, sized for two a cycle, overflows.
+     - serious
+     - The queue takes up to three records a cycle, in the order check mismatch, lookup or timeout, framing, so framing records are dropped first. A timeout is taken only when the queue has room.
+     - test=framing, planned
+   * - DR-14
+     - A channel disabled in mid-response keeps a stale open response. After it is enabled again, the next beats complete that response and give a false mismatch.
+     - serious
+     - Disabling discards the open response, its running signature and its context, with no record. After enabling, beats are dropped and counted until the next first beat.
+     - test=registers, planned
+   * - DR-15
+     - No latency target is set for the port registers. Clocked early, they change outputs before the neighbours capture at 595 ps.
+     - serious
+     - Core ports are timed against the neighbours' clock latency of 595 ps for setup and hold, and the port registers are balanced close below it (560 to 590 ps).
+     - signoff timing (func mode) at both corners, planned
+   * - DR-16
+     - The drop along a channel's M5 straps between the top's via stacks is counted at neither level. The top treats the channel as fed at its pins, and the channel treats itself as fed along every strap.
+     - serious
+     - The channel's IR analysis places its sources only where the top's via stacks land, for each revision. The stack pitch is chosen to keep the channel within 0.5%.
+     - signoff ir of scb_channel in both revisions, planned

@@ -1,0 +1,304 @@
+Plan
+====
+
+Chalcedony-SCB is an eight-channel transaction scoreboard in ASAP7 at 1.0 GHz. Each channel holds the transactions that the hardware reference model expects, matches every response that a bus monitor observes against the oldest expected transaction with the same key, and logs each mismatch, unmatched response and timeout. The channel is hardened once as ``scb_channel`` and placed eight times in ``scb_top``. Figures are at the slow corner (SS, 0.63 V, 100 C) unless a corner is named. The ports, registers, record formats and the behaviour seen at them are specified in Interface and are not repeated here.
+
+Sizes and positions derived from the planned cell counts are first estimates. The first synthesis replaces the counts, and the outlines are then derived again with the same formulas before the floorplan is frozen.
+
+Levels and revisions
+--------------------
+
+============ ========================== ============== ======================= ==========================================
+level        instances                  planned cells  macros                  sign-off configurations
+============ ========================== ============== ======================= ==========================================
+scb_channel  u_channel_0 to u_channel_7 23,000 each    10 fakeregfile_128x64   scb_channel.toml, scb_channel_final.toml
+scb_top      the die                    14,000 own     8 scb_channel           scb_top.toml, scb_top_final.toml
+============ ========================== ============== ======================= ==========================================
+
+Two revisions of the layout are built from the same RTL and the same synthesized netlists. The base revision is the first outline. The final revision gives up a 12 um strip along the full east edge to the grown trace-memory controller. Both revisions are judged against the same limits (signoff/scb_channel.limits.toml and signoff/scb_top.limits.toml).
+
+The number of hash banks is the parameter ``NUM_BANKS`` (3 to 6, planned 4). A channel holds 2 x NUM_BANKS + 2 macros. NUM_BANKS is set once after the first synthesis so that the channel comes nearest 23,000 cells. The floorplan below is drawn for four banks.
+
+Clocks, resets and modes
+------------------------
+
+======== ===== ============ ============= ================================================
+clock    pin   func period  shift period  drives
+======== ===== ============ ============= ================================================
+clk      south 1.0 ns       10 ns         every register and SRAM, and the ring node in test mode
+ring_clk north 10 ns        10 ns         the ring node in functional mode
+======== ===== ============ ============= ================================================
+
+The two clocks are asynchronous. In test mode scb_clock_mux puts the ring node on clk, so shift uses one clock and the chains need no lockup latches. Both clocks are created in both modes so that the constraints name the same clocks everywhere, and in shift the mux stops ring_clk by case analysis on test_mode.
+
+===== ========= ========= ==================================================================
+mode  test_mode scan_en   what is timed
+===== ========= ========= ==================================================================
+func  0         0         functional paths at 1.0 ns, the ring crossing as asynchronous
+shift 1         free      scan (SI) and capture (D) paths at 10 ns, the ring node on clk
+===== ========= ========= ==================================================================
+
+The shift mode leaves scan_en free instead of setting it, so the capture paths are timed in test mode as well as the scan paths. Paths between the ring node and the core are synchronous in test mode. The shift mode therefore times them with no exception, and their hold is fixed like any other path. The func mode treats the same paths as a crossing bounded at 1.0 ns.
+
+Every flop has a synchronous reset, because no ASAP7 scan flop has an asynchronous one. rst_n and ring_rst_n are asynchronous at the pins, and each passes a two-stage synchronizer in its own domain. The minimum reset width is three cycles of the clock of that domain (3 ns for rst_n, 30 ns for ring_rst_n). The channel receives the synchronized core reset on its rst_n pin, synchronous to clk.
+
+Each reset event is latched in the ring crossing. A reset sets a flag on its side of the crossing, which stays set after the reset ends until the other side has acknowledged it through its synchronizer. The other side samples the flag instead of the reset, so a core reset of three cycles that starts and ends between two ring_clk edges is still seen. After a core reset the ring side completes an open access with data 0 and error 1 and answers requests the same way until it has acknowledged the flag, and the core side ignores requests until the acknowledgment arrives. A ring reset is latched and acknowledged in the same way in the other direction, with the outcome that Interface states. No access is lost, left open or performed twice.
+
+Channel
+-------
+
+================ ======================== ======================================================================
+unit             module                   function
+================ ======================== ======================================================================
+key table        scb_hash_table           R(i) = x^(16+i) mod P(x) for each of the 52 key bits, rebuilt in 52 cycles after a polynomial write
+key hashers      scb_key_hash (x2)        CRC-16 of the key as one AND level and a six-level XOR tree over the table, folded to a 7-bit index per bank
+ingest           scb_ingest               two-entry skid buffer, registered exp_ready, insert pipeline
+valid bits       scb_valid_array          NUM_BANKS x 128 valid flops, free-bank choice, set and clear in one cycle
+hash banks       scb_bank (x NUM_BANKS)   two scb_ram_128x64, one 128-bit entry per index
+match            scb_match                lookup read, key compare, oldest select, retire
+signature        scb_crc32                CRC-32 of the observed beats, 128 bits a cycle
+check            scb_check                signature, response and length compare at the last beat
+aging            scb_age_scan             timeout scan on idle read cycles
+trace log        scb_trace_log            event queue, 128 records in two scb_ram_128x64, drain to trace_*
+registers        scb_channel_regs         channel registers on the reg_* bus
+================ ======================== ======================================================================
+
+An entry is 128 bits: key (52), expected signature (32), response (2), length (8), direction (1), insert time (16) and 17 reserved bits. Its valid bit is held in a flop. The key table resets to the values of the default polynomial, so no rebuild follows a reset.
+
+Insert pipeline, one insert a cycle:
+
+===== ================================================================================
+stage action
+===== ================================================================================
+I0    skid buffer output
+I1    hash and fold, index registered for every bank
+I2    free-bank choice from the live valid bits at the bank indices, valid set, SRAM write
+===== ================================================================================
+
+I2 is a one-cycle loop. It sees every set and clear of the cycle before, so back-to-back inserts of one key take different banks, and a bank freed by a retire is free to the next insert.
+
+Lookup pipeline, at most one lookup a cycle and one every two cycles in legal traffic:
+
+===== ================================================================================
+stage action
+===== ================================================================================
+L0    channel input register (header, beat, valid)
+L1    hash and fold, read address to every bank
+L2    SRAM data out, key compare, valid snapshot at the bank indices, forwarding of a write on the same edge
+L3    snapshot ANDed with the live valid bits, oldest match by insert time, retire, match decision
+===== ================================================================================
+
+The match decision is made three cycles after the header is registered in L0. The specification's bound is seven cycles after the header reaches the channel, which leaves four cycles of margin. Retires and timeouts decided before L3 are seen through the live valid bits. An insert is seen if its write edge is on or before the lookup's read edge. Because the read of an address during a write to it is undefined in the macro, a write on the read edge reaches L2 through a one-entry forwarding register.
+
+The oldest entry is chosen by the 16-bit insert time compared modulo 2^16, which is correct only while every live entry is younger than 2^15 cycles. The scanner retires at most one entry a step and then reads the same index again, so each index costs at most NUM_BANKS + 1 steps. Lookups take at most every second cycle in legal traffic, which leaves the scanner at least every other cycle. A first beat in the cycle after another first beat is not looked up, which keeps that true for one-beat responses. Every index is therefore revisited within::
+
+   2 x 128 x (NUM_BANKS + 1) = 1,280 cycles at four banks, 1,792 at six
+
+and the timeout is clamped to 2^15 - 2,048 = 30,720 cycles. This leaves 256 cycles beyond the six-bank bound for timeouts that wait for room in the event queue.
+
+The beats of a response are contiguous. scb_crc32 computes the data term of a beat in one cycle and folds it into the state in the next. A two-deep context queue holds matches whose signature is still running. Contexts and final signatures carry a response number, so a context pairs only with the signature of the same response. An open-response flag gives every framing break the outcome that Interface defines.
+
+The scanner reads one index from every bank on a cycle with no lookup read. A lookup and a timeout never decide in the same cycle, and the later of the two sees the other's clear through the live valid bits.
+
+Records come from check mismatches, unmatched lookups or timeouts, and framing breaks. The event queue has four entries and takes up to three records a cycle, in this order of priority: check mismatch, then lookup or timeout, then framing. The room is counted before the cycle's removal. A timeout is taken only when the queue has room for its record, otherwise the entry stays live and the scanner finds it again. Any other record that finds no room is dropped and counted. The queue moves one record a cycle into the log, or drops it with a count when the log is full. Each read cycle leads to at most one record, because a response with an unmatched record is not checked. In legal traffic records therefore arrive at no more than one a cycle on average, and a timeout waits only a few cycles for room.
+
+trace_ready is the one channel input that is not registered at its pin. It enables the output register and the log read in the same cycle, so no record is shown twice.
+
+Clearing CONTROL.enable discards the open response, its running signature and any context waiting for it, and writes no record. After the channel is enabled again, beats are dropped and counted until the next first beat. A polynomial write clears the valid bits, discards and counts the inserts in I1 and I2, keeps the skid buffer and holds I1 and L1 until the rebuild ends.
+
+Top
+---
+
+================ ================ ======================================================================
+unit             module           function
+================ ================ ======================================================================
+observed ports   scb_obs_ports    one register stage for 8 x 193 observed bits at the west edge
+expected ports   scb_exp_ports    a two-entry slice per channel at the north edge, exp_ready registered
+trace merge      scb_trace_merge  a two-entry slice per channel with registered ready, round-robin onto trace_*
+ring node        scb_ring_node    ring packets on ring_clk, reset-aware handshake crossing to clk
+register master  scb_reg_master   reg_* bus from the crossing to the eight channels, one access at a time
+timestamp        scb_timestamp    16-bit free-running count, registered into each channel
+status           scb_status       status_* outputs, registered near the east edge
+reset and test   scb_reset_sync,  reset synchronizers, test clock mux for the ring node
+                 scb_clock_mux
+================ ================ ======================================================================
+
+SRAMs, clock gates, synchronizers and the clock mux are instantiated through wrappers (scb_ram_128x64, scb_clock_gate, scb_sync, scb_clock_mux). Clock gates map to ICGx1_ASAP7_75t_R with SE on scan_en.
+
+Memories
+--------
+
+Every SRAM is fakeregfile_128x64 (1R1W, 8.36 x 33.6 um, pins on the west edge in M4, obstructions on M1 to M4). wmask_in is tied high, and rclk and wclk are both on clk. The platform ships only a typical view of the macro (tt_1.0_25.0), so the macro timing figures carry a 10% derate and are estimates. Derated, the read takes 240 ps from clock to data and setup and hold are 55 ps. The simulation model of the project has the LEF's pins and returns X for a read of the address written on the same edge, so that a missing forward fails the testbench.
+
+Each channel holds 2 x NUM_BANKS bank macros and two trace-log macros, which is 10 a channel and 80 on the die at four banks.
+
+Floorplan
+---------
+
+The floorplan follows the data. Observed streams enter from the west and trace records leave to the east, so the channels stand in two columns of four rows. Row r holds channel 2r in the west column and channel 2r + 1 in the east column, with row 0 at the north. Expected streams come down from the north edge over the channels above.
+
+Channel outline. Utilization is the standard-cell area over the area left for cells, which is the outline less the macro row with its pin channels. At 54% the outline area is::
+
+   A = A_cells / 0.54 + N_macros x (8.36 + 7) x 33.6
+
+With the planned 23,000 cells at an average of 0.123 um2 (one scan flop of 0.36 um2 in six, and logic cells of about 0.075 um2), the first estimate is as follows. The synthesized area will replace the cell term::
+
+   A = 23,000 x 0.123 / 0.54 + 10 x 15.36 x 33.6
+     = 5,239 + 5,161 = 10,400 um2, taken as 168 x 62 = 10,416 um2
+
+The width is chosen so that the die comes to about 1.2:1 with the strips and spacings below, and it must hold the macro row. A macro fills 8.36 of its 15.36 um slot, so the utilization that counts macros as cells (OpenROAD's figure) differs from this one by less than one point.
+
+Macro row. The ten macros stand in one row along the south edge of the channel, each R0 with a 7 um channel on its pin side for pin access and hold buffers. Bank macros are placed west and in the middle, and the two trace-log macros east, next to the trace pins. The row takes 10 x 15.36 = 153.6 um of the 168 um width (164 um in the final revision). At five or six banks the row would need 12 x 15.36 = 184.3 um or 14 x 15.36 = 215.0 um, which does not fit, so the macros then take two rows and the outline and the die are derived again. Logic fills the 28 um band above the row (about 30 um in the final revision).
+
+Channel pins are on the west edge (observed), the north edge (expected, clk at the centre, timestamp, reg_*, rst_n, scan) and the east edge (trace, status). Every channel is placed R0.
+
+Die. The width is two channels, the spacing between the columns and the west and east strips. The height is four channels, three spacings and the north and south strips::
+
+   base   2 x 168 + 15 + 12 + 12 = 375 um     4 x 62 + 3 x 15 + 10 + 8 = 311 um
+   final  2 x 164 + 11 + 12 + 12 = 363 um     4 x 63.5 + 3 x 11 + 13 + 11 = 311 um
+
+The base die is 375 x 311 um (1.21:1, 0.117 mm2). In the final revision the width left for the two columns is 363 - 11 - 24 = 328 um, so a channel is 164 um wide. At the same area it is 10,416 / 164 = 63.5 um high. The 24 um of height that is then left goes to the north and south strips (13 and 11 um), so all spacings between channels are 11 um.
+
+The lower-left corners of the channels are given below in um (x for the west and east column). The floorplan script snaps them to the placement grid.
+
+===== ========= ============ ======= ============ =======
+row   channels  base x       base y  final x      final y
+===== ========= ============ ======= ============ =======
+0     0, 1      12, 195      239     12, 187      234.5
+1     2, 3      12, 195      162     12, 187      160
+2     4, 5      12, 195      85      12, 187      85.5
+3     6, 7      12, 195      8       12, 187      11
+===== ========= ============ ======= ============ =======
+
+============= ============================================== ====== ======
+strip         contents                                       base   final
+============= ============================================== ====== ======
+west          observed port registers                        12 um  12 um
+east          trace merge, status                            12 um  12 um
+north         expected slices, ring node, timestamp          10 um  13 um
+south         clock entry, reset synchronizers, scan         8 um   11 um
+============= ============================================== ====== ======
+
+The strips have room for their registers. The west strip holds 1,544 observed port flops (563 um2) in 3,732 um2, and the east strip about 2,200 trace-merge and status flops (about 800 um2) in 3,732 um2. The north strip holds about 2,000 flops (about 730 um2) in 3,510 um2 in the base revision. These are first estimates, and the rest of each strip takes the repeaters of the routes over the channels.
+
+The channels route on M1 to M5. The top routes over them on M6 and M7 and places its repeaters in the spacings and strips. The east 12 um of the base die holds no pin and no cell that the final revision cannot move. In the final revision the east pins keep their order and vertical positions and move 12 um west with the edge, and the west, north and south pins stay where they are. The frozen netlists are placed, scan-stitched in the same chain order, clocked and routed again.
+
+Clock tree
+----------
+
+The south clk pin drives a trunk up the spacing between the two columns, with a tap in the north strip and in each horizontal spacing. Each tap feeds the north-centre clock pins of the two channels below it and the top registers of its strip. The pin is placed at x = 183.5 um, inside the spacing of both revisions (180 to 195 um in the base, 176 to 187 um in the final), so the trunk needs no jog when the die narrows.
+
+=============================== =================
+clock point                     planned latency
+=============================== =================
+channel clock pin               300 ps
+channel flops                   550 ps
+channel SRAM clock pins         510 ps
+top port registers              560 to 590 ps
+other top registers             510 to 590 ps
+every flop and SRAM pin         at most 595 ps
+=============================== =================
+
+The budget is 300 ps from the die pin to a channel pin and 250 ps inside the channel, 550 ps in all, against the cap of 595 ps. SRAM clock pins are placed 40 ps ahead of the flops of their channel to cover the macro hold time and to help the read path. The spread from 510 to 590 ps leaves 20 ps of the 100 ps skew limit.
+
+Core ports are timed against a neighbour clock latency of 595 ps, for setup and for hold, so that outputs do not change before the neighbours capture them. The port registers are balanced close below that figure (planned 560 to 590 ps). Port budgets count from the mean arrival at the port registers, so the constraints add the difference between 595 ps and that mean to each input maximum and subtract it from each output minimum (a negative minimum). The other two bounds are kept as written, which is pessimistic. The 595 ps is a slow-corner figure, and at the fast corner the difference is scaled by the ratio of the fast to the slow mean arrival.
+
+Power grid
+----------
+
+The channel grid is M1 and M2 rails with M5 straps, which also cross the macros' M4 supply pins. The channel's supply pins are its M5 straps. The top grid is an M8 and M9 mesh that reaches the channels' M5 straps and the strips' rails through via stacks with the cut pitches that the DRC deck needs.
+
+The specification's static IR-drop limit of 2.5% of 630 mV is shared between the levels, because their drops add:
+
+=========== ======== ========
+level       share    drop
+=========== ======== ========
+scb_channel 0.5%     3.15 mV
+scb_top     2.0%     12.6 mV
+total       2.5%     15.75 mV
+=========== ======== ========
+
+Every macro is counted at 2 mW (an estimate), so the top carries 80 x 2 = 160 mW of macro power before logic. Over the eight channel outlines (0.083 mm2) that is 1.9 W/mm2. Scaled from a drop of 1.3% at 1.6 W/mm2 with bumps 50 um apart and pad-wide feed points, the top's drop is about 1.6%, above a 1.5% share, while the drop inside a channel is about 0.2%. The split is therefore 0.5% and 2.0%, and the top is analysed with the channels' measured power. The top's feed model is stated in the integration notes.
+
+The channel's IR analysis feeds its M5 straps only where the top's via stacks land, with one set of points for each revision, so the drop along a strap between two stacks is counted in the channel. The pitch of the top's M8 straps, and with it the stack pitch, is chosen so that this drop keeps the channel within 0.5%.
+
+Scan
+----
+
+Every flop is a scan flop. Flops are swapped to SDFHx1_ASAP7_75t_R after synthesis and stitched by location after placement by a project script. A chain never ends on the first stage of a synchronizer. Each channel has eight chains and the top four, with lengths within 10% at each level. The planned 3,800 flops of a channel give chains of about 480, and the top's 5,900 give about 1,480 (first estimates), which shift in about 15 us at 100 MHz. Top chains are scan_in[3:0], and chain c of channel p is at index 4 + 8p + c.
+
+Timing budget
+-------------
+
+=========================================== =========================================================
+item                                        budget
+=========================================== =========================================================
+uncertainty                                 30 ps setup, 8 ps hold
+OCV derate                                  5% early and late on cells and nets, 10% on the macros
+clock insertion and skew                    595 ps at most, 100 ps
+SRAM read to L2 register                    240 ps access, 60 ps wire, 120 ps compare, about 470 ps with derates
+I2 free-bank loop                           128-to-1 select, choice and decode, about 450 ps
+CRC-32 state update                         32-input XOR tree, about 200 ps
+top port register to channel pin            600 ps, leaving 370 ps inside the channel
+trace_ready in the channel                  within the 370 ps, to the output register enable and log read
+hold margin in the channel                  6 ps beyond its own sign-off, for flat timing of the die
+ring crossing, asynchronous resets (func)   set_max_delay 1.0 ns
+cell mix                                    SLVT on at most 32% of cells, LVT unrestricted
+=========================================== =========================================================
+
+Die port budgets, counted outside the die in func:
+
+==================================== ========== ===================
+ports                                direction  delay
+==================================== ========== ===================
+obs_valid, obs_header, obs_beat      input      550 ps
+exp_valid, exp_header, exp_signature input      450 ps
+exp_ready                            output     450 ps
+trace_ready                          input      500 ps
+trace_valid, trace_data              output     500 ps
+status_*                             output     400 ps
+ring_in_valid, ring_in_data          input      4 ns on ring_clk
+ring_out_valid, ring_out_data        output     4 ns on ring_clk
+==================================== ========== ===================
+
+Every other port, and every port in shift, is given 40% of its clock's period outside the die. The channel constraints give 600 ps outside every channel port, and flat timing across the two levels confirms the split.
+
+Verification
+------------
+
+The specification and the Python reference model come before the RTL. Two Murphi models check the ordering rules before the match RTL is written. One models the messages (insert, lookup, retire, timeout, flush). The other models the insert, lookup and scan pipelines cycle by cycle with the valid bits, the forwarding register and only the stalls and bypasses stated here, at one index with two banks and two keys. They run with ``make model``, outside CI.
+
+The top-level testbench is self-checking and is written from this specification and Interface independently of the RTL. It checks every trace record, exp_ready and register read against the reference model. Its runs are named by their plusargs:
+
+================== ==============================================================================
+run                stimulus
+================== ==============================================================================
+test=workload      sustained traffic on all channels, throughput figures and the activity for power
+test=duplicates    same-key inserts up to NUM_BANKS live entries and a waiting one, reordering within and across IDs
+test=full          every bank full at one index, exp_ready falling and resuming after a retire
+test=timeout_cap   TIMEOUT at 30,720, every slot full and expiring together, a same-key insert near the wrap
+test=one_beat      one-beat responses every cycle, framing records, timeouts still on time
+test=framing       lost first and last beats, a first beat inside an open response, three records in one cycle
+test=resets        each reset alone in mid-traffic and mid-response, short core resets between ring_clk edges, an access in the first cycle after each reset
+test=trace_stall   random trace_ready stalls with many records on all channels, each record exactly once
+test=rebuild       a polynomial write with an immediate enable and waiting traffic, discards counted
+test=same_edge     an insert and a lookup of one key whose write and read edges coincide, and one cycle apart
+test=registers     every register, the clamp, unlisted indices and targets, disable and enable in mid-response
+================== ==============================================================================
+
+The workload run prints three figures, each the least over the eight channels. Each is 1,000 times the count divided by the cycles from the first event to the cycle after the last, so a burst with no bubble gives exactly the bound.
+
+================== =============================================================== ==============
+figure             count                                                           bound
+================== =============================================================== ==============
+insert_per_kcycle  inserts accepted, in a burst of 128 inserts to free slots       at least 1,000
+lookup_per_kcycle  lookups decided, over back-to-back two-beat responses           at least 500
+beat_per_kcycle    observed beats checked, with obs_valid held high                at least 1,000
+================== =============================================================== ==============
+
+Each level is signed off with ``signoff`` in every mode at the slow and fast corners. Project scripts cover the rest: a scan shift simulation through every chain, a four-state reset simulation in Icarus in which no control output is unknown, flat timing of the die with both levels' netlists and parasitics (insertion, skew and the channel port split), and scripts/check_floorplan.py, which holds the placed design to the utilization, keep-outs, pin sides, macro orientation, chains and routing layers above. CI runs ``signoff run --only lock,design,bench``, ``signoff run --early`` on each level, the channel flow through global placement and the floorplan check. Nothing has been run yet.
+
+RTL freeze
+----------
+
+Not declared. No commit has been named yet.
