@@ -400,13 +400,40 @@ Test mode. With test_mode high the ring node runs on clk, so scan uses one clock
 Latencies
 ---------
 
-These fix where a directed test puts its stimulus. Edges are counted at the top-level pins.
+These fix where a directed test puts its stimulus. Edges are counted at the top-level pins. The top places one register stage in front of each channel on the observed and expected streams.
 
-================================================================= ===========
+================================================================= ================================================
 from                                                              to
-================================================================= ===========
+================================================================= ================================================
 expected transfer at the pins at edge t, no stall                 write edge t + 3 in the channel
 observed first beat sampled at the pins at edge t                 read edge t + 2, decision edge t + 4
-================================================================= ===========
+last beat of a response sampled at the pins at edge t             final signature ready at edge t + 3
+record entering the channel's event queue at edge q, no backlog   trace_valid high at the pins after edge q + 5
+trace record taken from a channel at edge t                       trace_valid high at the pins after edge t + 1,
+                                                                  or later when other channels' records wait
+rst_n first seen high at edge k                                   timestamp counter n after edge k + 1 + n
+ring word sampled at ring_in at ring_clk edge a, forwarded        sampled at ring_out at ring_clk edge a + 5
+request word 0 sampled at ring_clk edge a, target 0 to 8          response word 0 at ring_out at edge a + 9
+                                                                  (core side idle and ready, functional mode)
+request word 0 sampled at ring_clk edge a, answered with error    response word 0 at ring_out at edge a + 6
+================================================================= ================================================
 
 An insert taken at the pins at edge t1 is therefore seen by a lookup of a first beat sampled at edge t2 if t1 + 1 <= t2. With t1 + 1 = t2 the write and read edges coincide.
+
+A lookup or timeout record enters the event queue at its decision edge. A framing record enters at the decision edge that its first beat would have had (t + 4). A check-mismatch record enters two edges after the later of the response's decision edge and the edge at which its final signature is ready, so a two-beat response whose first beat is sampled at edge t gives its record at edge t + 6. The record is at the channel's trace_valid after edge q + 3, and the top's slice and output register add two edges.
+
+The top's timestamp counter drives the channel's timestamp port, and the channel passes it through three registers, because the age comparisons are prepared two cycles ahead of the decision. The channel's time is therefore the counter value of the same cycle minus 3. An expected transfer at the pins at edge t gets as its insert time the count held between edges t - 1 and t, and an unmatched record of a first beat sampled at edge t carries the count held between edges t and t + 1. An entry is expired in a cycle in which the channel's time minus its insert time, modulo 2^16, exceeds TIMEOUT, and ages are taken at the decision.
+
+Register accesses and reset are counted at the channel's ports:
+
+================================================================= ================================================
+from                                                              to
+================================================================= ================================================
+reg_valid at edge n                                               reg_read_valid high after edge n + 2
+write with reg_valid at edge n                                    register written at edge n + 1
+POLYNOMIAL write with reg_valid at edge n                         valid bits cleared at edge n + 1, table whole
+                                                                  and rebuild low after edge n + 53
+channel's rst_n first sampled high at edge r                      exp_ready high after edge r
+================================================================= ================================================
+
+A read returns the register as it stands after edge n + 1, and STATUS reflects that same cycle. Counters add an event one edge after it happens, so a read counts the events up to edge n, and a clear at edge n + 1 discards those events and counts the later ones. A flush clears the valid bits at edge n + 1. A CONTROL write changes the effective enable at edge n + 1, so observed beats sampled at the channel's ports from edge n + 1 on are taken (or ignored), and an insert waiting in the skid buffer is written at edge n + 3 at the earliest. With the top's synchronizer, r is edge k + 2 of the clocks and resets section.
