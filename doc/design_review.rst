@@ -23,9 +23,9 @@ Before design work the plan was checked against the requirements by working conc
      - The effective enable is the enable bit and rebuild done. A polynomial write clears the valid bits, discards and counts the inserts in I1 and I2, keeps the skid buffer and holds I1 and L1 until the rebuild ends. A status bit shows the rebuild.
      - test=rebuild, planned
    * - DR-3
-     - A scanner sweep takes 2 x 128 x (NUM_BANKS + 1) cycles, not 256. With the timeout at 2^15 - 1,024 and four full banks expiring together, an entry lives past age 2^15 and a later entry of the same key compares as older.
+     - A scanner sweep takes up to 3 x 128 x (NUM_BANKS + 1) cycles (two or three cycles a step), not 256. With the timeout at 2^15 - 1,024 and four full banks expiring together, an entry lives past age 2^15 and a later entry of the same key compares as older.
      - serious
-     - The revisit bound is stated by that formula, and TIMEOUT is clamped to 1 to 2^15 - 2,048 = 30,720 cycles.
+     - The revisit bound is stated by that formula (1,920 cycles at four banks), the scanner leaves an index after NUM_BANKS + 1 steps, and TIMEOUT is clamped to 1 to 2^15 - 2,048 = 30,720 cycles.
      - test=timeout_cap, planned
    * - DR-4
      - One-beat responses on every cycle take every read cycle for lookups. The scanner never reads, and entries wrap past their timeout.

@@ -265,7 +265,7 @@ bits      name  meaning
 [63:57]         reserved, ignored
 ========= ===== ==========================================
 
-The key is ``{addr, id}`` (52 bits, id in the low bits). Only the header of a first beat is used for the lookup, and only that of the last beat for the response code and direction. A one-beat response has first and last set on one beat.
+The key is ``{addr, id}`` (52 bits, id in the low bits). Only the header of a first beat is used for the lookup. The response code and direction are checked from the last beat, and an unmatched or framing record reports those of its first beat. Reserved header bits are not registered. A one-beat response has first and last set on one beat.
 
 Trace record (trace_data, 128 bits):
 
@@ -306,12 +306,13 @@ Lookup. The first beat of a response is looked up in all banks. Of the live entr
 
 Check. When the last beat arrives, the observed signature, resp, dir and beat count of a matched response are compared with the entry. A difference gives one check-mismatch record. An unmatched first beat gives one unmatched record at the lookup, and the rest of that response is received without a further record.
 
-Timeouts. An aging scanner uses every read cycle that a lookup does not use. It reads one index of all banks, and retires the oldest entry there whose age exceeds TIMEOUT, with a timeout record. If its read found an expired entry, its next step reads the same index again, otherwise the next index. In legal traffic every index is visited within 2 x 128 x (NUM_BANKS + 1) cycles, so an entry is retired by the timeout within that many cycles after its age first exceeds TIMEOUT. A timeout is taken only when the event queue has room for its record (see Trace log), otherwise the entry stays live and is found again.
+Timeouts. An aging scanner uses every read cycle that a lookup does not use. It reads one index of all banks, and retires the oldest entry there whose age exceeds TIMEOUT, with a timeout record. If its read found an expired entry, its next step reads the same index again, otherwise the next index. After NUM_BANKS + 1 steps at one index it moves on whatever it found, so a stream of short-lived inserts to one index cannot hold it there. A step takes two cycles when lookups leave every other read cycle free, and three when a lookup read falls on the cycle in which the scanner is ready again (three-beat responses back to back). In legal traffic every index is therefore visited within 3 x 128 x (NUM_BANKS + 1) cycles (1,920 at four banks), and an entry is retired by the timeout within that many cycles after its age first exceeds TIMEOUT. The TIMEOUT limit of 30,720 keeps every live entry younger than 2^15 (30,720 + 1,920 < 32,768), which the modulo age comparison needs. A timeout is taken only when the event queue has room for its record (see Trace log), otherwise the entry stays live and is found again.
 
 Framing. The observed stream cannot be stalled, so breaks in its framing have defined outcomes:
 
 - A beat with no open response is dropped and counted in BEAT_DROPS. This covers the beats after a lost first beat, after a core reset and after enabling the channel in mid-response.
-- A first beat inside an open response closes the open one as truncated. Its check uses the beats received so far, and fails on the beat count (len_bad).
+- A first beat inside an open response closes the open one as truncated. Its check uses the beats received so far, with the response code and direction of the last beat received, and always sets len_bad.
+- The beat count saturates at 255. A response of more than 255 beats therefore fails on the beat count.
 - A first beat in the cycle after another first beat is not looked up. It gives an unmatched record with the framing bit set and opens a response that is checked against nothing. This keeps every second read cycle free for the scanner.
 
 Registers
@@ -330,19 +331,19 @@ index name          access reset      fields
                                       [4] log empty, [5] response open
 8     INSERTS       RC     0          inserts written
 9     MATCHES       RC     0          responses whose check passed
-10    MISMATCHES    RC     0          check-mismatch records produced
-11    UNMATCHED     RC     0          unmatched records produced, framing included
+10    MISMATCHES    RC     0          check-mismatch records produced, dropped ones included
+11    UNMATCHED     RC     0          unmatched records produced, framing and dropped ones included
 12    TIMEOUTS      RC     0          entries retired by the timeout
 13    BEAT_DROPS    RC     0          beats dropped with no open response
 14    RECORD_DROPS  RC     0          records dropped because the queue or log had no room
 15    DISCARDS      RC     0          inserts discarded by a polynomial write or a flush
 ===== ============= ====== ========== ================================================================
 
-Enable. The effective enable is CONTROL.enable with no rebuild running (STATUS.enabled, status_enabled). While it is low, no insert leaves the skid buffer (exp_ready falls once the buffer is full) and observed beats are ignored and not counted. Entries stay live and still time out. Clearing enable discards the open response, its running signature and any context waiting for it, without a record. After enabling again, beats are dropped and counted until the next first beat.
+Enable. The effective enable is CONTROL.enable with no rebuild running (STATUS.enabled, status_enabled). While it is low, no insert leaves the skid buffer (exp_ready falls once the buffer is full) and observed beats are ignored and not counted. Entries stay live and still time out. Clearing enable discards the open response, its running signature, any context waiting for it and every lookup not yet decided, without a record. An entry whose lookup was discarded stays live and later times out. After enabling again, beats are dropped and counted until the next first beat.
 
-Polynomial write. A write to POLYNOMIAL is taken only while CONTROL.enable is 0, and is ignored otherwise. It clears every valid bit, discards the inserts in the two hash stages and counts them in DISCARDS, and starts a 52-cycle rebuild of the key table (STATUS.rebuild, status_rebuild). The skid buffer is kept. An enable written during the rebuild takes effect when the rebuild ends.
+Polynomial write. A write to POLYNOMIAL is taken only while CONTROL.enable is 0, and is ignored otherwise. It clears every valid bit, discards the insert in the hash stage (I2, at most one, because inserts leave the skid buffer only while the channel is enabled) and counts it in DISCARDS, and starts a 52-cycle rebuild of the key table (STATUS.rebuild, status_rebuild). The skid buffer is kept. An enable written during the rebuild takes effect when the rebuild ends.
 
-Flush. COMMAND.flush is taken only while CONTROL.enable is 0. It clears every valid bit with no records. An insert whose valid bit would be set in the same cycle is discarded and counted in DISCARDS.
+Flush. COMMAND.flush is taken only while CONTROL.enable is 0. It clears every valid bit with no records. An insert whose valid bit would be set in the same cycle is discarded and counted in DISCARDS. An insert that is still waiting in I2 is written after the flush.
 
 The top has its own registers, reached at ring target 8:
 
@@ -384,14 +385,14 @@ word   bits      meaning
 3      [15:0]    data [15:0]
 ====== ========= ==================================================================
 
-A packet that is not a request with hops 0 leaves ring_out with hops decreased by one for requests and unchanged otherwise, a fixed number of ring_clk cycles after it arrived. A request with hops 0 is taken by this node: it is performed once on the core side, and a response with the same word 0 (kind 2) and tag is sent when it completes, with the read data (0 for a write) and error 0. A request for target 9 to 15 gets a response with data 0 and error 1 and is performed nowhere.
+A packet is a run of words with ring_in_valid high, and a gap restarts the count. A packet cut short is dropped if it was addressed to this node, and its words already received are forwarded otherwise. A request with hops 0 that arrives while this node still holds an access breaks the one-outstanding rule and is dropped without a response. A packet that is not a request with hops 0 leaves ring_out with hops decreased by one for requests and unchanged otherwise, a fixed number of ring_clk cycles after it arrived. A request with hops 0 is taken by this node: it is performed once on the core side, and a response with the same word 0 (kind 2) and tag is sent when it completes, with the read data (0 for a write) and error 0. A request for target 9 to 15 gets a response with data 0 and error 1 and is performed nowhere.
 
 Clocks and resets
 -----------------
 
 Each reset is asynchronous at its pin and passes a two-stage synchronizer in its own domain. The minimum pulse width is three cycles of that domain's clock. Let edge k be the first rising clk edge at which rst_n is seen high. Core logic leaves reset at edge k + 2: beats sampled at the pins from edge k + 2 on are taken, exp_ready first rises after edge k + 2, and trace_valid is low until then. The ring side leaves reset in the same way on ring_clk.
 
-Core reset. exp_ready is low, observed beats are ignored, trace_valid is low, every channel returns to its reset state (no entry live, default polynomial, table whole), and the event queue, log and counters are cleared. The ring side keeps working. An access that is open on the core side when the core reset starts completes on the ring with data 0 and error 1. A request that arrives while the core is in reset, or before the ring side has seen the core leave reset, gets the same response. A core reset of any width of at least three clk cycles is seen by the ring side, even one that ends between two ring_clk edges, so no access is lost, left hanging or performed twice.
+Core reset. exp_ready is low, observed beats are ignored, trace_valid is low, every channel returns to its reset state (no entry live, default polynomial, table whole), and the event queue, log and counters are cleared. The ring side keeps working. An access that is open on the core side when the core reset starts completes on the ring with data 0 and error 1. A request that arrives while the core is in reset, or before the ring side has seen the core leave reset (up to five ring_clk cycles after edge k + 2), gets the same response. Software must read an error response as an access whose outcome is unknown, because a write performed just before a core reset is cleared by it. A core reset of any width of at least three clk cycles is seen by the ring side, even one that ends between two ring_clk edges, so no access is lost, left hanging or performed twice.
 
 Ring reset. The ring node drops every packet in flight, half-received and half-sent ones included, and ring_out_valid is low. An access that the core side has started is performed once and gives no ring response. The core side ignores requests while the ring side is in reset. The core side, the channels and their traffic are not affected.
 

@@ -90,11 +90,13 @@ L3    snapshot ANDed with the live valid bits, oldest match by insert time, reti
 
 The match decision is made three cycles after the header is registered in L0. The specification's bound is seven cycles after the header reaches the channel, which leaves four cycles of margin. Retires and timeouts decided before L3 are seen through the live valid bits. An insert is seen if its write edge is on or before the lookup's read edge. Because the read of an address during a write to it is undefined in the macro, a write on the read edge reaches L2 through a one-entry forwarding register.
 
-The oldest entry is chosen by the 16-bit insert time compared modulo 2^16, which is correct only while every live entry is younger than 2^15 cycles. The scanner retires at most one entry a step and then reads the same index again, so each index costs at most NUM_BANKS + 1 steps. Lookups take at most every second cycle in legal traffic, which leaves the scanner at least every other cycle. A first beat in the cycle after another first beat is not looked up, which keeps that true for one-beat responses. Every index is therefore revisited within::
+The oldest entry is chosen by the 16-bit insert time compared modulo 2^16, which is correct only while every live entry is younger than 2^15 cycles. The scanner retires at most one entry a step and then reads the same index again, and it moves on after NUM_BANKS + 1 steps at one index whatever it found, so each index costs at most NUM_BANKS + 1 steps. The ordering models showed that without that limit a stream of short-lived inserts to one index holds the scanner there. A step takes two cycles when lookups leave every other read cycle free. When a lookup read falls on the cycle in which the scanner is ready again, which three-beat responses back to back do on every step, it takes three. A first beat in the cycle after another first beat is not looked up, which keeps one-beat responses from taking every read cycle. Every index is therefore revisited within::
 
-   2 x 128 x (NUM_BANKS + 1) = 1,280 cycles at four banks, 1,792 at six
+   3 x 128 x (NUM_BANKS + 1) = 1,920 cycles at four banks
 
-and the timeout is clamped to 2^15 - 2,048 = 30,720 cycles. This leaves 256 cycles beyond the six-bank bound for timeouts that wait for room in the event queue.
+and the timeout is clamped to 2^15 - 2,048 = 30,720 cycles, which leaves 128 cycles beyond the four-bank bound for timeouts that wait for room in the event queue. Five or six banks would need the clamp lowered to 2^15 - 2,304 or 2^15 - 2,688.
+
+Two timing facts keep a decision acting on the entry that its read found. A bank cleared at edge E can be written again at E + 1 at the earliest, because the free-bank choice reads the valid bits of the cycle before, and the decision edge is exactly one cycle after the snapshot edge. A stage added between the snapshot and the decision would need an entry tag.
 
 The beats of a response are contiguous. scb_crc32 computes the data term of a beat in one cycle and folds it into the state in the next. A two-deep context queue holds matches whose signature is still running. Contexts and final signatures carry a response number, so a context pairs only with the signature of the same response. An open-response flag gives every framing break the outcome that Interface defines.
 
