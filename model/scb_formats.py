@@ -44,7 +44,8 @@ ACCESSES = 3
 
 
 def revisit_bound(num_banks=NUM_BANKS):
-    return 2 * BANK_DEPTH * (num_banks + 1)
+    # steps of up to three cycles, at most NUM_BANKS + 1 of them at each index
+    return 3 * BANK_DEPTH * (num_banks + 1)
 
 
 def crc_shift(state, value, width, polynomial, crc_width):
@@ -101,13 +102,14 @@ def key_address(key):
     return key >> 12
 
 
-def exp_header(key, resp, length, direction):
-    return (key & ((1 << 52) - 1)) | ((resp & 3) << 52) | ((length & 0xFF) << 54) | ((direction & 1) << 62)
+def exp_header(key, resp, length, direction, reserved=0):
+    return ((key & ((1 << 52) - 1)) | ((resp & 3) << 52) | ((length & 0xFF) << 54) | ((direction & 1) << 62)
+            | ((reserved & 0x1FF) << 63))
 
 
-def obs_header(key, resp, direction, first, last):
+def obs_header(key, resp, direction, first, last, reserved=0):
     return ((key & ((1 << 52) - 1)) | ((resp & 3) << 52) | ((direction & 1) << 54)
-            | ((first & 1) << 55) | ((last & 1) << 56))
+            | ((first & 1) << 55) | ((last & 1) << 56) | ((reserved & 0x7F) << 57))
 
 
 def parse_exp_header(header):

@@ -21,9 +21,7 @@ class Timing:
     # "min", "max" or "spread": where in its window a timeout is decided
     timeout_placement: str = "spread"
     # expected-stream buffering ahead of I1 (top slice and skid buffer)
-    front_capacity: int = 4
-    # extra edges before exp_ready returns after a core reset
-    reset_ready_delay: int = 1
+    front_capacity: int = 3
     # edges between a register access leaving the ring node and its effect, and ring round trip
     ring_effect: int = 60
     ring_done: int = 150
@@ -51,11 +49,12 @@ class Insert:
     header: int
     signature: int
     offer_edge: int
+    deadline: int = None
     accept_edge: int = None
     i1_edge: int = None
     i2_edge: int = None
     write_edge: int = None
-    fate: str = "pending"      # pending, written, discarded, lost
+    fate: str = "pending"      # pending, written, discarded, lost, withdrawn
     entry: Entry = None
     freed_by: str = None
     freed_edge: int = None
@@ -133,6 +132,7 @@ class ChannelModel:
     def reset_state(self, edge):
         self.enable = 0
         self.enable_since = edge
+        self.rebuild_start = edge
         self.rebuild_end = edge
         self.polynomial = DEFAULT_POLYNOMIAL
         self.timeout = DEFAULT_TIMEOUT
@@ -143,6 +143,7 @@ class ChannelModel:
         self.response = None
         self.last_first_edge = None
         self.lookups = {}
+        self.framings = {}
         self.checks = []
         self.timeouts = {}
         self.ready_from = edge
@@ -154,15 +155,16 @@ class ChannelModel:
     def push(self, edge, item):
         self.inputs.setdefault(edge, []).append(item)
 
-    def offer(self, edge, header, signature):
+    def offer(self, edge, header, signature, deadline=None):
         number = len(self.inserts)
-        insert = Insert(number, header, signature, edge)
+        insert = Insert(number, header, signature, edge, deadline)
         self.inserts.append(insert)
         self.push(edge, ("offer", insert))
         return insert
 
     def beat(self, edge, header, beat):
-        self.push(edge, ("beat", header, beat))
+        # the top's port register puts the beat at the channel's ports one edge later
+        self.push(edge + 1, ("beat", header, beat, edge))
 
     def register(self, edge, write, index, data, reply):
         self.push(edge, ("register", write, index, data, reply))
@@ -172,11 +174,12 @@ class ChannelModel:
 
     # derived state
 
-    def effective(self, edge):
-        return self.enable and edge >= self.rebuild_end
-
     def rebuilding(self, edge):
-        return edge < self.rebuild_end
+        # in the cycle after this edge
+        return self.rebuild_start <= edge < self.rebuild_end
+
+    def effective(self, edge):
+        return bool(self.enable) and not self.rebuilding(edge)
 
     def live_entries(self):
         for bank in range(self.num_banks):
@@ -191,10 +194,11 @@ class ChannelModel:
                    and (insert.i1_edge is None or insert.i1_edge > edge))
 
     def status_bits(self, edge):
-        # the skid buffer is full once two inserts wait behind a held I1 and I2
+        # the skid buffer is full once two inserts wait behind a held I2
         behind = sum(1 for insert in self.pipeline if insert.i2_edge is None and insert.accept_edge < edge)
-        held = bool(self.pipeline) and (self.pipeline[0].i2_edge is not None or not self.effective(edge))
-        backpressure = int(held and behind >= 3)
+        in_i2 = any(insert.i2_edge is not None for insert in self.pipeline)
+        held = in_i2 or not self.effective(edge)
+        backpressure = int(held and behind >= 2)
         open_response = int(self.response is not None and not self.response.closed)
         return {"enabled": int(self.effective(edge)), "rebuild": int(self.rebuilding(edge)),
                 "backpressure": backpressure, "response_open": open_response,
@@ -206,6 +210,7 @@ class ChannelModel:
     def next_edge(self, limit):
         candidates = [edge for edge in self.inputs if edge < limit]
         candidates += [edge for edge in self.lookups if edge < limit]
+        candidates += [edge for edge in self.framings if edge < limit]
         candidates += [check[0] for check in self.checks if check[0] < limit]
         candidates += [edge for edge in self.timeouts if edge < limit]
         if self.pipeline or any(insert.accept_edge is None for insert in self.offered):
@@ -244,9 +249,14 @@ class ChannelModel:
                     elif item[0] == "register":
                         item[4](None)
                 self.lookups.clear()
+                self.framings.clear()
                 self.checks.clear()
                 self.timeouts.clear()
+                self.withdraw(edge)
                 return
+
+        # the hash stage takes an insert only if the channel was enabled in the cycle before
+        prior = self.effective(edge - 1)
 
         # insert choice from the valid bits before this edge
         writer = None
@@ -262,6 +272,10 @@ class ChannelModel:
         lookup = self.lookups.pop(edge, None)
         if lookup is not None:
             self.decide(edge, lookup)
+        framing = self.framings.pop(edge, None)
+        if framing is not None:
+            self.counters[UNMATCHED] += 1
+            self.produce(edge, PRIORITY_FRAMING, (edge, edge), **framing)
 
         # timeouts
         expired = self.timeouts.pop(edge, [])
@@ -288,11 +302,11 @@ class ChannelModel:
             self.counters[INSERTS] += 1
             self.schedule_timeout(entry)
 
-        self.move_pipeline(edge)
+        self.move_pipeline(edge, prior)
 
         for item in inputs:
             if item[0] == "beat":
-                self.observe(edge, item[1], item[2])
+                self.observe(item[3], item[1], item[2])
 
         for check in [check for check in self.checks if check[0] == edge]:
             self.checks.remove(check)
@@ -311,19 +325,19 @@ class ChannelModel:
         self.offered = offered
         self.in_reset = True
         self.release_edge = release_edge
-        self.ready_from = release_edge + 3 + self.timing.reset_ready_delay
+        # exp_ready first rises after edge k + 2
+        self.ready_from = release_edge + 3
 
-    def move_pipeline(self, edge):
-        # I1 -> I2, then the skid buffer -> I1
+    def move_pipeline(self, edge, prior):
+        # I1 -> I2 while enabled, then the skid buffer -> I1
         for position, insert in enumerate(self.pipeline):
             if insert.i1_edge is not None and insert.i2_edge is None and insert.i1_edge < edge:
                 ahead = self.pipeline[position - 1] if position > 0 else None
-                if ahead is None or ahead.write_edge is not None:
-                    if not self.rebuilding(edge):
-                        insert.i2_edge = edge
+                if (ahead is None or ahead.write_edge is not None) and prior:
+                    insert.i2_edge = edge
                 break
         in_i1 = any(insert.i1_edge is not None and insert.i2_edge is None for insert in self.pipeline)
-        if in_i1 or not self.effective(edge):
+        if in_i1:
             return
         for insert in self.pipeline:
             if insert.i1_edge is None:
@@ -331,7 +345,14 @@ class ChannelModel:
                     insert.i1_edge = edge
                 break
 
+    def withdraw(self, edge):
+        for insert in self.offered:
+            if insert.accept_edge is None and insert.deadline is not None and edge > insert.deadline:
+                insert.fate = "withdrawn"
+        self.offered = [insert for insert in self.offered if insert.fate != "withdrawn"]
+
     def accept(self, edge):
+        self.withdraw(edge)
         waiting = [insert for insert in self.offered if insert.accept_edge is None]
         if not waiting or edge < self.ready_from:
             return
@@ -401,7 +422,7 @@ class ChannelModel:
                          count=entry.length, resp=entry.resp, direction=entry.direction, key=entry.key,
                          insert_number=entry.insert_number, timeout=self.timeout)
 
-    def clear_all(self, edge, writer, hash_stages):
+    def clear_all(self, edge, writer, hash_stage):
         for bank in range(self.num_banks):
             self.banks[bank] = [None] * BANK_DEPTH
             for index in range(BANK_DEPTH):
@@ -410,15 +431,29 @@ class ChannelModel:
         discarded = []
         if writer is not None:
             discarded.append(writer[0])
-        if hash_stages:
-            for insert in self.pipeline:
-                if insert.i1_edge is not None and insert.i1_edge <= edge and insert not in discarded:
-                    discarded.append(insert)
+        # a polynomial write also drops the insert waiting in I2 for a free bank
+        if hash_stage and self.pipeline:
+            head = self.pipeline[0]
+            if head.i2_edge is not None and head.i2_edge < edge and head not in discarded:
+                discarded.append(head)
         for insert in discarded:
             insert.fate = "discarded"
             self.pipeline.remove(insert)
             self.counters[DISCARDS] += 1
         return None
+
+    def disable(self, edge):
+        # undecided lookups and framing records are dropped, and so is the open response
+        for decision in [decision for decision in self.lookups if decision > edge]:
+            del self.lookups[decision]
+        for decision in [decision for decision in self.framings if decision > edge]:
+            del self.framings[decision]
+        if self.response is not None and not self.response.closed:
+            self.response.discarded = True
+            self.response.closed = True
+            self.checks = [check for check in self.checks if check[1] is not self.response]
+        self.response = None
+        self.last_first_edge = None
 
     def access(self, edge, item, writer):
         _, write, index, data, reply = item
@@ -428,22 +463,18 @@ class ChannelModel:
         if index == CONTROL:
             enable = data & 1
             if enable != self.enable:
+                if not enable and self.effective(edge - 1):
+                    self.disable(edge)
                 self.enable = enable
                 self.enable_since = edge
-                if not enable and self.response is not None and not self.response.closed:
-                    self.response.discarded = True
-                    self.response.closed = True
-                    self.checks = [check for check in self.checks if check[1] is not self.response]
-                    self.response = None
-                if not enable:
-                    self.last_first_edge = None
         elif index == COMMAND:
             if data & 1 and not self.enable:
-                writer = self.clear_all(edge, writer, hash_stages=False)
+                writer = self.clear_all(edge, writer, hash_stage=False)
         elif index == POLYNOMIAL:
             if not self.enable:
                 self.polynomial = data & 0xFFFF
-                writer = self.clear_all(edge, writer, hash_stages=True)
+                writer = self.clear_all(edge, writer, hash_stage=True)
+                self.rebuild_start = edge
                 self.rebuild_end = edge + REBUILD_CYCLES
         elif index == TIMEOUT:
             self.timeout = clamp_timeout(data)
@@ -468,10 +499,10 @@ class ChannelModel:
             return self.counters[index]
         return 0
 
-    # observed stream
+    # observed stream, handled at the edge after the beat's pin edge
 
     def observe(self, edge, header, beat):
-        if not self.effective(edge):
+        if not self.effective(edge + 1):
             return
         fields = parse_obs_header(header)
         if fields["first"]:
@@ -484,11 +515,9 @@ class ChannelModel:
             self.response = response
             if framing:
                 # a framing record enters the queue at the decision edge its beat would have had
-                self.counters[UNMATCHED] += 1
                 produced = edge + 4
-                self.produce(produced, PRIORITY_FRAMING, (produced, produced), kind=KIND_UNMATCHED,
-                             framing=1, time=produced, resp=fields["resp"], direction=fields["direction"],
-                             key=fields["key"], origin=edge)
+                self.framings[produced] = dict(kind=KIND_UNMATCHED, framing=1, time=produced, resp=fields["resp"],
+                                               direction=fields["direction"], key=fields["key"], origin=edge)
             else:
                 response.first_resp = fields["resp"]
                 response.first_direction = fields["direction"]
@@ -532,9 +561,10 @@ class ChannelModel:
             self.counters[MATCHES] += 1
             return
         self.counters[MISMATCHES] += 1
+        # the beat count saturates at 255
         self.produce(edge, PRIORITY_CHECK, self.check_window(response), kind=KIND_MISMATCH, sig_bad=sig_bad,
                      resp_bad=resp_bad, len_bad=len_bad, time=entry.write_edge,
-                     signature=response.signature, count=response.count, resp=response.resp,
+                     signature=response.signature, count=min(response.count, 255), resp=response.resp,
                      direction=response.direction, key=response.key, insert_number=entry.insert_number)
 
 
@@ -549,7 +579,8 @@ class TopModel:
     def reset(self, assert_edge, release_edge):
         self.scratch = 0
         self.accesses = 0
-        self.reset_until = release_edge + 2
+        # the ring side may answer with the error flag until five ring_clk cycles after edge k + 2
+        self.reset_until = release_edge + 2 + 5 * 10
         for channel in self.channels:
             channel.reset(assert_edge, release_edge)
 

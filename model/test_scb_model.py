@@ -5,8 +5,9 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from scb_formats import (  # noqa: E402
     SIGNATURE_POLYNOMIAL, crc_shift, key_hash, bank_indices, fold_index, make_key, exp_header, obs_header,
-    pack_record, unpack_record, response_signature, clamp_timeout, ring_packet, RING_READ, RING_WRITE,
-    RING_RESPONSE, KIND_MISMATCH, KIND_UNMATCHED, KIND_TIMEOUT, TIMEOUT, MATCHES, INSERTS, UNMATCHED,
+    pack_record, unpack_record, response_signature, clamp_timeout, ring_packet, revisit_bound, RING_READ,
+    RING_WRITE, RING_RESPONSE, KIND_MISMATCH, KIND_UNMATCHED, KIND_TIMEOUT, CONTROL, POLYNOMIAL, TIMEOUT, MATCHES,
+    INSERTS, UNMATCHED, DISCARDS, BEAT_DROPS, TIMEOUTS,
 )
 from scb_model import ChannelModel, Timing, TopModel  # noqa: E402
 
@@ -155,6 +156,80 @@ def test_timeout_at_the_earliest():
     assert record.signature == 0xABCD and record.count == 3 and record.resp == 1
 
 
+# a polynomial write drops the fifth copy waiting in I2 and keeps the insert behind it
+
+def test_polynomial_write_discards_only_i2():
+    channel = enabled_channel()
+    key = make_key(6, 6)
+    for edge in range(10, 15):
+        channel.offer(edge, exp_header(key, 0, 2, 1), 0)
+    behind = channel.offer(15, exp_header(make_key(8, 8), 0, 2, 1), 0)
+    channel.register(40, True, CONTROL, 0, lambda value: None)
+    channel.register(45, True, POLYNOMIAL, 0x8005, lambda value: None)
+    channel.register(50, True, CONTROL, 1, lambda value: None)
+    channel.advance(200)
+    assert [insert.fate for insert in channel.inserts[:5]] == ["written"] * 4 + ["discarded"]
+    assert channel.counters[DISCARDS] == 1
+    assert behind.fate == "written" and behind.write_edge == 45 + 52 + 2
+    assert channel.counters[INSERTS] == 5
+
+
+# disabling at edge 32 drops the lookup of a first beat at 30 (decision 34), and the entry later times out
+
+def test_disable_drops_undecided_lookup():
+    channel = ChannelModel(0, Timing(timeout_placement="min"))
+    channel.register(2, True, TIMEOUT, 100, lambda value: None)
+    channel.register(3, True, CONTROL, 1, lambda value: None)
+    key = make_key(9, 1)
+    channel.offer(10, exp_header(key, 0, 2, 1), 0)
+    response(channel, 30, key, [1, 2])
+    channel.register(32, True, CONTROL, 0, lambda value: None)
+    channel.advance(300)
+    assert [record.kind for record in channel.records] == [KIND_TIMEOUT]
+    assert channel.counters[MATCHES] == 0 and channel.counters[TIMEOUTS] == 1
+
+
+# a beat sampled at the channel's ports on the enable edge is taken, one sampled before it is not
+
+def test_beats_follow_the_enable_edge():
+    channel = ChannelModel(0, Timing())
+    channel.register(20, True, CONTROL, 1, lambda value: None)
+    channel.beat(18, obs_header(make_key(1, 2), 0, 1, 0, 0), 0)
+    channel.beat(19, obs_header(make_key(1, 2), 0, 1, 0, 0), 0)
+    channel.advance(40)
+    assert channel.counters[BEAT_DROPS] == 1
+
+
+# more than 255 beats fail on the count, which reads 255
+
+def test_beat_count_saturates():
+    channel = enabled_channel()
+    key = make_key(4, 4)
+    beats = list(range(300))
+    channel.offer(10, exp_header(key, 0, 255, 1), response_signature(beats))
+    response(channel, 20, key, beats)
+    channel.advance(400)
+    record = channel.records[0]
+    assert record.kind == KIND_MISMATCH and record.len_bad == 1 and record.sig_bad == 0 and record.count == 255
+
+
+# an unmatched record reports the first beat's response code and direction
+
+def test_unmatched_reports_the_first_beat():
+    channel = enabled_channel()
+    key = make_key(3, 9)
+    channel.beat(20, obs_header(key, 2, 0, 1, 0), 1)
+    channel.beat(21, obs_header(key, 1, 1, 0, 1), 2)
+    channel.advance(60)
+    record = channel.records[0]
+    assert record.kind == KIND_UNMATCHED and record.resp == 2 and record.direction == 0
+
+
+def test_revisit_bound():
+    assert revisit_bound() == 1920
+    assert revisit_bound() + 30720 < 32768
+
+
 def test_ring_packets():
     top = TopModel(Timing())
     replies = []
@@ -172,7 +247,15 @@ def test_ring_packets():
 
 
 if __name__ == "__main__":
-    tests = [value for name, value in sorted(globals().items()) if name.startswith("test_")]
-    for test in tests:
-        test()
-    print(f"{len(tests)} passed, 0 failed")
+    passed = failed = 0
+    for name, test in sorted(globals().items()):
+        if not name.startswith("test_"):
+            continue
+        try:
+            test()
+            passed += 1
+        except Exception as error:
+            failed += 1
+            print(f"FAIL {name}: {type(error).__name__} {error}")
+    print(f"{passed} passed, {failed} failed")
+    sys.exit(1 if failed else 0)

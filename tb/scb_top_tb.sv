@@ -5,7 +5,7 @@ module scb_top_tb;
   localparam int EVENT_MAX = 40000;
   localparam int RECORD_MAX = 12000;
   localparam int INSERT_MAX = 4096;
-  localparam int FIFO_DEPTH = 1024;
+  localparam int FIFO_DEPTH = 2048;
   localparam int RING_FIFO_DEPTH = 512;
   localparam int SEGMENT_MAX = 256;
   localparam int CHECK_MAX = 64;
@@ -21,6 +21,12 @@ module scb_top_tb;
   localparam int EVENT_STATUS_CHANGE = 8;
   localparam int EVENT_MARK = 9;
   localparam int EVENT_END = 10;
+  localparam int EVENT_PROBE = 11;
+
+  localparam int PROBE_REFILL = 1;
+  localparam int PROBE_TRIPLE = 2;
+  localparam int PROBE_ROUND_ROBIN = 3;
+  localparam int PROBE_MAX = 32;
 
   localparam int CHECK_EXACT = 0;
   localparam int CHECK_EITHER = 1;
@@ -43,8 +49,9 @@ module scb_top_tb;
   localparam int DECISION_BOUND = 7;
   localparam int TIMESTAMP_SLACK = 0;
   localparam int QUEUE_TO_PINS = 6;
-  // entries at one index that expire together leave in consecutive scanner steps
-  localparam int CLUSTER_SPREAD = 48;
+  localparam int REBUILD_CYCLES = 52;
+  // a change of the effective enable at edge E is seen at status_enabled at the negedge after E + 2
+  localparam int ENABLE_TO_STATUS = 3;
   localparam int FORWARD_LATENCY = 5;
   localparam int RESPONSE_LATENCY = 9;
   localparam int ERROR_LATENCY = 6;
@@ -152,10 +159,14 @@ module scb_top_tb;
   logic [31:0]  fifo_signature [8][FIFO_DEPTH];
   bit           fifo_exact [8][FIFO_DEPTH];
   longint       fifo_offer [8][FIFO_DEPTH];
+  longint       fifo_deadline [8][FIFO_DEPTH];
   int           fifo_head [8];
   int           fifo_tail [8];
 
-  // inserts
+  // inserts; an accept edge of -1 is not yet known, -2 a withdrawn insert
+  logic [71:0]  insert_header [8][INSERT_MAX];
+  logic [31:0]  insert_signature [8][INSERT_MAX];
+  bit           insert_once [8][INSERT_MAX];
   longint       accept_edge [8][INSERT_MAX];
   int           accept_epoch [8][INSERT_MAX];
   int           write_mode [8][INSERT_MAX];
@@ -181,12 +192,58 @@ module scb_top_tb;
   // time fields
   longint       time_origin;
   int           decisions_checked;
-  longint       cluster_first [256];
+  longint       cluster_last [256];
+
+  // arrivals, for anchored beats and for telling the queue-entry edge of a record
+  longint       arrival_of [logic [54:0]];
+  int           anchored [$];
+  longint       last_taken;
+  int           taken_run;
+
+  // probes
+  int           probe_count;
+  int           probe_kind [PROBE_MAX];
+  int           probe_channel [PROBE_MAX];
+  logic [51:0]  probe_key [PROBE_MAX][3];
+  int           probe_timeout [PROBE_MAX];
+  int           probe_first [PROBE_MAX];
+  int           probe_refill [PROBE_MAX];
+  logic [31:0]  probe_first_signature [PROBE_MAX];
+  logic [31:0]  probe_refill_signature [PROBE_MAX];
+  logic [10:0]  probe_fields [PROBE_MAX];
+  longint       probe_lookup [PROBE_MAX];
+  longint       probe_origin [PROBE_MAX];
+  logic [127:0] probe_value [PROBE_MAX][4];
+  longint       probe_arrival [PROBE_MAX][4];
+  int           probe_wait [PROBE_MAX][4];
+  int           probe_seen [PROBE_MAX][4];
+  int           probe_between [PROBE_MAX];
+  bit           probe_crowded [PROBE_MAX];
+  int           probe_of [logic [54:0]];
+  int           once_of [logic [54:0]];
+  int           once_seen [logic [54:0]];
+  int           either_of [logic [54:0]];
+  int           round_robin_left [8];
+  int           round_robin_last;
+  bit           round_robin_active;
+  int           either_seen [logic [54:0]];
+  longint       either_lookup [logic [54:0]];
+  longint       enable_fall [8];
+  bit           enabled_before [8];
 
   // trace_ready
   int           trace_mode;
+  longint       ready_since;
   int           trace_threshold;
   logic [31:0]  trace_lfsr;
+
+  // status_enabled and status_rebuild, followed on every cycle from the ring accesses
+  bit           control_bit [8];
+  bit           control_known [8];
+  longint       status_free_until [8];
+  bit           poly_open [8];
+  longint       rebuild_rise [8];
+  bit           rebuild_seen [8];
 
   // status checks
   bit           check_active [CHECK_MAX];
@@ -233,8 +290,13 @@ module scb_top_tb;
   longint       ring_ready_edge;
   bit           ring_aborted;
   bit           ring_trigger_done;
+  int           ring_words;
+  int           side_op;
+  int           side_word;
+  bit           side_busy;
+  real          ring_request_time;
+  real          core_ready_time;
   longint       ring_rx_edge;
-  int           beat_drop_mask;
 
   // top register worlds: SCRATCH and ACCESSES as they may stand after races
   int           world_count;
@@ -296,8 +358,12 @@ module scb_top_tb;
       longint lower;
       n = write_computed[channel];
       write_known[channel][n] = 0;
-      if (accept_edge[channel][n] < 0) begin
+      if (accept_edge[channel][n] == -1) begin
         break;
+      end
+      if (accept_edge[channel][n] == -2) begin
+        write_computed[channel]++;
+        continue;
       end
       if (chain_valid[channel] && chain_epoch[channel] != accept_epoch[channel][n]) begin
         chain_valid[channel] = 0;
@@ -333,8 +399,12 @@ module scb_top_tb;
 
   // the time field of a record decided at an edge e of this epoch is e + time_origin, modulo 2^16
   function automatic bit time_fits(longint value, longint low, longint high);
+    return time_fits_at(value, low, high, time_origin);
+  endfunction
+
+  function automatic bit time_fits_at(longint value, longint low, longint high, longint origin);
     longint distance;
-    distance = (value - (low + time_origin)) & 64'hFFFF;
+    distance = (value - (low + origin)) & 64'hFFFF;
     return distance <= high - low;
   endfunction
 
@@ -346,7 +416,7 @@ module scb_top_tb;
 
   // insert time of a transfer at edge t is t - k, so the time field is the write edge (t + 3) minus k + 3
   function automatic void epoch_start(longint release_edge);
-    time_origin = -(release_edge + 3);
+    time_origin = -(release_edge + 5);
   endfunction
 
   // expected records
@@ -364,7 +434,8 @@ module scb_top_tb;
   endfunction
 
   // checks one expected record against a received one; commit applies its time constraints
-  function automatic bit record_match(int index, logic [127:0] value, longint arrival, bit commit, output string why);
+  function automatic bit record_match(int index, logic [127:0] value, longint arrival, int wait_edges, bit commit,
+                                      output string why);
     logic [127:0] expected;
     logic [127:0] mask;
     int mode;
@@ -396,21 +467,33 @@ module scb_top_tb;
         end else begin
           low = write;
           high = write;
-          if (records[index][282]) begin
+          // a timeout found outside its window is still this record, and fails on its timing alone
+          if (records[index][282] && commit) begin
             longint first_edge;
             longint last_edge;
             first_edge = write + longint'(records[index][415:384]);
             last_edge = write + longint'(records[index][447:416]);
             if (arrival < first_edge || arrival > last_edge) begin
-              why = $sformatf("timeout record arrived at edge %0d, outside [%0d, %0d] from its write at %0d",
-                              arrival, first_edge, last_edge, write);
-              return 0;
+              fail($sformatf("channel %0d timeout record of key %013h taken at edge %0d, outside [%0d, %0d] for its write at %0d",
+                             channel, value[127:76], arrival, first_edge, last_edge, write));
             end
           end
         end
       end
       default: ;
     endcase
+    // with trace_ready held high a record is taken six edges after it enters the queue, later only
+    // by the records taken on the edges just before it
+    if (commit && trace_mode == 1 && records[index][575:568] != 8'hFF && !record_droppable(index)) begin
+      longint first_edge;
+      longint last_edge;
+      first_edge = segment_edge(int'(records[index][511:500]), longint'(records[index][543:512]));
+      last_edge = first_edge + longint'(records[index][575:568]);
+      if (ready_since <= first_edge && arrival > last_edge + QUEUE_TO_PINS + wait_edges) begin
+        fail($sformatf("channel %0d record of key %013h taken at edge %0d, expected by %0d (queue entry by edge %0d, %0d records taken just before it)",
+                       channel, value[127:76], arrival, last_edge + QUEUE_TO_PINS + wait_edges, last_edge, wait_edges));
+      end
+    end
     if (arrival < segment_edge(int'(records[index][511:500]), longint'(records[index][543:512])) + QUEUE_TO_PINS) begin
       why = $sformatf("record taken at edge %0d, before it could have passed the queue (earliest %0d)", arrival,
                       segment_edge(int'(records[index][511:500]), longint'(records[index][543:512])) + QUEUE_TO_PINS);
@@ -421,15 +504,18 @@ module scb_top_tb;
                       16'(low + time_origin));
       return 0;
     end
-    if (records[index][551:544] != 0) begin
+    // entries that expired together at one index leave in consecutive scanner steps
+    if (records[index][551:544] != 0 && commit) begin
       int cluster;
       cluster = int'(records[index][551:544]);
-      if (cluster_first[cluster] >= 0 && arrival - cluster_first[cluster] > CLUSTER_SPREAD) begin
-        why = $sformatf("timeout arrived %0d edges after the first of entries that expired together",
-                        arrival - cluster_first[cluster]);
-        return 0;
+      if (cluster_last[cluster] >= 0 && arrival - cluster_last[cluster] > longint'(records[index][567:552])) begin
+        longint write;
+        void'(insert_write(channel, int'(records[index][383:368]), write));
+        fail($sformatf("channel %0d timeout of key %013h (written at edge %0d, expired from edge %0d) taken at edge %0d, %0d edges after the one before it of entries that expired together at one index, more than %0d",
+                       channel, value[127:76], write, write + longint'(records[index][415:384]), arrival,
+                       arrival - cluster_last[cluster], records[index][567:552]));
       end
-      if (commit && cluster_first[cluster] < 0) cluster_first[cluster] = arrival;
+      cluster_last[cluster] = arrival;
     end
     if (commit && records[index][496]) begin
       longint decision;
@@ -455,13 +541,350 @@ module scb_top_tb;
     end
   endtask
 
+  // probes
+
+  task automatic refill_record(int probe, logic [127:0] value, longint arrival, int wait_edges);
+    int slot;
+    if (value[1:0] == 2 && value[63:32] == probe_first_signature[probe]) slot = 0;
+    else if (value[1:0] == 2 && value[63:32] == probe_refill_signature[probe]) slot = 1;
+    else if (value[1:0] == 1 && !value[5]) slot = 2;
+    else if (value[1:0] == 0) slot = 3;
+    else begin
+      fail($sformatf("channel %0d refill case: record that no outcome allows: %s", probe_channel[probe], record_text(value)));
+      return;
+    end
+    probe_seen[probe][slot]++;
+    if (probe_seen[probe][slot] > 1) begin
+      fail($sformatf("channel %0d refill case: a second record of one entry or lookup: %s", probe_channel[probe],
+                     record_text(value)));
+    end
+    probe_value[probe][slot] = value;
+    probe_arrival[probe][slot] = arrival;
+    probe_wait[probe][slot] = wait_edges;
+  endtask
+
+  // the fields of an entry's timeout record, its time aside
+  function automatic logic [127:0] timeout_fields(logic [71:0] header, logic [31:0] signature);
+    return {header[51:0], 1'b0, header[62], header[53:52], header[61:54], signature, 16'h0, 16'h2};
+  endfunction
+
+  // every field but the time and the channel
+  localparam logic [127:0] FIELD_MASK = ~((128'hFFFF << 16) | (128'h7 << 6));
+
+  task automatic once_record(int channel, int number, logic [127:0] value);
+    logic [54:0] key;
+    key = {3'(channel), value[127:76]};
+    if (accept_edge[channel][number] < 0) begin
+      fail($sformatf("channel %0d record of an insert that was never taken: %s", channel, record_text(value)));
+      return;
+    end
+    once_seen[key] = once_seen.exists(key) ? once_seen[key] + 1 : 1;
+    if (once_seen[key] > 1) fail($sformatf("channel %0d second record of one entry: %s", channel, record_text(value)));
+    if ((value & FIELD_MASK) != (timeout_fields(insert_header[channel][number], insert_signature[channel][number])
+                                & FIELD_MASK)) begin
+      fail($sformatf("channel %0d record %s, expected the timeout of insert %0d: %s", channel, record_text(value),
+                     number, record_text(timeout_fields(insert_header[channel][number],
+                                                        insert_signature[channel][number]), 0)));
+    end
+  endtask
+
+  task automatic triple_record(int channel, logic [127:0] value, longint arrival);
+    for (int probe = 0; probe < probe_count; probe++) begin
+      int slot;
+      if (probe_kind[probe] != PROBE_TRIPLE || probe_seen[probe][2] != 0) continue;
+      // a record of another channel in between may have delayed these at the export
+      if (probe_channel[probe] != channel) begin
+        if (probe_seen[probe][0] != 0 || probe_seen[probe][1] != 0) probe_crowded[probe] = 1;
+        continue;
+      end
+      slot = -1;
+      if (value[127:76] == probe_key[probe][0] && value[1:0] == 1 && !value[5]) slot = 0;
+      if (value[127:76] == probe_key[probe][1] && value[1:0] == 0) slot = 1;
+      if (value[127:76] == probe_key[probe][2] && value[1:0] == 1 && value[5]) slot = 2;
+      if (slot < 0 && (probe_seen[probe][0] != 0 || probe_seen[probe][1] != 0)) begin
+        if (value[1:0] == 2 && probe_seen[probe][0] != 0 && probe_seen[probe][1] != 0) begin
+          probe_between[probe]++;
+          probe_arrival[probe][3] = arrival;
+        end else begin
+          fail($sformatf("channel %0d record inside the three-record case: %s", channel, record_text(value)));
+        end
+      end
+      if (slot >= 0) begin
+        probe_seen[probe][slot]++;
+        probe_arrival[probe][slot] = arrival;
+      end
+    end
+  endtask
+
+  // while records wait on several channels, the next one comes from the first channel after the last
+  // one served that still has records
+  task automatic round_robin_record(int channel);
+    bit left;
+    if (round_robin_last >= 0) begin
+      int expected;
+      expected = -1;
+      for (int step = 1; step <= 8 && expected < 0; step++) begin
+        if (round_robin_left[(round_robin_last + step) % 8] > 0) expected = (round_robin_last + step) % 8;
+      end
+      if (channel != expected) begin
+        fail($sformatf("round-robin export: channel %0d served after channel %0d, expected channel %0d", channel,
+                       round_robin_last, expected));
+      end
+    end
+    if (round_robin_left[channel] == 0) fail($sformatf("round-robin export: record of channel %0d, which had none waiting", channel));
+    else round_robin_left[channel]--;
+    round_robin_last = channel;
+    left = 0;
+    for (int source = 0; source < 8; source++) if (round_robin_left[source] > 0) left = 1;
+    round_robin_active = left;
+  endtask
+
+  // decision edges of a record taken at edge a: a - 6 when nothing was ahead of it, earlier by at
+  // most the run of records taken on the edges just before
+  function automatic longint queue_high(int probe, int slot);
+    return probe_arrival[probe][slot] - QUEUE_TO_PINS;
+  endfunction
+
+  function automatic longint queue_low(int probe, int slot);
+    return probe_arrival[probe][slot] - QUEUE_TO_PINS - probe_wait[probe][slot];
+  endfunction
+
+  function automatic logic [127:0] refill_expected(int probe, int slot);
+    logic [71:0] header;
+    logic [127:0] value;
+    header = {9'd0, probe_fields[probe][10], probe_fields[probe][9:2], probe_fields[probe][1:0], probe_key[probe][0]};
+    case (slot)
+      0: value = timeout_fields(header, probe_first_signature[probe]);
+      1: value = timeout_fields(header, probe_refill_signature[probe]);
+      2: value = {probe_key[probe][0], 1'b0, probe_fields[probe][10], probe_fields[probe][1:0], 8'd0, 32'd0, 16'd0,
+                  16'h1};
+      default: value = {probe_key[probe][0], 1'b0, probe_fields[probe][10], probe_fields[probe][1:0],
+                        probe_fields[probe][9:2], probe_first_signature[probe], 16'd0, 16'h4};
+    endcase
+    return value;
+  endfunction
+
+  int refill_window_hits;
+  int triples_seen;
+
+  task automatic refill_judge(int probe);
+    int channel;
+    longint lookup;
+    longint first_write;
+    longint refill_write_low;
+    longint refill_write_high;
+    int outcome;
+    string seen;
+    channel = probe_channel[probe];
+    lookup = probe_lookup[probe];
+    seen = $sformatf("%0d%0d%0d%0d", probe_seen[probe][0], probe_seen[probe][1], probe_seen[probe][2],
+                     probe_seen[probe][3]);
+    if (lookup < 0) begin
+      fail($sformatf("channel %0d refill case: its lookup was never driven", channel));
+      return;
+    end
+    if (!insert_write(channel, probe_first[probe], first_write)) begin
+      fail($sformatf("channel %0d refill case: write edge of the first entry unknown", channel));
+      return;
+    end
+    for (int slot = 0; slot < 4; slot++) begin
+      if (probe_seen[probe][slot] != 0
+          && (probe_value[probe][slot] & FIELD_MASK) != (refill_expected(probe, slot) & FIELD_MASK)) begin
+        fail($sformatf("channel %0d refill case: %s, expected %s", channel, record_text(probe_value[probe][slot]),
+                       record_text(refill_expected(probe, slot), 0)));
+      end
+    end
+    if (probe_seen[probe][2] != 0 && !time_fits_at(longint'(probe_value[probe][2][31:16]), lookup + 4, lookup + 4, probe_origin[probe])) begin
+      fail($sformatf("channel %0d refill case: unmatched record time %04h, expected the decision edge %0d", channel,
+                     probe_value[probe][2][31:16], lookup + 4));
+    end
+    if (probe_seen[probe][0] != 0) begin
+      if (queue_high(probe, 0) < first_write + probe_timeout[probe] + 1) begin
+        fail($sformatf("channel %0d refill case: first entry timed out by edge %0d, before it expired at %0d", channel,
+                       queue_high(probe, 0), first_write + probe_timeout[probe] + 1));
+      end
+      if (!time_fits_at(longint'(probe_value[probe][0][31:16]), first_write, first_write, probe_origin[probe])) begin
+        fail($sformatf("channel %0d refill case: timeout record time %04h, expected the write edge %0d", channel,
+                       probe_value[probe][0][31:16], first_write));
+      end
+    end
+
+    // the outcome, and the write edge of the waiting insert that it implies
+    outcome = 0;
+    if (seen == "0100") begin
+      outcome = 1;
+      refill_write_low = lookup + 5;
+      refill_write_high = lookup + 5;
+    end else if (seen == "1001" && queue_low(probe, 0) <= lookup + 1) begin
+      outcome = 2;
+      refill_write_low = queue_low(probe, 0) + 1;
+      refill_write_high = (queue_high(probe, 0) < lookup + 1 ? queue_high(probe, 0) : lookup + 1) + 1;
+    end else if (seen == "1110" && queue_low(probe, 0) <= lookup + 3 && queue_high(probe, 0) >= lookup + 2) begin
+      outcome = 3;
+      refill_write_low = queue_low(probe, 0) + 1;
+      refill_write_high = queue_high(probe, 0) + 1;
+      if (queue_low(probe, 0) == lookup + 3 && queue_high(probe, 0) == lookup + 3) refill_window_hits++;
+    end else if (seen == "1110" && queue_low(probe, 1) < lookup + 4) begin
+      outcome = 4;
+      refill_write_low = queue_low(probe, 0) + 1;
+      refill_write_high = queue_high(probe, 0) + 1;
+    end
+    $display("refill case channel %0d: lookup at edge %0d, first entry timed out at %s, outcome %0d", channel, lookup,
+             probe_seen[probe][0] != 0 ? $sformatf("edge %0d to %0d", queue_low(probe, 0), queue_high(probe, 0))
+                                       : "no edge", outcome);
+    if (outcome == 0) begin
+      fail($sformatf("channel %0d refill case: records %s (timeouts of the first and the waiting entry, unmatched, mismatch) fit no outcome for the lookup at edge %0d",
+                     channel, seen, lookup));
+      return;
+    end
+    for (int slot = 1; slot < 4; slot += 2) begin
+      if (probe_seen[probe][slot] != 0 && !time_fits_at(longint'(probe_value[probe][slot][31:16]), refill_write_low,
+                                                       refill_write_high, probe_origin[probe])) begin
+        fail($sformatf("channel %0d refill case: %s time %04h, expected the write edge of the waiting insert in [%0d, %0d]",
+                       channel, slot == 1 ? "timeout" : "mismatch", probe_value[probe][slot][31:16],
+                       refill_write_low, refill_write_high));
+      end
+    end
+    if (probe_seen[probe][1] != 0 && queue_high(probe, 1) < refill_write_low + probe_timeout[probe] + 1) begin
+      fail($sformatf("channel %0d refill case: waiting entry timed out by edge %0d, before it expired", channel,
+                     queue_high(probe, 1)));
+    end
+  endtask
+
+  task automatic triple_judge(int probe);
+    int channel;
+    longint lookup_arrival;
+    longint check_arrival;
+    longint framing_arrival;
+    channel = probe_channel[probe];
+    if (probe_seen[probe][0] != 1 || probe_seen[probe][1] != 1 || probe_seen[probe][2] != 1) begin
+      fail($sformatf("channel %0d three-record case: lookup, check and framing records seen %0d, %0d, %0d times",
+                     channel, probe_seen[probe][0], probe_seen[probe][1], probe_seen[probe][2]));
+      return;
+    end
+    lookup_arrival = probe_arrival[probe][0];
+    check_arrival = probe_arrival[probe][1];
+    framing_arrival = probe_arrival[probe][2];
+    if (probe_between[probe] > 1) begin
+      fail($sformatf("channel %0d three-record case: %0d timeouts between the check and framing records", channel,
+                     probe_between[probe]));
+    end
+    // the records leave the queue one a cycle, so with nothing else on the export they arrive on consecutive edges
+    if (!probe_crowded[probe]) begin
+      longint later;
+      later = check_arrival > lookup_arrival ? check_arrival : lookup_arrival;
+      if (check_arrival != lookup_arrival + 1 && check_arrival != lookup_arrival - 1) begin
+        fail($sformatf("channel %0d three-record case: check record at edge %0d, lookup record at %0d", channel,
+                       check_arrival, lookup_arrival));
+      end
+      if (framing_arrival != later + 1 + probe_between[probe]) begin
+        fail($sformatf("channel %0d three-record case: framing record at edge %0d, expected %0d", channel,
+                       framing_arrival, later + 1 + probe_between[probe]));
+      end
+      if (probe_between[probe] == 1 && probe_arrival[probe][3] != later + 1) begin
+        fail($sformatf("channel %0d three-record case: timeout at edge %0d, expected %0d", channel,
+                       probe_arrival[probe][3], later + 1));
+      end
+    end
+    $display("three-record case channel %0d: lookup, check, framing records at edges %0d, %0d, %0d, %0d timeout between",
+             channel, lookup_arrival, check_arrival, framing_arrival, probe_between[probe]);
+    if (check_arrival > lookup_arrival && probe_between[probe] == 1) triples_seen++;
+  endtask
+
+  task automatic probes_judge();
+    int refills;
+    int triples;
+    int dropped_lookups;
+    int decided_lookups;
+    refills = 0;
+    triples = 0;
+    for (int probe = 0; probe < probe_count; probe++) begin
+      if (probe_kind[probe] == PROBE_REFILL) begin
+        refills++;
+        refill_judge(probe);
+      end else if (probe_kind[probe] == PROBE_ROUND_ROBIN) begin
+        if (round_robin_active) fail("round-robin export: not every waiting record was taken");
+      end else begin
+        triples++;
+        triple_judge(probe);
+      end
+    end
+    if (refills != 0 && refill_window_hits == 0) begin
+      fail("refill case: no lookup read its entry on the edge before the refill was written, so the case did not reach its window");
+    end
+    if (triples != 0 && triples_seen == 0) begin
+      fail("three-record case: no cycle gave a check, a timeout and a framing record together");
+    end
+    // a lookup decided after the disable edge E is dropped and its entry later times out; one decided
+    // on or before E matches
+    dropped_lookups = 0;
+    decided_lookups = 0;
+    foreach (either_of[key]) begin
+      int channel;
+      bit dropped_lookup;
+      int seen;
+      channel = int'(key[54:52]);
+      if (enable_fall[channel] < 0) begin
+        fail($sformatf("channel %0d was never seen disabled, so its dropped lookups cannot be judged", channel));
+        break;
+      end
+      dropped_lookup = !either_lookup.exists(key) || either_lookup[key] + 4 > enable_fall[channel];
+      // the first beat reached the channel while it was enabled and the decision came after the disable
+      if (either_lookup.exists(key) && either_lookup[key] + 1 < enable_fall[channel] && dropped_lookup) dropped_lookups++;
+      if (!dropped_lookup) decided_lookups++;
+      seen = either_seen.exists(key) ? either_seen[key] : 0;
+      if (seen != int'(dropped_lookup)) begin
+        fail($sformatf("channel %0d key %013h with its first beat at edge %0d and the disable at edge %0d gave %0d timeout records, expected %0d",
+                       channel, key[51:0], either_lookup.exists(key) ? either_lookup[key] : -1, enable_fall[channel],
+                       seen, dropped_lookup));
+      end
+    end
+    if (either_of.size() != 0) begin
+      $display("disable case: %0d lookups decided before the disable, %0d dropped undecided", decided_lookups,
+               dropped_lookups);
+      if (dropped_lookups == 0 || decided_lookups == 0) fail("disable case: the disable did not fall inside the stream of lookups");
+    end
+    foreach (once_of[key]) begin
+      int channel;
+      int number;
+      channel = int'(key[54:52]);
+      number = once_of[key];
+      if (accept_edge[channel][number] >= 0 && !(once_seen.exists(key) && once_seen[key] == 1)) begin
+        fail($sformatf("channel %0d insert %0d of key %013h was taken and gave no timeout record", channel, number,
+                       key[51:0]));
+      end
+    end
+  endtask
+
   task automatic receive_record(logic [127:0] value, longint arrival);
     int channel;
     bit found;
     string why;
     string first_why;
+    int wait_edges;
+    logic [54:0] key;
     channel = int'(value[8:6]);
     received_count[channel]++;
+    key = {3'(channel), value[127:76]};
+    wait_edges = last_taken == arrival - 1 ? taken_run : 0;
+    taken_run = wait_edges + 1;
+    last_taken = arrival;
+    if (!arrival_of.exists(key)) arrival_of[key] = arrival;
+    triple_record(channel, value, arrival);
+    if (round_robin_active) round_robin_record(channel);
+    if (probe_of.exists(key)) begin
+      refill_record(probe_of[key], value, arrival, wait_edges);
+      return;
+    end
+    if (once_of.exists(key)) begin
+      once_record(channel, once_of[key], value);
+      return;
+    end
+    if (either_of.exists(key)) begin
+      either_seen[key] = either_seen.exists(key) ? either_seen[key] + 1 : 1;
+      once_record(channel, either_of[key], value);
+      return;
+    end
     found = 0;
     first_why = "";
     skip_settled(channel);
@@ -479,8 +902,8 @@ module scb_top_tb;
         int index;
         index = channel_list[channel][position];
         if (consumed[index] || dropped[index]) continue;
-        if (record_match(index, value, arrival, 0, why)) begin
-          void'(record_match(index, value, arrival, 1, why));
+        if (record_match(index, value, arrival, wait_edges, 0, why)) begin
+          void'(record_match(index, value, arrival, wait_edges, 1, why));
           consumed[index] = 1;
           found = 1;
           break;
@@ -600,6 +1023,35 @@ module scb_top_tb;
     fail("too many status checks open");
   endtask
 
+  // status_enabled and status_rebuild change only through a ring write to CONTROL or POLYNOMIAL of
+  // their channel, so outside those accesses they are fixed on every cycle
+  task automatic status_follow(longint at_edge);
+    for (int channel = 0; channel < 8; channel++) begin
+      if (!status_enabled[channel] && enabled_before[channel]) enable_fall[channel] = at_edge - ENABLE_TO_STATUS;
+      enabled_before[channel] = status_enabled[channel];
+      if (status_enabled[channel] && status_rebuild[channel]) begin
+        fail($sformatf("channel %0d status_enabled high during a rebuild", channel));
+      end
+      if (status_rebuild[channel] && !rebuild_seen[channel]) begin
+        rebuild_seen[channel] = 1;
+        rebuild_rise[channel] = at_edge;
+      end else if (!status_rebuild[channel] && rebuild_seen[channel]) begin
+        rebuild_seen[channel] = 0;
+        if (at_edge - rebuild_rise[channel] != REBUILD_CYCLES) begin
+          fail($sformatf("channel %0d status_rebuild high for %0d cycles, expected %0d", channel,
+                         at_edge - rebuild_rise[channel], REBUILD_CYCLES));
+        end
+      end
+      if (at_edge > status_free_until[channel] && control_known[channel]) begin
+        if (status_enabled[channel] != control_bit[channel] || status_rebuild[channel]) begin
+          fail($sformatf("channel %0d status_enabled %0d status_rebuild %0d, expected %0d and 0 with no access open",
+                         channel, status_enabled[channel], status_rebuild[channel], control_bit[channel]));
+          control_known[channel] = 0;
+        end
+      end
+    end
+  endtask
+
   task automatic run_checks(longint at_edge);
     for (int slot = 0; slot < CHECK_MAX; slot++) begin
       if (check_active[slot] && check_reference[slot] >= 0) begin
@@ -701,7 +1153,15 @@ module scb_top_tb;
     index = int'(sent[5:0]);
     write = (kind == 0);
     request_data = {sent[47:32], sent[63:48]};
-    raced = (ring_op_resets != core_resets) || events[op][256];
+    // the ring side may answer with the error flag until five ring_clk cycles after edge k + 2
+    raced = (ring_op_resets != core_resets) || ring_request_time <= core_ready_time;
+    if (write && hops == 0 && target < 8 && (index == 0 || index == 2)) begin
+      status_free_until[target] = edge_now + (index == 2 ? REBUILD_CYCLES + 8 : 4);
+      if (index == 0) begin
+        control_known[target] = responded && !ring_rx[1][0];
+        control_bit[target] = request_data[0];
+      end
+    end
     if (!responded) begin
       if (check != CHECK_NO_RESPONSE && !ring_aborted) begin
         fail($sformatf("ring request %04h %04h got no response", sent[15:0], sent[31:16]));
@@ -718,7 +1178,11 @@ module scb_top_tb;
     end
     data = {ring_rx[2], ring_rx[3]};
     error = ring_rx[1][0];
+    if (check == CHECK_NO_RESPONSE) begin
+      fail($sformatf("ring request %04h %04h answered, expected to be dropped", sent[15:0], sent[31:16]));
+    end
     if (check == CHECK_FORWARD) begin
+      for (int word = ring_words; word < 4; word++) ring_rx[word] = expected[16 * word +: 16];
       if ({ring_rx[3], ring_rx[2], ring_rx[1], ring_rx[0]} != expected) begin
         fail($sformatf("forwarded packet %04h %04h %04h %04h, expected %04h %04h %04h %04h",
                        ring_rx[0], ring_rx[1], ring_rx[2], ring_rx[3],
@@ -761,10 +1225,10 @@ module scb_top_tb;
       longint last_edge;
       first_edge = ring_sent_core[3] - TIMESTAMP_SLACK;
       last_edge = edge_now + TIMESTAMP_SLACK;
-      if (!time_fits(longint'(data[15:0]) - 2, first_edge, last_edge)) begin
+      if (!time_fits(longint'(data[15:0]) - 4, first_edge, last_edge)) begin
         fail($sformatf("TIMESTAMP %04h read between edges %0d and %0d, the counter held %04h to %04h",
-                       data[15:0], first_edge, last_edge, 16'(first_edge + time_origin + 2),
-                       16'(last_edge + time_origin + 2)));
+                       data[15:0], first_edge, last_edge, 16'(first_edge + time_origin + 4),
+                       16'(last_edge + time_origin + 4)));
       end
       if (data[31:16] != 0) fail($sformatf("TIMESTAMP upper bits %04h", data[31:16]));
     end else if (check == CHECK_BEAT_DROPS) begin
@@ -772,24 +1236,19 @@ module scb_top_tb;
       longint from;
       longint to;
       longint enabled;
-      int fits;
+      longint start;
+      longint count;
       channel = int'(events[op][271:264]);
       from = segment_edge(int'(events[op][319:304]), longint'(events[op][303:272]));
       to = segment_edge(int'(events[op][319:304]), longint'(events[op][351:320]));
       enabled = change_edge[channel][0];
-      fits = 0;
-      for (int lag = 0; lag < 8; lag++) begin
-        longint start;
-        longint count;
-        start = enabled - lag > from ? enabled - lag : from;
-        count = to >= start ? to - start + 1 : 0;
-        if (data == event_c(op) + count) fits |= (1 << lag);
-      end
-      if ((fits & beat_drop_mask) == 0) begin
-        fail($sformatf("channel %0d BEAT_DROPS %0d fits no fixed enable lag: beats at [%0d, %0d], status_enabled rose at %0d (lags so far %02h, now %02h)",
-                       channel, data, from, to, enabled, beat_drop_mask, fits));
-      end else begin
-        beat_drop_mask &= fits;
+      // status_enabled is seen high at the negedge after edge E + 2, and beats sampled at the pins
+      // from edge E - 1 on reach the channel's ports from edge E on and are taken
+      start = enabled - ENABLE_TO_STATUS - 1 > from ? enabled - ENABLE_TO_STATUS - 1 : from;
+      count = to >= start ? to - start + 1 : 0;
+      if (data != event_c(op) + count) begin
+        fail($sformatf("channel %0d BEAT_DROPS %0d, expected %0d: beats every edge of [%0d, %0d], status_enabled seen high at edge %0d",
+                       channel, data, event_c(op) + count, from, to, enabled));
       end
     end else if (check == CHECK_RECORD_DROPS) begin
       int channel;
@@ -897,12 +1356,14 @@ module scb_top_tb;
     if (!rst_n) begin
       if (!core_low_seen) begin
         core_low_seen <= 1;
+        core_ready_time = 1.0e18;
         core_fall_edge <= edge_now + 1;
         core_resets <= core_resets + 1;
       end
     end else if (core_low_seen) begin
       core_low_seen <= 0;
       core_release_edge <= edge_now + 1;
+      core_ready_time = $realtime + 2.0 * period_ns + 5.0 * RING_PERIOD_NS;
     end
   end
 
@@ -967,12 +1428,61 @@ module scb_top_tb;
     for (int channel = 0; channel < 8; channel++) begin
       chain_valid[channel] = 0;
       dropped_count[channel] = 0;
+      control_bit[channel] = 0;
+      control_known[channel] = 1;
+      rebuild_seen[channel] = 0;
     end
     begin_segment(release_at);
     epoch_start(release_at);
   endtask
 
+  task automatic drive_beat(int index, int channel, longint at_edge);
+    logic [54:0] key;
+    obs_valid[channel] = 1;
+    obs_header[64 * channel +: 64] = events[index][191:128];
+    obs_beat[128 * channel +: 128] = events[index][319:192];
+    key = {3'(channel), events[index][179:128]};
+    if (events[index][183] && probe_of.exists(key)) probe_lookup[probe_of[key]] = at_edge;
+    if (events[index][183] && either_of.exists(key) && !either_lookup.exists(key)) either_lookup[key] = at_edge;
+  endtask
+
+  // beats that follow an anchor record by a fixed number of edges; when the anchors come too late
+  // (the scanner passed the case before them) the beats go out at once and in order, and the case
+  // is still judged, only its aim is lost
+  task automatic drive_anchored(longint at_edge);
+    int waiting [$];
+    bit [7:0] driven;
+    driven = 0;
+    foreach (anchored[position]) begin
+      int index;
+      logic [54:0] anchor;
+      logic [54:0] second;
+      longint due;
+      index = anchored[position];
+      anchor = {events[index][442:440], events[index][371:320]};
+      second = {events[index][442:440], events[index][435:384]};
+      // with two anchors the beat is placed by extending the spacing of their records
+      if (!arrival_of.exists(anchor) || (events[index][443] && !arrival_of.exists(second))) begin
+        due = at_edge + 1;
+      end else if (events[index][443]) begin
+        due = 2 * arrival_of[second] - arrival_of[anchor] + longint'(signed'(events[index][95:64]));
+      end else begin
+        due = arrival_of[anchor] + longint'(signed'(events[index][95:64]));
+      end
+      if (due > at_edge || driven[event_channel(index)]) begin
+        waiting.push_back(index);
+      end else begin
+        if (due < at_edge) $display("note: anchored beat of channel %0d due at edge %0d driven at %0d",
+                                    event_channel(index), due, at_edge);
+        drive_beat(index, event_channel(index), at_edge);
+        driven[event_channel(index)] = 1;
+      end
+    end
+    anchored = waiting;
+  endtask
+
   task automatic process_events(longint at_edge);
+    drive_anchored(at_edge);
     while (event_pointer <= event_count && !waiting_barrier && !waiting_reset && !ended) begin
       int index;
       int kind;
@@ -982,17 +1492,19 @@ module scb_top_tb;
       kind = event_type(index);
       channel = event_channel(index);
       due = segment_base[segment] + event_rel(index);
+      // an anchored beat waits aside for its anchor record, and the events after it go on
+      if (kind == EVENT_OBS && events[index][48]) begin
+        anchored.push_back(index);
+        event_pointer++;
+        continue;
+      end
       if (due > at_edge) break;
       if (due < at_edge && kind != EVENT_BARRIER) begin
         fail($sformatf("event %0d (type %0d) due at edge %0d handled late", index, kind, due));
       end
       event_pointer++;
       case (kind)
-        EVENT_OBS: begin
-          obs_valid[channel] = 1;
-          obs_header[64 * channel +: 64] = events[index][191:128];
-          obs_beat[128 * channel +: 128] = events[index][319:192];
-        end
+        EVENT_OBS: drive_beat(index, channel, at_edge);
         EVENT_EXP: begin
           int slot;
           int number;
@@ -1003,7 +1515,13 @@ module scb_top_tb;
           fifo_signature[channel][slot] = events[index][423:392];
           fifo_exact[channel][slot] = events[index][48];
           fifo_offer[channel][slot] = at_edge;
+          fifo_deadline[channel][slot] = events[index][474] ? segment_base[segment] + longint'(events[index][511:480]) : -1;
           fifo_tail[channel]++;
+          insert_header[channel][number] = events[index][391:320];
+          insert_signature[channel][number] = events[index][423:392];
+          insert_once[channel][number] = events[index][473];
+          if (events[index][473]) once_of[{3'(channel), events[index][371:320]}] = number;
+          if (events[index][475]) either_of[{3'(channel), events[index][371:320]}] = number;
           write_mode[channel][number] = int'(events[index][471:464]);
           write_has_free[channel][number] = events[index][472];
           free_segment[channel][number] = int'(events[index][463:448]);
@@ -1026,6 +1544,7 @@ module scb_top_tb;
           trace_quiet_count = 0;
         end
         EVENT_TRACE_READY: begin
+          if (event_a(index) == 1 && trace_mode != 1) ready_since = at_edge;
           trace_mode = event_a(index);
           trace_threshold = int'(event_b(index));
           trace_lfsr = 32'(event_c(index)) | 32'h1;
@@ -1075,6 +1594,37 @@ module scb_top_tb;
           ended = 1;
           end_deadline = at_edge + event_b(index);
         end
+        EVENT_PROBE: begin
+          int probe;
+          probe = probe_count;
+          probe_count++;
+          probe_kind[probe] = int'(events[index][55:48]);
+          probe_channel[probe] = channel;
+          if (probe_kind[probe] == PROBE_ROUND_ROBIN) begin
+            for (int source = 0; source < 8; source++) round_robin_left[source] = int'(events[index][128 + 8 * source +: 8]);
+            round_robin_last = -1;
+            round_robin_active = 1;
+          end
+          probe_lookup[probe] = -1;
+          probe_origin[probe] = time_origin;
+          probe_between[probe] = 0;
+          probe_crowded[probe] = 0;
+          for (int slot = 0; slot < 4; slot++) probe_seen[probe][slot] = 0;
+          if (probe_kind[probe] == PROBE_REFILL) begin
+            probe_key[probe][0] = events[index][179:128];
+            probe_timeout[probe] = int'(event_b(index));
+            probe_first[probe] = int'(events[index][207:192]);
+            probe_refill[probe] = int'(events[index][223:208]);
+            probe_first_signature[probe] = events[index][255:224];
+            probe_refill_signature[probe] = events[index][287:256];
+            probe_fields[probe] = events[index][298:288];
+            probe_of[{3'(channel), events[index][179:128]}] = probe;
+          end else begin
+            for (int position = 0; position < 3; position++) begin
+              probe_key[probe][position] = events[index][128 + 64 * position +: 52];
+            end
+          end
+        end
         default: fail($sformatf("event %0d has unknown type %0d", index, kind));
       endcase
     end
@@ -1092,6 +1642,15 @@ module scb_top_tb;
       core_reset_seen(core_release_edge);
     end
 
+    if (core_low_seen) begin
+      for (int channel = 0; channel < 8; channel++) begin
+        enabled_before[channel] = 0;
+        control_bit[channel] = 0;
+        control_known[channel] = 1;
+        rebuild_seen[channel] = 0;
+      end
+    end
+
     if (checking_outputs) begin
       bit in_reset;
       in_reset = (core_low_seen && at_edge >= core_fall_edge + 4)
@@ -1100,7 +1659,17 @@ module scb_top_tb;
       if (in_reset) begin
         if (exp_ready != 0) fail($sformatf("exp_ready %02h during a core reset", exp_ready));
         if (trace_valid) fail("trace_valid during a core reset");
+        if ((status_enabled | status_rebuild | status_backpressure | status_log_full | status_dropped) != 0) begin
+          fail($sformatf("status outputs %02h %02h %02h %02h %02h during a core reset", status_enabled,
+                         status_rebuild, status_backpressure, status_log_full, status_dropped));
+        end
       end
+      // exp_ready first rises after edge k + 2, on every channel at once
+      if (!core_low_seen && at_edge == core_release_edge + 3 && exp_ready != 8'hFF) begin
+        fail($sformatf("exp_ready %02h after edge k + 2 of the core reset that ended at edge %0d", exp_ready,
+                       core_release_edge));
+      end
+      if (!in_reset && !core_low_seen) status_follow(at_edge);
       run_checks(at_edge);
     end
 
@@ -1110,6 +1679,7 @@ module scb_top_tb;
       ready = 1;
       if (trace_valid) trace_quiet_count = 0; else trace_quiet_count++;
       if (barrier_flags[0] && (ring_queue_head != ring_queue_tail || ring_state != 0)) ready = 0;
+      if (anchored.size() != 0) ready = 0;
       if (barrier_flags[1]) begin
         for (int channel = 0; channel < 8; channel++) begin
           if (fifo_head[channel] != fifo_tail[channel]) ready = 0;
@@ -1127,6 +1697,11 @@ module scb_top_tb;
 
     // expected streams
     for (int channel = 0; channel < 8; channel++) begin
+      while (fifo_head[channel] != fifo_tail[channel] && fifo_deadline[channel][fifo_head[channel] % FIFO_DEPTH] >= 0
+             && at_edge > fifo_deadline[channel][fifo_head[channel] % FIFO_DEPTH]) begin
+        accept_edge[channel][fifo_number[channel][fifo_head[channel] % FIFO_DEPTH]] = -2;
+        fifo_head[channel]++;
+      end
       if (fifo_head[channel] != fifo_tail[channel]) begin
         int slot;
         slot = fifo_head[channel] % FIFO_DEPTH;
@@ -1221,7 +1796,14 @@ module scb_top_tb;
           end
         end
       end else if (ring_rx_count != 0) begin
-        fail($sformatf("ring packet broken off after %0d words", ring_rx_count));
+        // a packet cut short on its way past the node leaves it cut short
+        if (ring_state == 2 && ring_words < 4 && ring_rx_count == ring_words && event_a(ring_op) == CHECK_FORWARD) begin
+          ring_judge(ring_op, 1);
+          ring_latency(ring_op);
+          ring_state = 0;
+        end else begin
+          fail($sformatf("ring packet broken off after %0d words", ring_rx_count));
+        end
         ring_rx_count = 0;
       end
     end
@@ -1242,7 +1824,7 @@ module scb_top_tb;
         if (trigger == 1) core_pulse(phase, width);
         else ring_pulse(phase, width);
       end
-      if (ring_state == 2 && at_edge - ring_wait_since > 400) begin
+      if (ring_state == 2 && at_edge - ring_wait_since > (event_a(ring_op) == CHECK_NO_RESPONSE ? 60 : 400)) begin
         if (event_a(ring_op) == CHECK_NO_RESPONSE || trigger == 2) begin
           ring_judge(ring_op, 0);
         end else begin
@@ -1257,24 +1839,46 @@ module scb_top_tb;
     ring_in_valid = 0;
     ring_in_data = 16'h0;
     if (ring_state == 0 && ring_queue_head != ring_queue_tail && at_edge >= ring_ready_edge) begin
+      logic [15:0] head;
       ring_op = ring_queue[ring_queue_head % RING_FIFO_DEPTH];
       ring_queue_head++;
       ring_state = 1;
       ring_word = 0;
+      ring_words = events[ring_op][466:464] == 0 ? 4 : int'(events[ring_op][466:464]);
       ring_aborted = 0;
       ring_trigger_done = 0;
       ring_op_resets = core_resets;
+      head = events[ring_op][143:128];
+      if (head[15:14] == 0 && head[13:10] == 0 && head[9:6] < 8 && (head[5:0] == 0 || head[5:0] == 2)) begin
+        status_free_until[head[9:6]] = 64'd1 << 60;
+      end
     end
     if (ring_state == 1) begin
       ring_in_valid = 1;
       ring_in_data = events[ring_op][128 + 16 * ring_word +: 16];
       ring_sent_edge[ring_word] = at_edge;
       ring_sent_core[ring_word] = edge_now;
+      ring_request_time = $realtime;
       ring_word++;
-      if (ring_word == 4) begin
+      if (ring_word == ring_words) begin
         ring_state = 2;
         ring_wait_since = at_edge;
       end
+    end
+
+    // a request sent while the node still holds the one before is dropped, with no response and no effect
+    if (ring_state == 2 && !side_busy && ring_queue_head != ring_queue_tail
+        && events[ring_queue[ring_queue_head % RING_FIFO_DEPTH]][467] && at_edge >= ring_sent_edge[ring_words - 1] + 2) begin
+      side_op = ring_queue[ring_queue_head % RING_FIFO_DEPTH];
+      ring_queue_head++;
+      side_busy = 1;
+      side_word = 0;
+    end
+    if (side_busy) begin
+      ring_in_valid = 1;
+      ring_in_data = events[side_op][128 + 16 * side_word +: 16];
+      side_word++;
+      if (side_word == 4) side_busy = 0;
     end
   endtask
 
@@ -1307,8 +1911,15 @@ module scb_top_tb;
     checking_outputs = 0;
     decisions_checked = 0;
     time_origin = 0;
-    for (int cluster = 0; cluster < 256; cluster++) cluster_first[cluster] = -1;
+    for (int cluster = 0; cluster < 256; cluster++) cluster_last[cluster] = -1;
+    probe_count = 0;
+    round_robin_active = 0;
+    refill_window_hits = 0;
+    triples_seen = 0;
+    last_taken = -10;
+    taken_run = 0;
     trace_mode = 1;
+    ready_since = 0;
     trace_threshold = 0;
     trace_lfsr = 32'h1;
     measure_what = 0;
@@ -1322,7 +1933,10 @@ module scb_top_tb;
     ring_aborted = 0;
     ring_trigger_done = 0;
     ring_op_resets = 0;
-    beat_drop_mask = 8'hFF;
+    ring_words = 4;
+    side_busy = 0;
+    ring_request_time = 0;
+    core_ready_time = 0;
     end_deadline = 0;
     worlds_reset();
     for (int channel = 0; channel < 8; channel++) begin
@@ -1334,6 +1948,12 @@ module scb_top_tb;
       chain_epoch[channel] = 0;
       channel_head[channel] = 0;
       dropped_count[channel] = 0;
+      control_bit[channel] = 0;
+      control_known[channel] = 1;
+      status_free_until[channel] = 0;
+      enable_fall[channel] = -1;
+      enabled_before[channel] = 0;
+      rebuild_seen[channel] = 0;
       received_count[channel] = 0;
       insert_total[channel] = 0;
       lookup_total[channel] = 0;
@@ -1366,13 +1986,15 @@ module scb_top_tb;
         #(8.3 * period_ns);
         rst_n = 1;
       end
+      // the ring side leaves reset more than five ring_clk cycles after the core, so that the
+      // first request is never answered with the error flag
       begin
-        #32.0;
+        #62.0;
         ring_rst_n = 1;
       end
     join_none
 
-    // the first_edge segment starts where the first_edge core reset ends
+    // the first segment starts where the first core reset ends
     wait (core_release_edge != 0);
     segment_base[0] = core_release_edge;
     epoch_start(core_release_edge);
@@ -1421,6 +2043,7 @@ module scb_top_tb;
       end
     end
     if (event_pointer <= event_count) fail($sformatf("only %0d of %0d events were reached", event_pointer - 1, event_count));
+    probes_judge();
     if (figures_taken[0]) figure("insert_per_kcycle", insert_first, insert_last, insert_total);
     if (figures_taken[1]) figure("lookup_per_kcycle", lookup_first, lookup_last, lookup_total);
     if (figures_taken[2]) figure("beat_per_kcycle", beat_first, beat_last, beat_total);

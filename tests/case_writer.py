@@ -22,6 +22,7 @@ EVENT_STATUS_HOLD = 7
 EVENT_STATUS_CHANGE = 8
 EVENT_MARK = 9
 EVENT_END = 10
+EVENT_PROBE = 11
 
 # ring checks
 CHECK_EXACT = 0
@@ -33,6 +34,11 @@ CHECK_TIMESTAMP = 5
 CHECK_BEAT_DROPS = 6
 CHECK_RECORD_DROPS = 7
 CHECK_NO_RESPONSE = 8
+
+# probes: records of these keys are judged by the bench's own rules instead of the expected list
+PROBE_REFILL = 1
+PROBE_TRIPLE = 2
+PROBE_ROUND_ROBIN = 3
 
 # status signals
 SIGNAL = {"enabled": 0, "rebuild": 1, "backpressure": 2, "log_full": 3, "dropped": 4, "exp_ready": 5}
@@ -48,14 +54,16 @@ WRITE_UNKNOWN = 1
 WRITE_NONE = 2
 
 TIMEOUT_ARRIVAL_SLACK = 64
+# the first ring request after a core reset starts no earlier than this in the model, so that its
+# effect lies beyond the window in which the ring side may still answer with the error flag
+RING_AFTER_RESET = 30
 RECORD_BITS = 576
 
 VARIANTS = [
     Timing(),
-    Timing(timeout_placement="min", front_capacity=2, reset_ready_delay=0, ring_effect=30, ring_done=90,
-           reset_assert_delay=1),
-    Timing(check_late=True, timeout_placement="max", front_capacity=6, reset_ready_delay=4, ring_effect=110,
-           ring_done=260, reset_assert_delay=3),
+    Timing(timeout_placement="min", front_capacity=2, ring_effect=30, ring_done=90, reset_assert_delay=1),
+    Timing(check_late=True, timeout_placement="max", front_capacity=5, ring_effect=110, ring_done=260,
+           reset_assert_delay=3),
 ]
 
 
@@ -77,6 +85,10 @@ class Scenario:
         self.insert_counts = [0] * 8
         self.tag = 0
         self.record_hooks = []
+        # (channel, key) whose records the bench judges by a probe
+        self.probe_keys = set()
+        # (channel, insert number) whose acceptance depends on the design's timing
+        self.loose_inserts = set()
 
     def add(self, rel, kind, channel=0, **fields):
         # a segment starts at an edge the bench learns only once it has passed
@@ -90,6 +102,8 @@ class Scenario:
         for event in ordered:
             if event.kind == EVENT_EXP:
                 event.fields["number"] = self.insert_counts[event.channel]
+                if event.fields.get("deadline") is not None or event.fields.get("once"):
+                    self.loose_inserts.add((event.channel, event.fields["number"]))
                 self.insert_counts[event.channel] += 1
         self.events += ordered
         self.pending = []
@@ -103,12 +117,27 @@ class Scenario:
 
     # stimulus
 
-    def insert(self, rel, channel, key, signature, resp=0, length=2, direction=1):
-        self.add(rel, EVENT_EXP, channel, header=exp_header(key, resp, length, direction),
-                 signature=signature, number=None)
+    def insert(self, rel, channel, key, signature, resp=0, length=2, direction=1, reserved=0, deadline=None,
+               once=False, either=False):
+        # with a deadline the insert is withdrawn if it is not taken by then; a once insert must give
+        # exactly one timeout record and nothing else; an either insert gives one timeout record if its
+        # lookup is decided after the channel is disabled, and none if before
+        if once or either:
+            self.probe_keys.add((channel, key))
+        return self.add(rel, EVENT_EXP, channel, header=exp_header(key, resp, length, direction, reserved),
+                        signature=signature, number=None, deadline=deadline, once=once, either=either)
 
-    def beat(self, rel, channel, key, beat, resp=0, direction=1, first=0, last=0):
-        self.add(rel, EVENT_OBS, channel, header=obs_header(key, resp, direction, first, last), beat=beat)
+    def beat(self, rel, channel, key, beat, resp=0, direction=1, first=0, last=0, reserved=0, anchor=None):
+        # an anchored beat (channel, keys, offset) is driven offset edges after the record of one anchor key
+        # is taken, or after the record of the second key by the spacing of the two
+        self.add(rel, EVENT_OBS, channel, header=obs_header(key, resp, direction, first, last, reserved), beat=beat,
+                 anchor=anchor)
+
+    def probe(self, rel, kind, channel, keys, **fields):
+        for key in keys:
+            if kind == PROBE_REFILL:
+                self.probe_keys.add((channel, key))
+        self.add(rel, EVENT_PROBE, channel, probe=kind, keys=keys, **fields)
 
     def response(self, rel, channel, key, beats, resp=0, direction=1, first=True, last=True):
         for position, beat in enumerate(beats):
@@ -193,7 +222,7 @@ def simulate(scenario, timing):
     top = TopModel(timing)
     outcome.top = top
     top.reset(-10, 0)
-    ring_free = 0
+    ring_free = RING_AFTER_RESET
     last_ring = (0, {})
     pending_release = None
     inserts = {}
@@ -206,9 +235,19 @@ def simulate(scenario, timing):
         if kind == EVENT_OBS:
             top.channels[event.channel].beat(edge, fields["header"], fields["beat"])
         elif kind == EVENT_EXP:
-            insert = top.channels[event.channel].offer(edge, fields["header"], fields["signature"])
+            deadline = None if fields.get("deadline") is None else base + fields["deadline"]
+            insert = top.channels[event.channel].offer(edge, fields["header"], fields["signature"], deadline)
             assert insert.number == fields["number"]
             inserts[(event.channel, insert.number)] = insert
+        elif kind == EVENT_RING and (fields.get("words_sent", 4) < 4 or fields.get("overlap")):
+            # a packet cut short or sent while the node holds an access is never performed
+            words = fields["words"][:fields.get("words_sent", 4)]
+            if fields["check"] == CHECK_FORWARD:
+                head = parse_ring_word0(words[0])
+                forwarded = list(words)
+                if head["kind"] in (RING_WRITE, RING_READ):
+                    forwarded[0] = words[0] - (1 << 10)
+                outcome.ring[position] = ("forward", forwarded + [0] * (4 - len(forwarded)), None, edge)
         elif kind == EVENT_RING:
             start = max(edge, ring_free)
             last_ring = (start, fields.get("trigger", {}))
@@ -233,7 +272,7 @@ def simulate(scenario, timing):
             top.advance(edge + timing.reset_assert_delay)
             top.reset(edge + timing.reset_assert_delay, release)
             pending_release = release
-            ring_free = max(ring_free, release)
+            ring_free = max(ring_free, release + RING_AFTER_RESET)
         elif kind == EVENT_CORE_RESET and fields.get("follows_pulse"):
             top.advance(pending_release)
             outcome.bases[event.segment + 1] = pending_release
@@ -249,7 +288,7 @@ def simulate(scenario, timing):
             top.reset(edge + timing.reset_assert_delay, release)
             top.advance(release)
             outcome.bases[event.segment + 1] = release
-            ring_free = max(ring_free, release)
+            ring_free = max(ring_free, release + RING_AFTER_RESET)
         elif kind == EVENT_END:
             outcome.end_edge = edge
             top.advance(edge + fields["drain"])
@@ -257,13 +296,17 @@ def simulate(scenario, timing):
     return outcome
 
 
-def write_rule(channel_model, outcome):
+def write_rule(channel_model, outcome, loose=()):
     # how the bench can rebuild each insert's write edge from its own accept edges
     rules = {}
     previous = None
     epoch_start = 0
     resets = sorted(edge for edge in outcome.bases.values())
     for insert in channel_model.inserts:
+        if (channel_model.number, insert.number) in loose:
+            rules[insert.number] = (WRITE_UNKNOWN, None)
+            previous = (WRITE_UNKNOWN, insert.write_edge if insert.write_edge is not None else insert.offer_edge)
+            continue
         if insert.fate != "written":
             rules[insert.number] = (WRITE_NONE, None)
             continue
@@ -316,7 +359,8 @@ def compare_variants(scenario, outcomes):
 
     def kept(outcome, channel):
         return sorted(record_key(r, outcome) for r in outcome.top.channels[channel].records
-                      if not record_flags(scenario, r, outcome).get("lost_ok"))
+                      if not record_flags(scenario, r, outcome).get("lost_ok")
+                      and (channel, r.key) not in scenario.probe_keys)
 
     for variant, outcome in enumerate(outcomes[1:], start=1):
         for channel in range(8):
@@ -327,8 +371,10 @@ def compare_variants(scenario, outcomes):
                 extra = [r for r in other if r not in first][:3]
                 raise CaseError(f"{scenario.name}: channel {channel} records depend on timing "
                                 f"(variant {variant}): nominal only {missing}, variant only {extra}")
-            first_fates = [i.fate for i in nominal.top.channels[channel].inserts]
-            other_fates = [i.fate for i in outcome.top.channels[channel].inserts]
+            first_fates = [i.fate for i in nominal.top.channels[channel].inserts
+                           if (channel, i.number) not in scenario.loose_inserts]
+            other_fates = [i.fate for i in outcome.top.channels[channel].inserts
+                           if (channel, i.number) not in scenario.loose_inserts]
             if first_fates != other_fates:
                 raise CaseError(f"{scenario.name}: channel {channel} insert fates depend on timing")
         for position, event in enumerate(scenario.events):
@@ -389,11 +435,18 @@ def encode_event(event):
     kind = event.kind
     if kind == EVENT_OBS:
         body = [((128, 64), f["header"]), ((192, 128), f["beat"])]
+        if f.get("anchor") is not None:
+            anchor_channel, anchor_keys, offset = f["anchor"]
+            body += [((48, 1), 1), ((64, 32), offset & 0xFFFFFFFF), ((320, 52), anchor_keys[0]),
+                     ((384, 52), anchor_keys[-1]), ((440, 3), anchor_channel), ((443, 1), int(len(anchor_keys) == 2))]
     elif kind == EVENT_EXP:
         free_segment, free_rel = f.get("free") or (0, 0)
         body = [((48, 16), int(f.get("exact", False))), ((64, 32), f["number"]), ((96, 32), free_rel),
                 ((320, 72), f["header"]), ((392, 32), f["signature"]), ((448, 16), free_segment),
-                ((464, 8), f.get("mode", WRITE_CHAIN)), ((472, 1), int(f.get("free") is not None))]
+                ((464, 8), f.get("mode", WRITE_CHAIN)), ((472, 1), int(f.get("free") is not None)),
+                ((473, 1), int(bool(f.get("once")))), ((474, 1), int(f.get("deadline") is not None)),
+                ((475, 1), int(bool(f.get("either")))),
+                ((480, 32), f.get("deadline") or 0)]
     elif kind == EVENT_RING:
         words = f["words"]
         expected = f.get("expected_words", [0, 0, 0, 0])
@@ -409,7 +462,8 @@ def encode_event(event):
                 ((352, 2), trigger.get("kind", 0)), ((354, 3), trigger.get("word", 3)),
                 ((360, 8), trigger.get("ring_cycles", 0)), ((368, 16), trigger.get("phase_ps", 0)),
                 ((384, 32), trigger.get("width_ps", 0)), ((416, 16), f.get("deadline_segment", 0)),
-                ((432, 32), f.get("deadline", 0))]
+                ((432, 32), f.get("deadline", 0)), ((464, 3), f.get("words_sent", 4) & 3),
+                ((467, 1), int(bool(f.get("overlap"))))]
     elif kind == EVENT_BARRIER:
         body = [((48, 16), int(f["ring"]) | int(f["exp"]) << 1), ((64, 32), f["trace_quiet"]),
                 ((96, 32), f["extra"])]
@@ -425,6 +479,16 @@ def encode_event(event):
         body = [((48, 16), f["start"]), ((64, 32), f["what"])]
     elif kind == EVENT_END:
         body = [((64, 32), f["watchdog"])]
+    elif kind == EVENT_PROBE and f["probe"] == PROBE_REFILL:
+        body = [((48, 8), PROBE_REFILL), ((64, 32), f["timeout"]), ((128, 52), f["keys"][0]),
+                ((192, 16), f["first"].fields["number"]), ((208, 16), f["refill"].fields["number"]),
+                ((224, 32), f["first_signature"]), ((256, 32), f["refill_signature"]),
+                ((288, 2), f["resp"]), ((290, 8), f["length"]), ((298, 1), f["direction"])]
+    elif kind == EVENT_PROBE and f["probe"] == PROBE_ROUND_ROBIN:
+        body = [((48, 8), PROBE_ROUND_ROBIN)] + [((128 + 8 * channel, 8), count)
+                                                 for channel, count in enumerate(f["counts"])]
+    elif kind == EVENT_PROBE and f["probe"] == PROBE_TRIPLE:
+        body = [((48, 8), PROBE_TRIPLE)] + [((128 + 64 * position, 52), key) for position, key in enumerate(f["keys"])]
     else:
         raise ValueError(kind)
     return pack(common + body)
@@ -463,7 +527,8 @@ def encode_record(record, group, outcome, flags):
                  ((336, 32), high), ((368, 16), record.insert_number or 0), ((384, 32), arrival_low),
                  ((416, 32), arrival_high), ((448, 16), origin_segment), ((464, 32), origin_rel),
                  ((496, 1), origin_valid), ((500, 12), outcome.locate(record.window[0])[0]),
-                 ((512, 32), outcome.locate(record.window[0])[1]), ((544, 8), flags.get("cluster", 0))])
+                 ((512, 32), outcome.locate(record.window[0])[1]), ((544, 8), flags.get("cluster", 0)),
+                 ((552, 16), flags.get("spread", 0)), ((568, 8), min(record.window[1] - record.window[0], 255))])
 
 
 def finish(scenario, out_dir, generator="tests/gen_cases.py", variants=VARIANTS):
@@ -476,7 +541,7 @@ def finish(scenario, out_dir, generator="tests/gen_cases.py", variants=VARIANTS)
     rules = {}
     for channel in range(8):
         exact_sets = [accept_exact(o.top.channels[channel]) for o in outcomes]
-        rule_sets = [write_rule(o.top.channels[channel], o) for o in outcomes]
+        rule_sets = [write_rule(o.top.channels[channel], o, scenario.loose_inserts) for o in outcomes]
         for number in range(scenario.insert_counts[channel]):
             exact[(channel, number)] = all(s[number] for s in exact_sets)
             modes = {s[number] for s in rule_sets}
@@ -527,7 +592,7 @@ def finish(scenario, out_dir, generator="tests/gen_cases.py", variants=VARIANTS)
     # a window that runs into the next segment would be placed by a barrier time that only the bench knows
     for channel in range(8):
         for record in nominal.top.channels[channel].records:
-            if record_flags(scenario, record, nominal).get("lost_ok"):
+            if record_flags(scenario, record, nominal).get("lost_ok") or (channel, record.key) in scenario.probe_keys:
                 continue
             if nominal.locate(record.window[0])[0] != nominal.locate(record.window[1])[0]:
                 raise CaseError(f"{scenario.name}: channel {channel} record of key {record.key:013x} has a "
@@ -537,7 +602,7 @@ def finish(scenario, out_dir, generator="tests/gen_cases.py", variants=VARIANTS)
     record_lines = []
     per_channel = {}
     for channel in range(8):
-        records = nominal.top.channels[channel].records
+        records = [r for r in nominal.top.channels[channel].records if (channel, r.key) not in scenario.probe_keys]
         for record, group in build_groups(records, nominal):
             flags = record_flags(scenario, record, nominal)
             record_lines.append(hex_line(encode_record(record, group, nominal, flags), RECORD_BITS))

@@ -5,13 +5,14 @@ import random
 import sys
 
 from case_writer import (
-    Scenario, finish, simulate, CaseError, reset_release, VARIANTS, CHECK_EITHER, CHECK_FORWARD, CHECK_ACCESSES, CHECK_SCRATCH,
-    CHECK_BEAT_DROPS, CHECK_RECORD_DROPS, CHECK_NO_RESPONSE,
+    PROBE_REFILL, PROBE_TRIPLE, PROBE_ROUND_ROBIN, Scenario, finish, simulate, CaseError, reset_release, VARIANTS,
+    CHECK_FORWARD, CHECK_ACCESSES, CHECK_SCRATCH, CHECK_BEAT_DROPS, CHECK_RECORD_DROPS, CHECK_NO_RESPONSE,
 )
 from scb_formats import (
-    NUM_BANKS, TOP_TARGET, CONTROL, COMMAND, POLYNOMIAL, TIMEOUT, STATUS, INSERTS, TIMEOUTS, BEAT_DROPS,
-    RECORD_DROPS, DISCARDS, COUNTERS, IDENTITY_REGISTER, TIMESTAMP_REGISTER, SCRATCH, ACCESSES, RING_WRITE,
-    RING_READ, RING_RESPONSE, RING_RESERVED, make_key, bank_indices, response_signature, ring_packet,
+    NUM_BANKS, TOP_TARGET, revisit_bound, CONTROL, COMMAND, POLYNOMIAL, TIMEOUT, STATUS, INSERTS, MATCHES, TIMEOUTS,
+    BEAT_DROPS, RECORD_DROPS, DISCARDS, COUNTERS, IDENTITY_REGISTER, TIMESTAMP_REGISTER, SCRATCH, ACCESSES, RING_WRITE,
+    RING_READ, RING_RESPONSE, RING_RESERVED, make_key, bank_indices, response_signature, ring_packet, key_hash,
+    fold_index,
 )
 
 HERE = os.path.dirname(os.path.abspath(__file__))
@@ -110,6 +111,8 @@ def workload(seed):
 
 def workload_attempt(seed, banned):
     case = Builder("workload", seed)
+    # reserved header bits are set at random, and the design must ignore them
+    noise = random.Random(seed + 1)
     case.setup()
     rounds = 3
     start = 20
@@ -141,7 +144,9 @@ def workload_attempt(seed, banned):
         for position in range(128):
             for channel in range(8):
                 keys, items = plan[channel]
-                case.expect(burst + position, channel, keys[position], items[position])
+                item = items[position]
+                case.insert(burst + position, channel, keys[position], item["signature"], item["resp"],
+                            len(item["beats"]), item["direction"], reserved=noise.getrandbits(9))
             if round_number == 1 and position == 127:
                 case.mark(burst + 128, False, 1)
         orders = []
@@ -170,24 +175,185 @@ def workload_attempt(seed, banned):
         for position in range(128):
             for channel in range(8):
                 key, item, beats, resp = orders[channel][position]
-                case.response(replies + 2 * position, channel, key, beats, resp, item["direction"])
+                for number, beat in enumerate(beats):
+                    case.beat(replies + 2 * position + number, channel, key, beat, resp, item["direction"],
+                              first=int(number == 0), last=int(number == len(beats) - 1),
+                              reserved=noise.getrandbits(7))
         if round_number == 1:
             case.mark(replies + 256, False, 6)
     case.closing(start + rounds * spacing + lookup_delay + 300)
     return case
 
 
-def cluster_hook(channel, keys):
+def hash_inverse():
+    # the CRC is linear, so the hashes of all 16-bit keys follow from those of single bits
+    values = [0] * (1 << 16)
+    for low in range(1, 1 << 16):
+        bit = (low & -low).bit_length() - 1
+        values[low] = values[low & (low - 1)] ^ key_hash(1 << bit)
+    inverse = [0] * (1 << 16)
+    for low, value in enumerate(values):
+        inverse[value] = low
+    return inverse
+
+
+HASH_INVERSE = hash_inverse()
+
+
+def key_of_hash(target, upper=0):
+    return upper ^ HASH_INVERSE[target ^ key_hash(upper)]
+
+
+def polynomial_multiple(count):
+    # (x^16 + P) shifted to each set bit of count has no remainder, so XORing it into a key keeps the hash
+    value = 0
+    for bit in range(count.bit_length()):
+        if count >> bit & 1:
+            value ^= 0x11021 << (16 + bit)
+    return value
+
+
+def same_index_hashes():
+    # hashes whose folded index is the same in every bank
+    found = {}
+    for value in range(1 << 16):
+        indices = {fold_index(value, bank) for bank in range(NUM_BANKS)}
+        if len(indices) == 1:
+            found.setdefault(indices.pop(), value)
+    return found
+
+
+REFILL_TIMEOUT = 64
+REFILL_INDEX = 73
+REFILL_SPACING = 10
+REFILL_STAGGER = 340
+# q_A - p of each channel's lookup: 2 and 3 give outcome 3, less gives outcome 2, more outcome 1
+REFILL_LEADS = [5, 4, 3, 2, 1, 0, -1, 3]
+
+
+def refill_under_read(case):
+    # the scanner phase is not known, so the lookup is placed by the records of two anchor entries that
+    # expire with the case, REFILL_SPACING and twice that many indices before it: the case is reached
+    # as long after the second anchor as the second after the first. channels start REFILL_STAGGER
+    # cycles apart so that their records never meet at the export
+    hashes = same_index_hashes()
+    for channel in range(8):
+        start = 10 + REFILL_STAGGER * channel
+        anchors = []
+        for position in range(2):
+            anchor = case.fresh_key()
+            index = REFILL_INDEX - REFILL_SPACING * (2 - position)
+            while fold_index(key_hash(anchor), 0) != index:
+                anchor = case.fresh_key()
+            case.expect(start + position, channel, anchor, case.transaction())
+            anchors.append(anchor)
+        key = key_of_hash(hashes[REFILL_INDEX], case.random.getrandbits(36) << 16)
+        case.used_keys.add(key)
+        beats = case.beats(2)
+        signature = response_signature(beats)
+        first = case.insert(start + 2, channel, key, signature, 0, 2, 1)
+        for position in range(1, 4):
+            case.insert(start + 2 + position, channel, key ^ polynomial_multiple(1 << (position - 1)),
+                        case.random.getrandbits(32), 0, 2, 1)
+        refill = case.insert(start + 6, channel, key, signature ^ 1, 0, 2, 1)
+        case.probe(2, PROBE_REFILL, channel, [key], timeout=REFILL_TIMEOUT, first=first, refill=refill,
+                   first_signature=signature, refill_signature=signature ^ 1, resp=0, length=2, direction=1)
+        # the model takes the earliest edges the anchors allow
+        earliest = start + 3 + REFILL_TIMEOUT + 1 + 2 * (2 + REFILL_SPACING) - REFILL_LEADS[channel]
+        for position, beat in enumerate(beats):
+            case.beat(earliest + position, channel, key, beat, 0, 1, first=int(position == 0), last=position,
+                      anchor=(channel, anchors, position - REFILL_LEADS[channel] - 6))
+    case.barrier(10 + REFILL_STAGGER * 8 + 2000, extra=10, trace_quiet=100)
+
+
+SCAN_VISIT_STREAM = 1600
+SCAN_VISIT_END = 3000
+
+
+def scan_visit(case):
+    # the lone entry sits at index 1, which the scanner reaches only through index 0, so a scanner that
+    # stays at index 0 for the stream never gets to it in time
+    case.write(2, 7, TIMEOUT, 1)
+    case.barrier(2, extra=10)
+    lone = case.fresh_key()
+    while fold_index(key_hash(lone), 0) != 1:
+        lone = case.fresh_key()
+    case.expect(10, 7, lone, case.transaction())
+    for number in range(SCAN_VISIT_STREAM):
+        item = case.transaction()
+        case.insert(11 + number, 7, polynomial_multiple(number), item["signature"], item["resp"], 2,
+                    item["direction"], deadline=SCAN_VISIT_END, once=True)
+    case.barrier(SCAN_VISIT_END + 200, extra=10, trace_quiet=100)
+
+
+SCAN_STEP_TIMEOUT = 400
+SCAN_STEP_RESPONSES = 770
+
+
+def scan_step(case):
+    case.write(2, 6, TIMEOUT, SCAN_STEP_TIMEOUT)
+    case.barrier(2, extra=10)
+    for variant in range(NUM_BANKS):
+        for value in range(128):
+            key = key_of_hash(value) ^ (polynomial_multiple(1 << (variant - 1)) if variant else 0)
+            case.used_keys.add(key)
+            case.insert(10 + 128 * variant + value, 6, key, case.random.getrandbits(32), 0, 3, 1)
+    stranger = case.fresh_key()
+    for number in range(SCAN_STEP_RESPONSES):
+        case.response(600 + 3 * number, 6, stranger, case.beats(3), 0, 1)
+    case.barrier(600 + 3 * SCAN_STEP_RESPONSES + 200, extra=10, trace_quiet=100)
+
+
+THREE_TIMEOUT = 20
+THREE_ATTEMPTS = 6
+
+
+def three_records(case):
+    # banks 0 to 2 are filled at every index and left to expire, so that the scanner read that the
+    # framing beat leaves free most likely finds an expired entry
+    case.write(2, 5, TIMEOUT, THREE_TIMEOUT)
+    case.barrier(2, extra=10)
+    for variant in range(3):
+        for value in range(128):
+            key = key_of_hash(value, case.random.getrandbits(30) << 22) ^ (polynomial_multiple(1 << (variant - 1))
+                                                                          if variant else 0)
+            case.used_keys.add(key)
+            case.insert(10 + 128 * variant + value, 5, key, case.random.getrandbits(32), 1, 2, 0)
+    for attempt in range(THREE_ATTEMPTS):
+        framing_edge = 500 + 60 * attempt + attempt % 2
+        cut, lookup, framing = case.fresh_key(), case.fresh_key(), case.fresh_key()
+        beats = case.beats(2)
+        case.insert(framing_edge - 6, 5, cut, response_signature(beats), 2, 2, 1)
+        case.beat(framing_edge - 3, 5, cut, beats[0], 1, 0, first=1)
+        case.beat(framing_edge - 2, 5, cut, beats[1], 2, 1)
+        case.beat(framing_edge - 1, 5, lookup, case.beats(1)[0], 3, 0, first=1)
+        case.response(framing_edge, 5, framing, case.beats(2), 1, 1)
+        case.probe(2, PROBE_TRIPLE, 5, [lookup, cut, framing])
+    case.barrier(2400, extra=10, trace_quiet=100)
+
+
+
+def cluster_hook(channel, keys, cluster=1):
+    # scanner steps take two or three cycles
     def hook(record, outcome, flags):
         if record.channel == channel and record.kind == 2 and record.key in keys:
-            flags["cluster"] = 1
+            flags["cluster"] = cluster
+            flags["spread"] = 3
     return hook
 
 
 def ordering(seed):
     case = Builder("ordering", seed)
-    case.write(2, 6, TIMEOUT, 200)
-    case.setup()
+    case.setup(timeout=REFILL_TIMEOUT)
+    refill_under_read(case)
+    scan_visit(case)
+    scan_step(case)
+    three_records(case)
+
+    # a core reset clears the counters and settings of the cases above
+    case.core_reset(20)
+    case.write(60, 6, TIMEOUT, 200)
+    case.setup(60)
 
     # duplicates retire oldest first
     key = case.fresh_key()
@@ -248,8 +414,10 @@ def ordering(seed):
     case.observe(42, 7, k, second)
     case.observe(44, 7, k, second)
 
-    # entries expiring together at one index leave in consecutive scanner steps
-    together = colliding_keys(case.fresh_key(), 4, 0x1021)
+    # entries expiring together at one index leave in consecutive scanner steps. keys of equal hash share
+    # an index only within a bank, so this hash is one that folds to the same index in every bank
+    common = key_of_hash(same_index_hashes()[89], case.random.getrandbits(36) << 16)
+    together = [common ^ polynomial_multiple(position) for position in range(4)]
     for position, k in enumerate(together):
         case.expect(100 + position, 6, k, case.transaction())
     case.record_hooks.append(cluster_hook(6, set(together)))
@@ -265,7 +433,7 @@ def ordering(seed):
     for position in range(1, 4):
         case.observe(142 + 2 * position, 7, colliding[position], items[position])
 
-    case.closing(1700)
+    case.closing(2500)
     return case
 
 
@@ -291,26 +459,10 @@ def backpressure(seed):
     case = Builder("backpressure", seed)
     case.setup(timeout=30720)
 
-    # channel 0: the fifth duplicate waits until the oldest retires
-    key = case.fresh_key()
-    copies = [case.transaction() for _ in range(5)]
-    for position, item in enumerate(copies):
-        case.expect(10 + position, 0, key, item)
-    others = [(case.fresh_key(), case.transaction()) for _ in range(10)]
-    for position, (other, item) in enumerate(others):
-        case.expect(15 + position, 0, other, item)
-    case.status_hold(60, 0, "exp_ready", 0, 600)
-    case.status_hold(80, 0, "backpressure", 1, 590)
+    # channels 0 and 4 to 7: the fifth duplicate waits until the oldest retires
+    for channel in (0, 4, 5, 6, 7):
+        fifth_duplicate(case, channel)
     case.read(40, 0, STATUS)
-    case.observe(600, 0, key, copies[0])
-    case.status_change(600, 0, "exp_ready", 1, 640)
-    for position in range(1, 4):
-        case.observe(700 + 2 * position, 0, key, copies[position])
-    case.observe(710, 0, key, copies[4], beats=case.beats(2))
-    for position, (other, item) in enumerate(others):
-        wrong = position % 3 == 0
-        case.observe(720 + 2 * position, 0, other, item, beats=case.beats(2) if wrong else None)
-    case.status_hold(760, 0, "backpressure", 0, 780)
 
     # channel 1: every slot of every bank taken, then one more insert
     keys = fill_keys(case)
@@ -371,6 +523,27 @@ def backpressure(seed):
     return case
 
 
+def fifth_duplicate(case, channel):
+    key = case.fresh_key()
+    copies = [case.transaction() for _ in range(5)]
+    for position, item in enumerate(copies):
+        case.expect(10 + position, channel, key, item)
+    others = [(case.fresh_key(), case.transaction()) for _ in range(10)]
+    for position, (other, item) in enumerate(others):
+        case.expect(15 + position, channel, other, item)
+    case.status_hold(60, channel, "exp_ready", 0, 600)
+    case.status_hold(80, channel, "backpressure", 1, 590)
+    case.observe(600, channel, key, copies[0])
+    case.status_change(600, channel, "exp_ready", 1, 640)
+    for position in range(1, 4):
+        case.observe(700 + 2 * position, channel, key, copies[position])
+    case.observe(710, channel, key, copies[4], beats=case.beats(2))
+    for position, (other, item) in enumerate(others):
+        wrong = position % 3 == 0
+        case.observe(720 + 2 * position, channel, other, item, beats=case.beats(2) if wrong else None)
+    case.status_hold(760, channel, "backpressure", 0, 780)
+
+
 def rebuild(seed):
     case = Builder("rebuild", seed)
     case.setup()
@@ -400,30 +573,16 @@ def rebuild(seed):
         case.write(40, channel, CONTROL, 1)
     case.barrier(1500, extra=30)
 
-    # the insert at the head of the skid buffer is being hashed (I1) and also held in the skid
-    # buffer, so whether the write discards it is left open: it is not looked up
+    # the fifth copy waits in I2 and is discarded, the inserts behind it are kept
     case.observe(10, 0, key, copies[0])
-    for position, (k, item) in enumerate(waiting[1:], start=1):
+    for position, (k, item) in enumerate(waiting):
         wrong = position == 5
         case.observe(12 + 2 * position, 0, k, item, beats=case.beats(2) if wrong else None)
-    case.read(10, 0, DISCARDS, check=CHECK_EITHER, alternative=1)
-    case.read(10, 0, INSERTS, check=CHECK_EITHER, alternative=len(waiting) + 4)
+    case.read(10, 0, DISCARDS)
+    case.read(10, 0, INSERTS)
 
     # channel 1: five keys that share every index under the new polynomial
-    group = colliding_keys(case.fresh_key(), 5, polynomials[1])
-    items = [case.transaction() for _ in group]
-    for position in range(5):
-        case.expect(10 + position, 1, group[position], items[position])
-    case.status_hold(40, 1, "exp_ready", 0, 200)
-    behind = [(case.fresh_key(), case.transaction()) for _ in range(8)]
-    for position, (k, item) in enumerate(behind):
-        case.expect(15 + position, 1, k, item)
-    case.observe(200, 1, group[0], items[0])
-    case.observe(260, 1, group[4], items[4], beats=case.beats(2))
-    for position in range(1, 4):
-        case.observe(262 + 2 * position, 1, group[position], items[position])
-    for position, (k, item) in enumerate(behind):
-        case.observe(280 + 2 * position, 1, k, item)
+    collision_group(case, 1, polynomials[1])
 
     # channels 2 to 7: keys that collide under the default polynomial no longer do
     for channel in range(2, 8):
@@ -442,8 +601,29 @@ def rebuild(seed):
         for position, (k, item) in enumerate(extra):
             wrong = position % 4 == 1
             rel = case.observe(rel, channel, k, item, beats=case.beats(2) if wrong else None) + 1
-    case.closing(300, skip={(0, INSERTS), (0, DISCARDS)})
+    # a table built wrongly from the new polynomial would split these keys
+    case.barrier(300, extra=10, trace_quiet=40)
+    for channel in (0, 2, 3, 4, 5, 6, 7):
+        collision_group(case, channel, polynomials[channel])
+    case.closing(300)
     return case
+
+
+def collision_group(case, channel, polynomial):
+    group = colliding_keys(case.fresh_key(), 5, polynomial)
+    items = [case.transaction() for _ in group]
+    for position in range(5):
+        case.expect(10 + position, channel, group[position], items[position])
+    case.status_hold(40, channel, "exp_ready", 0, 200)
+    behind = [(case.fresh_key(), case.transaction()) for _ in range(8)]
+    for position, (k, item) in enumerate(behind):
+        case.expect(15 + position, channel, k, item)
+    case.observe(200, channel, group[0], items[0])
+    case.observe(260, channel, group[4], items[4], beats=case.beats(2))
+    for position in range(1, 4):
+        case.observe(262 + 2 * position, channel, group[position], items[position])
+    for position, (k, item) in enumerate(behind):
+        case.observe(280 + 2 * position, channel, k, item)
 
 
 def registers(seed):
@@ -478,6 +658,18 @@ def registers(seed):
     case.ring(2, RING_RESPONSE, 5, 9, data=0x0102_0304, hops=0, check=CHECK_FORWARD)
     case.ring(2, RING_RESPONSE, 8, 3, data=0x1111_2222, hops=6, check=CHECK_FORWARD)
     case.ring(2, RING_RESERVED, 2, 1, data=0xFFFF_0000, hops=3, check=CHECK_FORWARD)
+    case.read(2, TOP_TARGET, ACCESSES, check=CHECK_ACCESSES)
+
+    # packets cut short: dropped when addressed to this node, forwarded as far as they got otherwise
+    case.write(2, TOP_TARGET, SCRATCH, 0x0BAD_0001, words_sent=2, check=CHECK_NO_RESPONSE)
+    case.ring(2, RING_WRITE, 3, 2, data=0xCAFE_0002, hops=2, check=CHECK_FORWARD, words_sent=3)
+    case.ring(2, RING_RESPONSE, 5, 9, data=0x0102_0304, hops=0, check=CHECK_FORWARD, words_sent=1)
+    case.read(2, TOP_TARGET, SCRATCH, check=CHECK_SCRATCH)
+
+    # a second request while the node still holds an access is dropped without a response
+    case.read(2, 1, TIMEOUT)
+    case.write(2, TOP_TARGET, SCRATCH, 0x0BAD_0002, overlap=True, check=CHECK_NO_RESPONSE)
+    case.read(2, TOP_TARGET, SCRATCH, check=CHECK_SCRATCH)
     case.read(2, TOP_TARGET, ACCESSES, check=CHECK_ACCESSES)
 
     # every register of channel 0
@@ -524,7 +716,7 @@ def registers(seed):
     aging = [(case.fresh_key(), case.transaction()) for _ in range(3)]
     for position, (k, item) in enumerate(aging):
         case.expect(10 + position, 2, k, item)
-    case.barrier(2000, extra=10, trace_quiet=40)
+    case.barrier(2700, extra=10, trace_quiet=40)
 
     for index in COUNTERS:
         if index == RECORD_DROPS:
@@ -568,6 +760,21 @@ def framing(seed):
     case.response(30, 1, key, item["beats"][1:], item["resp"], item["direction"], first=False)
     case.observe(40, 1, key, item)
     case.observe(44, 1, case.fresh_key(), case.transaction())
+
+    # an unmatched record carries the response code and direction of the first beat
+    stray = case.fresh_key()
+    case.beat(60, 1, stray, case.beats(1)[0], 2, 0, first=1)
+    case.beat(61, 1, stray, case.beats(1)[0], 1, 1, last=1)
+
+    # the beat count saturates at 255: 300 beats against len 255 fail on the count alone, 255 pass
+    longer = case.fresh_key()
+    long_beats = case.beats(300)
+    case.insert(20, 1, longer, response_signature(long_beats), 1, 255, 0)
+    case.response(100, 1, longer, long_beats, 1, 0)
+    exact = case.fresh_key()
+    exact_item = case.transaction(count=255, resp=3, direction=1)
+    case.expect(21, 1, exact, exact_item)
+    case.observe(420, 1, exact, exact_item)
 
     # channel 2: a first beat inside an open response truncates it
     keys = [case.fresh_key() for _ in range(3)]
@@ -666,7 +873,7 @@ def enable(seed):
         case.observe(10, channel, long_key, long_item)
         case.write(12, channel, CONTROL, 0)
         case.status_change(12, channel, "enabled", 0, 190)
-        second = 1500 if channel == 7 else 230
+        second = 2300 if channel == 7 else 230
         other_key = case.fresh_key()
         other = case.transaction(count=200)
         case.expect(9, channel, other_key, other)
@@ -682,7 +889,18 @@ def enable(seed):
         segment, first_beat, last_beat = segments[channel]
         case.read(2, channel, BEAT_DROPS, check=CHECK_BEAT_DROPS, channel_ref=channel,
                   beats_segment=segment, beats_from=first_beat, beats_to=last_beat, base=0)
-    case.closing(4, indices=[index for index in COUNTERS if index != BEAT_DROPS])
+    case.barrier(2, extra=10)
+
+    # disabling in mid-stream drops every lookup not yet decided, and the entry stays live
+    case.write(2, 0, TIMEOUT, 400)
+    case.barrier(2, extra=10)
+    stream = [(case.fresh_key(), case.transaction()) for _ in range(150)]
+    for position, (key, item) in enumerate(stream):
+        case.insert(10 + position, 0, key, item["signature"], item["resp"], 2, item["direction"], either=True)
+        case.observe(200 + 2 * position, 0, key, item)
+    case.write(230, 0, CONTROL, 0)
+    case.barrier(2400, extra=10, trace_quiet=100)
+    case.closing(4, indices=[index for index in COUNTERS if index != BEAT_DROPS], skip={(0, MATCHES), (0, TIMEOUTS)})
     return case
 
 
@@ -728,7 +946,16 @@ def trace_stall(seed):
     case.read(2, 3, RECORD_DROPS)
     case.barrier(2, extra=10)
     case.status_hold(2, 3, "dropped", 0, 20)
-    case.closing(30, skip={(3, RECORD_DROPS)}, status_skip={(3, "dropped")})
+
+    # with records waiting on several channels the export serves them in round-robin order
+    case.trace_ready(30, 0)
+    counts = [12, 9, 0, 0, 7, 10, 3, 0]
+    for channel, count in enumerate(counts):
+        for position in range(count):
+            case.observe(40 + 4 * position, channel, case.fresh_key(), case.transaction())
+    case.trace_ready(200, 1)
+    case.probe(200, PROBE_ROUND_ROBIN, 0, [], counts=counts)
+    case.closing(400, skip={(3, RECORD_DROPS)}, status_skip={(3, "dropped")})
     return case
 
 
@@ -797,7 +1024,7 @@ def one_beat(seed):
         case.response(base + 11, 3, case.fresh_key(), case.beats(1), 2, 0)
         case.response(base + 12, 3, case.fresh_key(), case.beats(2), 3, 1)
     case.trace_ready(900, 1)
-    case.closing(2200, quiet=80, status_skip={(0, "dropped")})
+    case.closing(2800, quiet=80, status_skip={(0, "dropped")})
     return case
 
 
@@ -918,7 +1145,7 @@ def timeout_cap(seed, wrap_start=33300):
     case.observe(start + 2100 + 30100, 2, old_key, old_item)
 
     # after every entry of a full table has expired, a new entry of a key that was in it
-    expired_all = start + 511 + 3 + 30721 + 1280 + 400
+    expired_all = start + 511 + 3 + 30721 + revisit_bound() + 400
     key = fills[0][-1]
     fresh = case.transaction()
     case.expect(expired_all, 0, key, fresh)
@@ -956,14 +1183,18 @@ def main():
     parser.add_argument("--seed", type=int, default=7)
     options = parser.parse_args()
     names = options.names or list(RUNS)
+    failed = False
     for name in names:
         case = RUNS[name](options.seed)
         try:
             nominal, counts = finish(case, os.path.join(CASES, name))
         except CaseError as error:
             print(f"{name}: {error}", file=sys.stderr)
-            sys.exit(1)
+            failed = True
+            continue
         print(f"{name}: {len(case.events)} events, records per channel {[counts[c] for c in range(8)]}")
+    if failed:
+        sys.exit(1)
 
 
 if __name__ == "__main__":
