@@ -1,0 +1,10 @@
+set level $::env(LEVEL)
+set stage $::env(STAGE)
+read_db build/$level/$stage.odb
+
+# cells and macros only; at this size the supply grid hides the placement
+set options {-display_option {Nets/Power false} -display_option {Nets/Ground false}}
+save_image -width 700 {*}$options runs/${level}_$stage.png
+if {[info exists ::env(DETAIL)]} {
+    save_image -area $::env(DETAIL) -width 500 {*}$options runs/${level}_${stage}_detail.png
+}

@@ -1,0 +1,15 @@
+source flow/common/kit.tcl
+source flow/common/pins.tcl
+source flow/common/scan.tcl
+source flow/common/report.tcl
+source flow/common/checks.tcl
+
+set design scb_channel
+set build $::env(BUILD)
+set sdc constraints/scb_channel_func.sdc
+set signal_layers M2-M5
+set clock_layers M4-M5
+
+set_thread_count $::env(THREADS)
+read_kit_lefs
+read_kit_liberty slow
