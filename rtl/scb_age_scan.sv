@@ -18,11 +18,14 @@ module scb_age_scan #(
   input  logic [NUM_BANKS-1:0]       found
 );
 
+  localparam int STEP_BITS = $clog2(NUM_BANKS + 1);
+
   logic [15:0] oldest_fresh;
   logic [15:0] newest_expired;
   logic        window_wraps;
   logic [6:0]  next_index;
   logic        revisit;
+  logic [STEP_BITS-1:0] revisits;
 
   // expired insert times form the circular window from decision time + 1 up
   // to decision time - timeout - 1, set up a cycle ahead of the read data
@@ -42,7 +45,7 @@ module scb_age_scan #(
 
   // the revisit is decided from the registered read result, without the
   // live bits, so that the index can be read again two cycles after the last read
-  assign revisit = decide & (|found);
+  assign revisit = decide & (|found) & (revisits != STEP_BITS'(NUM_BANKS));
   assign squash = revisit;
   assign scan_index = revisit ? decide_index : next_index;
 
@@ -53,6 +56,17 @@ module scb_age_scan #(
       next_index <= scan_index;
     end else begin
       next_index <= scan_index + 7'd1;
+    end
+  end
+
+  // the index is left after NUM_BANKS + 1 steps even if its last read found
+  // an expired entry, because inserts that keep refilling it would hold the
+  // scanner there for good
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      revisits <= '0;
+    end else if (decide) begin
+      revisits <= revisit ? revisits + STEP_BITS'(1) : '0;
     end
   end
 

@@ -45,8 +45,8 @@ module scb_channel
   logic [15:0]                          time_next;
   logic [15:0]                          channel_time;
   logic                                 enabled;
+  logic                                 enabled_next;
 
-  logic                                 control_enable;
   logic [15:0]                          polynomial;
   logic [14:0]                          timeout;
   logic                                 clear_all;
@@ -55,6 +55,7 @@ module scb_channel
   logic [15:0]                          load_polynomial;
   logic [TABLE_BITS-1:0]                remainders;
   logic                                 rebuild;
+  logic                                 rebuild_next;
 
   logic                                 buffer_full;
   logic                                 insert_valid;
@@ -67,6 +68,7 @@ module scb_channel
   logic [7:0]                           insert_len;
   logic                                 insert_dir;
   logic [NUM_BANKS-1:0]                 insert_bank;
+  logic                                 insert_free;
   logic [NUM_BANKS-1:0]                 write_enable;
   logic [ENTRY_BITS-1:0]                write_entry;
   logic                                 release_insert;
@@ -84,7 +86,6 @@ module scb_channel
   logic [NUM_BANKS-1:0]                 key_hit;
   logic [NUM_BANKS-1:0][ENTRY_BITS-1:0] read_entry;
   logic [NUM_BANKS-1:0]                 snapshot;
-  logic                                 retire_valid;
   logic [NUM_BANKS-1:0]                 retire_bank;
   logic [NUM_BANKS-1:0][6:0]            retire_index;
 
@@ -125,8 +126,6 @@ module scb_channel
     channel_time <= time_next;
   end
 
-  assign enabled = control_enable & !rebuild;
-
   // registers and key table
   scb_channel_regs u_regs (
     .clk                 (clk),
@@ -138,7 +137,6 @@ module scb_channel
     .reg_write_data      (reg_write_data),
     .reg_read_valid      (reg_read_valid),
     .reg_read_data       (reg_read_data),
-    .control_enable      (control_enable),
     .polynomial          (polynomial),
     .timeout             (timeout),
     .clear_all           (clear_all),
@@ -146,7 +144,9 @@ module scb_channel
     .polynomial_load     (polynomial_load),
     .load_polynomial     (load_polynomial),
     .enabled             (enabled),
+    .enabled_next        (enabled_next),
     .rebuild             (rebuild),
+    .rebuild_next        (rebuild_next),
     .backpressure        (buffer_full),
     .log_full            (log_full),
     .log_empty           (log_empty),
@@ -174,7 +174,8 @@ module scb_channel
     .load_polynomial (load_polynomial),
     .polynomial      (polynomial),
     .remainders      (remainders),
-    .busy            (rebuild)
+    .busy            (rebuild),
+    .busy_next       (rebuild_next)
   );
 
   // insert
@@ -205,8 +206,8 @@ module scb_channel
 
   // a polynomial write drops the waiting insert, a flush drops the one written now
   assign write_enable = clear_all ? '0 : insert_bank;
-  assign release_insert = (|insert_bank) | polynomial_load;
-  assign discard = polynomial_load ? insert_valid : (flush & (|insert_bank));
+  assign release_insert = insert_free | polynomial_load;
+  assign discard = polynomial_load ? insert_valid : (flush & insert_free);
   assign write_entry = {channel_time, insert_dir, insert_len, insert_resp, insert_signature, insert_key};
 
   scb_valid_array #(
@@ -219,7 +220,7 @@ module scb_channel
     .insert_upper   (insert_upper),
     .insert_lower   (insert_lower),
     .insert_bank    (insert_bank),
-    .retire_valid   (retire_valid),
+    .insert_free    (insert_free),
     .retire_bank    (retire_bank),
     .retire_index   (retire_index),
     .snapshot_index (compare_index),
@@ -274,6 +275,7 @@ module scb_channel
     .rst_n                (rst_n),
     .scan_en              (scan_en),
     .enable               (enabled),
+    .enable_next          (enabled_next),
     .timestamp            (channel_time),
     .time_next            (time_next),
     .remainders           (remainders),
@@ -292,7 +294,6 @@ module scb_channel
     .entry                (read_entry),
     .snapshot             (snapshot),
     .clear_all            (clear_all),
-    .retire_valid         (retire_valid),
     .retire_bank          (retire_bank),
     .retire_index         (retire_index),
     .entry_time           (entry_time),

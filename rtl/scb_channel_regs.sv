@@ -10,7 +10,6 @@ module scb_channel_regs (
   output logic        reg_read_valid,
   output logic [31:0] reg_read_data,
 
-  output logic        control_enable,
   output logic [15:0] polynomial,
   output logic [14:0] timeout,
   output logic        clear_all,
@@ -18,8 +17,10 @@ module scb_channel_regs (
   output logic        polynomial_load,
   output logic [15:0] load_polynomial,
 
-  input  logic        enabled,
+  output logic        enabled,
+  output logic        enabled_next,
   input  logic        rebuild,
+  input  logic        rebuild_next,
   input  logic        backpressure,
   input  logic        log_full,
   input  logic        log_empty,
@@ -55,8 +56,12 @@ module scb_channel_regs (
   logic [5:0]           address;
   logic [31:0]          write_data;
   logic                 request_clk;
+  logic                 flush_request;
+  logic                 polynomial_request;
   logic                 write_access;
   logic [14:0]          clamped;
+  logic                 control_enable;
+  logic                 control_enable_next;
   logic                 read_pending;
   logic [5:0]           read_address;
   logic                 read_is_write;
@@ -78,18 +83,24 @@ module scb_channel_regs (
     write_data <= reg_write_data;
   end
 
+  // flush and polynomial writes are decoded ahead of the input register,
+  // because the clear they start reaches every valid bit in the next cycle
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       request <= 1'b0;
+      flush_request <= 1'b0;
+      polynomial_request <= 1'b0;
     end else begin
       request <= reg_valid;
+      flush_request <= reg_valid & reg_write & (reg_address == COMMAND) & reg_write_data[0];
+      polynomial_request <= reg_valid & reg_write & (reg_address == POLYNOMIAL);
     end
   end
 
   // writes
   assign write_access = request & write;
-  assign flush = write_access & (address == COMMAND) & write_data[0] & !control_enable;
-  assign polynomial_load = write_access & (address == POLYNOMIAL) & !control_enable;
+  assign flush = flush_request & !control_enable;
+  assign polynomial_load = polynomial_request & !control_enable;
   assign load_polynomial = write_data[15:0];
   assign clear_all = flush | polynomial_load;
 
@@ -103,21 +114,33 @@ module scb_channel_regs (
     end
   end
 
+  assign control_enable_next = (write_access & (address == CONTROL)) ? write_data[0] : control_enable;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       control_enable <= 1'b0;
       polynomial <= 16'h1021;
       timeout <= 15'h4000;
     end else if (write_access) begin
-      if (address == CONTROL) begin
-        control_enable <= write_data[0];
-      end
+      control_enable <= control_enable_next;
       if (polynomial_load) begin
         polynomial <= write_data[15:0];
       end
       if (address == TIMEOUT) begin
         timeout <= clamped;
       end
+    end
+  end
+
+  // the effective enable has its own register, which always equals
+  // control_enable & !rebuild, to keep the AND out of its wide fanout
+  assign enabled_next = control_enable_next & !rebuild_next;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      enabled <= 1'b0;
+    end else begin
+      enabled <= enabled_next;
     end
   end
 

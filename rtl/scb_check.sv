@@ -78,10 +78,16 @@ module scb_check
   logic [FINAL_BITS-1:0] last_final;
   logic [1:0][FINAL_BITS-1:0] finals;
   logic [1:0][FINAL_BITS-1:0] finals_next;
+  logic [1:0][FINAL_BITS-1:0] finals_kept;
+  logic [1:0][FINAL_BITS-1:0] finals_popped;
+  logic [FINAL_BITS-1:0] first_final;
   logic [1:0]           final_count;
   logic [1:0]           final_count_next;
   logic [1:0][CONTEXT_BITS-1:0] contexts;
   logic [1:0][CONTEXT_BITS-1:0] contexts_next;
+  logic [1:0][CONTEXT_BITS-1:0] contexts_kept;
+  logic [1:0][CONTEXT_BITS-1:0] contexts_popped;
+  logic [CONTEXT_BITS-1:0] new_context;
   logic [1:0]           context_count;
   logic [1:0]           context_count_next;
   logic                 final_clk;
@@ -245,35 +251,50 @@ module scb_check
   assign pop_final = pair | (both & !pair & !context_older);
   assign pop_context = pair | (both & !pair & context_older);
 
+  // each slot is chosen for both outcomes of the pop, and the pop, which
+  // comes late from the pairing compare, picks between them last
+  assign first_final = push_truncated ? truncated_final : last_final;
+  assign new_context = {context_number, context_matched, context_entry};
+
   always_comb begin
-    finals_next = finals;
-    final_count_next = final_count;
-    if (pop_final) begin
-      finals_next[0] = finals[1];
-      final_count_next = final_count - 2'd1;
-    end
-    if (push_truncated) begin
-      finals_next[final_count_next[0]] = truncated_final;
-      final_count_next = final_count_next + 2'd1;
-    end
-    if (push_last) begin
-      finals_next[final_count_next[0]] = last_final;
-      final_count_next = final_count_next + 2'd1;
+    case (final_count)
+      2'd0: begin
+        finals_kept[0] = first_final;
+        finals_kept[1] = last_final;
+      end
+      2'd1: begin
+        finals_kept[0] = finals[0];
+        finals_kept[1] = first_final;
+      end
+      default: begin
+        finals_kept = finals;
+      end
+    endcase
+    if (final_count == 2'd2) begin
+      finals_popped[0] = finals[1];
+      finals_popped[1] = first_final;
+    end else begin
+      finals_popped[0] = first_final;
+      finals_popped[1] = last_final;
     end
   end
 
   always_comb begin
-    contexts_next = contexts;
-    context_count_next = context_count;
-    if (pop_context) begin
-      contexts_next[0] = contexts[1];
-      context_count_next = context_count - 2'd1;
+    contexts_kept = contexts;
+    if (context_count == 2'd0) begin
+      contexts_kept[0] = new_context;
     end
-    if (context_valid) begin
-      contexts_next[context_count_next[0]] = {context_number, context_matched, context_entry};
-      context_count_next = context_count_next + 2'd1;
+    if (context_count == 2'd1) begin
+      contexts_kept[1] = new_context;
     end
+    contexts_popped[0] = (context_count == 2'd2) ? contexts[1] : new_context;
+    contexts_popped[1] = new_context;
   end
+
+  assign finals_next = pop_final ? finals_popped : finals_kept;
+  assign contexts_next = pop_context ? contexts_popped : contexts_kept;
+  assign final_count_next = final_count - 2'(pop_final) + 2'(push_truncated) + 2'(push_last);
+  assign context_count_next = context_count - 2'(pop_context) + 2'(context_valid);
 
   scb_clock_gate u_final_gate (
     .clk       (clk),

@@ -8,7 +8,8 @@ module scb_hash_table
   input  logic [15:0]           load_polynomial,
   input  logic [15:0]           polynomial,
   output logic [TABLE_BITS-1:0] remainders,
-  output logic                  busy
+  output logic                  busy,
+  output logic                  busy_next
 );
 
   localparam logic [TABLE_BITS-1:0] DEFAULT_TABLE = default_remainders();
@@ -17,16 +18,19 @@ module scb_hash_table
   logic [5:0]  step;
   logic        table_clk;
 
+  assign busy_next = load | (busy & (step != 6'(KEY_BITS - 1)));
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy <= 1'b0;
       step <= '0;
-    end else if (load) begin
-      busy <= 1'b1;
-      step <= '0;
-    end else if (busy) begin
-      busy <= step != 6'(KEY_BITS - 1);
-      step <= step + 6'd1;
+    end else begin
+      busy <= busy_next;
+      if (load) begin
+        step <= '0;
+      end else if (busy) begin
+        step <= step + 6'd1;
+      end
     end
   end
 

@@ -7,6 +7,7 @@ module scb_match
   input  logic                                 rst_n,
   input  logic                                 scan_en,
   input  logic                                 enable,
+  input  logic                                 enable_next,
   input  logic [15:0]                          timestamp,
   input  logic [15:0]                          time_next,
   input  logic [TABLE_BITS-1:0]                remainders,
@@ -29,7 +30,6 @@ module scb_match
 
   input  logic [NUM_BANKS-1:0]                 snapshot,
   input  logic                                 clear_all,
-  output logic                                 retire_valid,
   output logic [NUM_BANKS-1:0]                 retire_bank,
   output logic [NUM_BANKS-1:0][6:0]            retire_index,
 
@@ -74,18 +74,16 @@ module scb_match
   logic [NUM_BANKS-1:0]                 l3_hit;
   logic [NUM_BANKS-1:0]                 l3_snapshot;
   logic [NUM_BANKS-1:0]                 l3_expired;
-  logic [NUM_BANKS-1:0]                 l3_wrapped;
   // only pairs above the diagonal are used
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [NUM_BANKS-1:0][NUM_BANKS-1:0]  l3_not_later;
-  logic [NUM_BANKS-1:0][NUM_BANKS-1:0]  older;
+  logic [NUM_BANKS-1:0][NUM_BANKS-1:0]  l3_older;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [NUM_BANKS-1:0][ENTRY_BITS-1:0] l3_entry;
 
   logic [NUM_BANKS-1:0]                 wrapped;
-  logic [NUM_BANKS-1:0][NUM_BANKS-1:0]  not_later;
+  logic [NUM_BANKS-1:0][NUM_BANKS-1:0]  older;
   logic [NUM_BANKS-1:0]                 retired_bank;
-  logic [NUM_BANKS-1:0][6:0]            retired_index;
+  logic [NUM_BANKS-1:0]                 same_index;
   logic                                 cleared;
   logic [NUM_BANKS-1:0]                 live;
 
@@ -95,6 +93,7 @@ module scb_match
   logic [NUM_BANKS-1:0]                 winner;
   logic                                 found;
   logic                                 timeout_taken;
+  logic                                 timeout_allowed;
   logic [ENTRY_BITS-1:0]                winner_entry;
 
   // l1: hash and read address
@@ -143,17 +142,19 @@ module scb_match
 
   assign compare_key = l2_key;
 
-  // insert-time order, compared here in parallel with the key so that l3
-  // only combines registered bits; an insert time later than the decision
-  // time has wrapped and belongs to an older entry
+  // insert-time order is settled here beside the key compare, so that l3
+  // only combines registered bits. An insert time later than the decision
+  // time has wrapped and belongs to an older entry. older[a][b] is set when
+  // the entry in bank a is at least as old as the one in bank b (a < b).
   for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : g_order
     assign entry_time[bank] = entry[bank][ENTRY_TIME +: 16];
     assign wrapped[bank] = entry_time[bank] > time_next;
     for (genvar other = 0; other < NUM_BANKS; other++) begin : g_other
       if (other > bank) begin : g_pair
-        assign not_later[bank][other] = entry_time[bank] <= entry_time[other];
+        assign older[bank][other] = (wrapped[bank] & !wrapped[other])
+                                  | (!(wrapped[bank] ^ wrapped[other]) & (entry_time[bank] <= entry_time[other]));
       end else begin : g_none
-        assign not_later[bank][other] = 1'b0;
+        assign older[bank][other] = 1'b0;
       end
     end
   end
@@ -173,15 +174,17 @@ module scb_match
     l3_number <= l2_number;
   end
 
+  // a lookup or framing record is dropped if the enable falls before its
+  // decision, so the decision cycle's enable is applied here from its next value
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       l3_lookup <= 1'b0;
       l3_scan <= 1'b0;
       l3_framing <= 1'b0;
     end else begin
-      l3_lookup <= l2_lookup & enable;
+      l3_lookup <= l2_lookup & enable & enable_next;
       l3_scan <= l2_scan & !squash;
-      l3_framing <= l2_framing & enable;
+      l3_framing <= l2_framing & enable & enable_next;
     end
   end
 
@@ -190,8 +193,7 @@ module scb_match
     l3_hit <= key_hit;
     l3_snapshot <= snapshot;
     l3_expired <= expired;
-    l3_wrapped <= wrapped;
-    l3_not_later <= not_later;
+    l3_older <= older;
     l3_entry <= entry;
   end
 
@@ -202,17 +204,21 @@ module scb_match
       retired_bank <= '0;
       cleared <= 1'b0;
     end else begin
-      retired_bank <= retire_valid ? retire_bank : '0;
+      retired_bank <= retire_bank;
       cleared <= clear_all;
     end
-    retired_index <= retire_index;
   end
 
+  // the index match with that decision is taken a cycle early from the two
+  // registered indices
   for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : g_live
-    assign live[bank] = !cleared & !(retired_bank[bank] & (retired_index[bank] == retire_index[bank]));
+    always_ff @(posedge clk) begin
+      same_index[bank] <= compare_index[bank] == retire_index[bank];
+    end
+    assign live[bank] = !cleared & !(retired_bank[bank] & same_index[bank]);
   end
 
-  assign lookup_active = l3_lookup & enable;
+  assign lookup_active = l3_lookup;
   assign scan_decide = l3_scan;
   assign scan_found = l3_snapshot & l3_expired;
 
@@ -220,25 +226,13 @@ module scb_match
     assign candidate[bank] = l3_snapshot[bank] & live[bank] & ((lookup_active & l3_hit[bank]) | (l3_scan & l3_expired[bank]));
   end
 
-  // older[a][b]: the entry in bank a is at least as old as the one in bank b (a < b)
-  for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : g_older
-    for (genvar other = 0; other < NUM_BANKS; other++) begin : g_other
-      if (other > bank) begin : g_pair
-        assign older[bank][other] = (l3_wrapped[bank] & !l3_wrapped[other])
-                                  | (!(l3_wrapped[bank] ^ l3_wrapped[other]) & l3_not_later[bank][other]);
-      end else begin : g_none
-        assign older[bank][other] = 1'b0;
-      end
-    end
-  end
-
   // largest age wins, the lower bank on a tie
   for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : g_oldest
     for (genvar other = 0; other < NUM_BANKS; other++) begin : g_other
       if (other < bank) begin : g_lower
-        assign beaten[bank][other] = candidate[other] & older[other][bank];
+        assign beaten[bank][other] = candidate[other] & l3_older[other][bank];
       end else if (other > bank) begin : g_upper
-        assign beaten[bank][other] = candidate[other] & !older[bank][other];
+        assign beaten[bank][other] = candidate[other] & !l3_older[bank][other];
       end else begin : g_self
         assign beaten[bank][other] = 1'b0;
       end
@@ -253,25 +247,28 @@ module scb_match
     end
   end
 
-  assign found = |candidate;
-  assign timeout_taken = l3_scan & found & timeout_room & !clear_all;
+  // the winner is qualified per bank, so that the valid bits do not wait for found
+  assign timeout_allowed = l3_scan & timeout_room & !clear_all;
+  assign retire_bank = winner & {NUM_BANKS{lookup_active | timeout_allowed}};
 
-  assign retire_valid = (lookup_active & found) | timeout_taken;
-  assign retire_bank = winner;
+  assign found = |candidate;
+  assign timeout_taken = timeout_allowed & found;
 
   assign unmatched = lookup_active & !found;
   assign timeout = timeout_taken;
 
   // records
   assign event_valid = unmatched | timeout_taken;
-  assign event_record = timeout_taken
+  // a scan decision can only give a timeout record and a lookup only an
+  // unmatched one, so the registered read kind chooses the format
+  assign event_record = l3_scan
     ? make_record(KIND_TIMEOUT, 1'b0, 1'b0, 1'b0, 1'b0,
                   winner_entry[ENTRY_TIME +: 16], winner_entry[ENTRY_SIGNATURE +: 32], winner_entry[ENTRY_LEN +: 8],
                   winner_entry[ENTRY_RESP +: 2], winner_entry[ENTRY_DIR], winner_entry[KEY_BITS-1:0])
     : make_record(KIND_UNMATCHED, 1'b0, 1'b0, 1'b0, 1'b0,
                   timestamp, 32'd0, 8'd0, l3_resp, l3_dir, l3_key);
 
-  assign framing_record_valid = l3_framing & enable;
+  assign framing_record_valid = l3_framing;
   assign framing_record = make_record(KIND_UNMATCHED, 1'b0, 1'b0, 1'b0, 1'b1,
                                       timestamp, 32'd0, 8'd0, l3_resp, l3_dir, l3_key);
 

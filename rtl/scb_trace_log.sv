@@ -22,6 +22,7 @@ module scb_trace_log (
 
   logic [3:0][127:0] queue;
   logic [1:0]        head;
+  logic [1:0]        tail;
   logic [2:0]        count;
   logic [2:0]        room;
   logic              check_taken;
@@ -32,6 +33,7 @@ module scb_trace_log (
   logic [1:0]        framing_slot;
   logic              pop;
   logic [127:0]      queue_head;
+  logic [127:0]      second_record;
 
   logic [6:0]        write_pointer;
   logic [6:0]        read_pointer;
@@ -51,9 +53,14 @@ module scb_trace_log (
   assign framing_taken = framing_valid & (room > 3'(check_taken) + 3'(event_taken));
   assign timeout_room = room > 3'(check_valid);
 
-  assign check_slot = head + count[1:0];
+  assign check_slot = tail;
   assign event_slot = check_slot + 2'(check_taken);
   assign framing_slot = event_slot + 2'(event_taken);
+
+  // the slot after a check record takes the lookup or timeout record if it
+  // was taken and the framing record otherwise, so that the late taken flag
+  // drives one record mux instead of one per slot
+  assign second_record = event_taken ? event_record : framing_record;
 
   for (genvar slot = 0; slot < 4; slot++) begin : g_queue
     logic check_here;
@@ -77,8 +84,8 @@ module scb_trace_log (
     always_ff @(posedge queue_clk) begin
       if (check_here) begin
         held <= check_record;
-      end else if (event_here) begin
-        held <= event_record;
+      end else if (event_slot == 2'(slot)) begin
+        held <= second_record;
       end else begin
         held <= framing_record;
       end
@@ -93,9 +100,11 @@ module scb_trace_log (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head <= 2'd0;
+      tail <= 2'd0;
       count <= 3'd0;
     end else begin
       head <= head + 2'(pop);
+      tail <= tail + 2'(check_taken) + 2'(event_taken) + 2'(framing_taken);
       count <= count + 3'(check_taken) + 3'(event_taken) + 3'(framing_taken) - 3'(pop);
     end
   end
