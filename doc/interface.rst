@@ -390,7 +390,7 @@ A packet is a run of words with ring_in_valid high, and a gap restarts the count
 Clocks and resets
 -----------------
 
-Each reset is asynchronous at its pin and passes a two-stage synchronizer in its own domain. The minimum pulse width is three cycles of that domain's clock. Let edge k be the first rising clk edge at which rst_n is seen high. Core logic leaves reset at edge k + 2: beats sampled at the pins from edge k + 2 on are taken, exp_ready first rises after edge k + 2, and trace_valid is low until then. The ring side leaves reset in the same way on ring_clk.
+Each reset is asynchronous at its pin and passes a two-stage synchronizer in its own domain. The minimum pulse width is three cycles of that domain's clock. Let edge k be the first rising clk edge at which rst_n is seen high. Core logic leaves reset at edge k + 2: beats sampled at the pins from edge k + 2 on are taken, exp_ready first rises after edge k + 2, and trace_valid is low until then. Entry into reset is timed the same way. With edge j the first rising clk edge at which rst_n is seen low, the top's core logic is in reset from edge j + 2 (exp_ready and trace_valid are low after it), and the channels, which register their rst_n at the pin, from edge j + 3. The status outputs are low after edge j + 4. The ring side leaves reset in the same way on ring_clk.
 
 Core reset. exp_ready is low, observed beats are ignored, trace_valid is low, every channel returns to its reset state (no entry live, default polynomial, table whole), and the event queue, log and counters are cleared. The ring side keeps working. An access that is open on the core side when the core reset starts completes on the ring with data 0 and error 1. A request that arrives while the core is in reset, or before the ring side has seen the core leave reset (up to five ring_clk cycles after edge k + 2), gets the same response. Software must read an error response as an access whose outcome is unknown, because a write performed just before a core reset is cleared by it. A core reset of any width of at least three clk cycles is seen by the ring side, even one that ends between two ring_clk edges, so no access is lost, left hanging or performed twice.
 
@@ -434,7 +434,7 @@ reg_valid at edge n                                               reg_read_valid
 write with reg_valid at edge n                                    register written at edge n + 1
 POLYNOMIAL write with reg_valid at edge n                         valid bits cleared at edge n + 1, table whole
                                                                   and rebuild low after edge n + 53
-channel's rst_n first sampled high at edge r                      exp_ready high after edge r
+channel's rst_n first sampled high at edge r                      exp_ready high after edge r + 1
 ================================================================= ================================================
 
-A read returns the register as it stands after edge n + 1, and STATUS reflects that same cycle. Counters add an event one edge after it happens, so a read counts the events up to edge n, and a clear at edge n + 1 discards those events and counts the later ones. A flush clears the valid bits at edge n + 1. A CONTROL write changes the effective enable at edge n + 1, so observed beats sampled at the channel's ports from edge n + 1 on are taken (or ignored), and an insert waiting in the skid buffer is written at edge n + 3 at the earliest. With the top's synchronizer, r is edge k + 2 of the clocks and resets section.
+A read returns the register as it stands after edge n + 1, and STATUS reflects that same cycle. Counters add an event one edge after it happens, so a read counts the events up to edge n, and a clear at edge n + 1 discards those events and counts the later ones. A flush clears the valid bits at edge n + 1. A CONTROL write changes the effective enable at edge n + 1, so observed beats sampled at the channel's ports from edge n + 1 on are taken (or ignored), and an insert waiting in the skid buffer is written at edge n + 3 at the earliest. The channel registers rst_n at its pin, so its logic leaves reset one edge after r. With the top's synchronizer, r is edge k + 2 of the clocks and resets section, and the top's expected-stream slices cover the extra edge, so the release seen at the pins is unchanged.

@@ -41,6 +41,7 @@ module scb_channel
   output logic [7:0]   scan_out
 );
 
+  logic                                 reset_n;
   logic [15:0]                          time_ahead;
   logic [15:0]                          time_next;
   logic [15:0]                          channel_time;
@@ -120,6 +121,11 @@ module scb_channel
   assign scan_out = 8'd0;
 
   // the decision logic looks two cycles ahead, so the time passes three registers
+  // reset register at the pin, so the wide reset fan-out has a whole cycle
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   always_ff @(posedge clk) begin
     time_ahead <= timestamp;
     time_next <= time_ahead;
@@ -129,7 +135,7 @@ module scb_channel
   // registers and key table
   scb_channel_regs u_regs (
     .clk                 (clk),
-    .rst_n               (rst_n),
+    .rst_n               (reset_n),
     .scan_en             (scan_en),
     .reg_valid           (reg_valid),
     .reg_write           (reg_write),
@@ -168,7 +174,7 @@ module scb_channel
 
   scb_hash_table u_hash_table (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (reset_n),
     .scan_en         (scan_en),
     .load            (polynomial_load),
     .load_polynomial (load_polynomial),
@@ -183,7 +189,7 @@ module scb_channel
     .NUM_BANKS (NUM_BANKS)
   ) u_ingest (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (reset_n),
     .scan_en          (scan_en),
     .enable           (enabled),
     .remainders       (remainders),
@@ -214,7 +220,7 @@ module scb_channel
     .NUM_BANKS (NUM_BANKS)
   ) u_valid (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (reset_n),
     .clear_all      (clear_all),
     .insert_valid   (insert_valid),
     .insert_upper   (insert_upper),
@@ -230,7 +236,7 @@ module scb_channel
   for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : g_bank
     scb_bank u_bank (
       .clk           (clk),
-      .rst_n         (rst_n),
+      .rst_n         (reset_n),
       .scan_en       (scan_en),
       .write_enable  (write_enable[bank]),
       .write_index   (insert_index[bank]),
@@ -245,7 +251,7 @@ module scb_channel
   // lookup, timeout and check
   scb_check u_check (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (reset_n),
     .scan_en         (scan_en),
     .enable          (enabled),
     .obs_valid       (obs_valid),
@@ -272,7 +278,7 @@ module scb_channel
     .NUM_BANKS (NUM_BANKS)
   ) u_match (
     .clk                  (clk),
-    .rst_n                (rst_n),
+    .rst_n                (reset_n),
     .scan_en              (scan_en),
     .enable               (enabled),
     .enable_next          (enabled_next),
@@ -317,7 +323,7 @@ module scb_channel
     .NUM_BANKS (NUM_BANKS)
   ) u_age_scan (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (reset_n),
     .timeout      (timeout),
     .time_ahead   (time_ahead),
     .lookup_read  (lookup_valid),
@@ -333,7 +339,7 @@ module scb_channel
   // trace log
   scb_trace_log u_trace_log (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (reset_n),
     .scan_en        (scan_en),
     .check_valid    (check_valid),
     .check_record   (check_record),

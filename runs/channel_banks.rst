@@ -51,3 +51,8 @@ The RTL was still changing while these runs were made (the four-bank count moved
 Five or six banks change the floorplan. At 54% and a top die of about 1.2 to 1, five banks give an outline of about 192 x 73 um, whose core holds the twelve macros and their pin channels in one row (184.3 um). Six banks give about 203 x 77 um, where fourteen macros need 215 um and take two rows. The macro placement loop fills rows from the south-west corner for any count. Run on the five-bank netlist inside the four-bank outline (182 x 68 um), it placed eleven macros and stopped at the twelfth with MPL-0034 (outside of the core), as it should.
 
 Not run: placement and timing at three, five and six banks.
+
+Decision
+--------
+
+NUM_BANKS stays at 4. The specification's size figures are placed counts: 198,000 placed cells are eight channels of about 23,000 and a top of about 14,000, with 80 macros, which is ten macros a channel. At four banks the channel places at 22,153 cells (run "Channel placement timing, latest RTL"), 3.7% under 23,000, and the die holds exactly 80 macros. Five banks are nearer by synthesized count (22,613 against 20,716), but placement adds about 7% at four banks, which would put five banks near 24,200 placed cells (an estimate from the four-bank ratio, not a run) and 96 macros. Five banks would also lengthen the scanner's revisit bound to 3 x 128 x 6 = 2,304 cycles, which no longer fits the TIMEOUT limit of 30,720 below 2^15. The synthesized channel is 2,284 cells (10%) short of the planned 23,000 and the top's own logic 339 cells short of 14,000; no function was added or cut to change either figure.
