@@ -1,0 +1,138 @@
+Verification scripts
+====================
+
+The sign-off command judges function, logic, layout and timing of each level separately. Four short scripts of the project cover what it does not measure: the scan chains, the state of the control outputs after reset, timing and the clock tree across the hierarchy, and the targets of the specification that no check of the command holds. Each script prints one PASS or FAIL line per verdict and exits non-zero on any FAIL. A check that cannot run, because its input is missing or its tool stops, is a FAIL.
+
+The scripts read the build folders of both levels and pick the latest current stage by themselves. A stage file is current when it is no older than the databases of the earlier stages, so a database left from an earlier run of the flow is never used. Their output goes to build/checks/.
+
+============================ =========================== ====================================================
+make target                  script                      measures
+============================ =========================== ====================================================
+scan-shift                   scripts/scan_shift.py       every scan chain, traced in the netlist and shifted in simulation
+reset-xcheck                 scripts/reset_xcheck.py     control outputs after reset, four-state
+flat-timing                  scripts/flat_timing.tcl     slack across the hierarchy, insertion delay and skew from the clk pin
+targets                      scripts/targets.py          utilization, channel spacing, SLVT share, chains, IR split, decision bound
+own-checks                   all of the above            runs every check, even after a failure
+============================ =========================== ====================================================
+
+The targets are defined in scripts/checks.mk, which the Makefile includes. Each writes its whole output to a log in build/checks/, and flat timing writes a log and a file of worst paths for each session in build/checks/flat/. Thread counts are pinned at four (THREADS) so that runs repeat.
+
+Scan shift
+----------
+
+The script takes the netlist of each level from 6_final.v or, before that exists, writes it with OpenROAD from the latest database whose chains are stitched. It traces every chain from its scan_in bit through SI pins, buffers and inverters to a scan_out bit, and counts the flops and the inversions on the way. SDFHx1 has only a QN output, so each flop inverts, and the expected polarity at scan_out follows from the count. At the top, chain c of channel p enters at scan_in[4 + 8p + c] and takes the length and polarity of chain c in the channel netlist.
+
+The netlist is then simulated in Icarus with scan_en and test_mode high, rst_n and ring_rst_n high, every other input low and clk at 10 ns. The cell models are generated from the kit's typical Liberty by Yosys (read_liberty). Yosys leaves the clock gate out, so ICGx1 is taken from the kit's Verilog model, and the SRAM is the testbench model tb/fakeregfile_128x64.sv. Each scan_in bit carries a separate random pattern (seed 7) for the longest chain plus 128 cycles, and each scan_out bit is sampled 1 ns before every rising edge.
+
+A chain passes when its pattern appears at scan_out exactly as many cycles later as the chain has flops, with the polarity that its inversion count predicts, at every compared cycle. A level passes when every chain passes, it has the specification's number of chains (8 in the channel, 4 at the top), its longest chain is at most 10% longer than its shortest, and no flop is left off every chain.
+
+The simulation has no delays, so it proves connectivity and order but not shift timing, which the shift mode of the sign-off timing covers. Capture is not simulated. The top-level run holds eight copies of the channel netlist and takes 10 to 13 minutes in Icarus.
+
+Reset X check
+-------------
+
+An Icarus testbench instantiates scb_top with every data, valid, ready, ring and scan input at 0. clk runs at 1 ns, and ring_clk at 10 ns with its edges 0.37 ns off the core edges. rst_n and ring_rst_n are low together for the first 40 ns (four ring_clk cycles and 40 clk cycles) and the run ends at 400 ns. From the last core cycle of reset onwards, every falling edge of clk samples the 72 control outputs below and counts any bit that is X or Z.
+
+=============== ===================================================================================================
+level           signals
+=============== ===================================================================================================
+scb_top ports   exp_ready, trace_valid, status_enabled, status_rebuild, status_backpressure, status_log_full, status_dropped, ring_out_valid
+each channel    exp_ready, trace_valid, reg_read_valid, status_enabled, status_rebuild, status_backpressure, status_log_full, status_dropped
+=============== ===================================================================================================
+
+The check runs on the RTL in the order of the design file, with the kit's ICGx1 model, and then on the gate-level netlists of both levels. These are the final netlists when both are current, and the synthesized netlists until then. It passes when no sample is unknown.
+
+The testbench applies both resets together and sends no traffic, so a reset of one domain alone is left to the testbench cases. In RTL an X on an if condition takes the else branch, which can hide an unknown. The gate-level run does not have that optimism, but it has no delays.
+
+Flat timing and clock tree
+--------------------------
+
+One OpenSTA session is run for each mode (func, shift) and corner (slow with the SS Liberty, fast with the FF Liberty). The session reads the kit's Liberty of all three flavours and the SRAM's single view, the channel's and the top's netlists, and links scb_top with the eight channels as hierarchical instances. It reads the channel's SPEF once for each instance (read_spef -path u_channel_p) and the top's SPEF, then the top's SDC of the mode, and then the SPEFs again, because the SDC sets the port loads after them. The SRAM is derated by 10%, as in the channel SDC, because it has only a typical view. The kit has one set of extraction rules, so one SPEF per level serves both corners.
+
+The session reports WNS and TNS for setup and hold, and the worst setup and hold paths through an input pin of a channel and through an output pin of a channel. A session fails on negative slack. Until both levels have a current 6_final.v and 6_final.spef, it runs on the latest databases without parasitics, prints which stages it read, and fails. Clocks are ideal until both levels have a clock tree.
+
+The same session measures the clock tree from the clk pin to the CLK pin of every flop and to both clock pins (rclk, wclk) of every SRAM, at the top and in all eight channels. The arrival at each pin is taken midway between its early and late arrival. In the func mode the latest arrival must be at most 595 ps and the spread of arrivals at most 100 ps at both corners. The shift mode is reported only. The session also prints the latency of the port registers at the top: those reached from the observed, expected and trace_ready inputs, and those that drive exp_ready, trace and status. Interface times the core ports against a neighbour latency of 595 ps, so these registers are expected close below it.
+
+The top's SDC takes the mean clock arrival over every register of the session for its port budgets. In the flat session that mean includes the channels' flops and SRAMs, so port paths can differ from the top-level sign-off timing by the difference of the two means. Both means are printed.
+
+Targets
+-------
+
+scripts/targets.py reads the databases, the traced netlists and the sign-off reports and prints one line for each target. A target that has nothing to be read from is NOT RUN, which counts as a failure.
+
+======================== ================================ ==============================================================================
+target                   limit                            read from
+======================== ================================ ==============================================================================
+channel utilization      54%, within 3 points             cells and macros over the core, in the channel's floorplan database (scan flops in)
+channel spacing (base)   at most 15 um                    gap from each channel to its nearest neighbour east and north, top database
+SLVT share               at most 32% of cells per level   latest database of each level, without taps, fill and macros
+scan chains              8 per channel, 4 at the top,     the trace of scan-shift on the latest stitched netlist
+                         longest within 10% of shortest
+IR drop                  0.5% in the channel,             ir figures in build/signoff/NAME/report.json of each level
+                         2.0% at the top
+match decision           at most 7 cycles                 the testbench's decision_bound assertion, from the bench logs of the top's sign-off run
+======================== ================================ ==============================================================================
+
+The decision bound passes only with a passing bench run that judged at least one decision time and is newer than the RTL and the testbench.
+
+Failure on a bad input
+----------------------
+
+Each script was run once on an input that was broken on purpose, in build/checks/bad/, and failed as it should. The scripts can be pointed at other inputs for this: scan_shift.py takes ``--netlist LEVEL=FILE``, reset_xcheck.py ``--rtl DIR``, targets.py ``--build DIR``, and flat_timing.tcl the variables SDC and CHECK_BUILD.
+
+=============== ================================================================== ====================================================================
+script          bad input                                                          result
+=============== ================================================================== ====================================================================
+scan_shift      copy of the channel's 4_cts netlist with the SI pin of one flop    FAIL on chain 5: ``after 34 flops, net _02538_ reaches no scan
+                (g_bank[2].u_bank.forward_entry[52]_reg) left open                 connection``, 557 flops off every chain, pattern not seen at scan_out
+reset_xcheck    copy of the RTL without the reset of skid_valid in scb_ingest      FAIL, 9 unknown samples: status_backpressure of every channel at
+                                                                                   44 ns and of the top at 45 ns
+flat_timing     copy of the shift SDC with a clk period of 1.5 ns instead of       FAIL on negative slack, setup WNS -7,156.9 ps against 210.6 ps with
+                10 ns, on the same netlists (slow corner)                          the project's SDC
+targets         a copy of the top's 3_place database with u_channel_1 moved 5 um   FAIL, channel spacing 14.99 to 20.04 um, widest east of u_channel_0
+                east, read through ``--build`` with copies of the channel's files
+=============== ================================================================== ====================================================================
+
+Latest results
+--------------
+
+The latest run of make own-checks read each level at its newest stage while the flow was still running. The top was at 4_1_cts (stitched, clock tree built) throughout. The channel was at 4_cts for the scan check, at 4_1_cts for the func sessions of flat timing and at 5_1_grt for the shift sessions. Neither level was routed, no SPEF existed, and no sign-off run had reached ir. The figures of flat timing are therefore without wire parasitics and are not sign-off figures.
+
+============== =========================================================================== =======
+check          result                                                                      verdict
+============== =========================================================================== =======
+scan_shift     channel: 8 chains of 591 to 592 flops (0.2%), every pattern seen after      PASS
+               exactly the chain's length with the predicted polarity
+scan_shift     top: 4 chains of 1,401 to 1,402 flops (0.1%) and the 64 channel chains      PASS
+               through scan_in[4] to scan_in[67], no flop off a chain
+reset_xcheck   RTL: 72 control outputs over 361 core cycles, no unknown sample             PASS
+reset_xcheck   synthesized netlists (1_synth) of both levels, the same 72 outputs          PASS
+               (the final netlists did not exist yet)
+flat_timing    func slow: setup WNS -3,472.5 ps, hold WNS -4,010.5 ps, insertion 530.0     FAIL
+               to 4,397.0 ps, no SPEF
+flat_timing    func fast: setup WNS -1,860.0 ps, hold WNS -2,397.5 ps, insertion 314.7     FAIL
+               to 2,645.7 ps, no SPEF
+flat_timing    shift slow and fast: setup WNS 210.6 and 532.9 ps, hold WNS -4,610.2 and    FAIL
+               -2,763.7 ps, no SPEF
+targets        5 of 9 met, see below                                                       FAIL
+============== =========================================================================== =======
+
+In flat timing the top-level registers were clocked 2.4 to 4.4 ns after the clk pin, against about 0.3 to 0.6 ns for the channel flops. Their clock paths pass long chains of BUFx12f padding buffers (clock_pad_* and delaybuf_*) in the top's tree at 4_1_cts, and the hold misses between the channels and the top come from that difference. The worst hold path into a channel in the func mode ran from scan_in[66] to an SI pin in u_channel_7 (-20.3 ps at the slow corner).
+
+======================== ========== ================================================================
+target                   verdict    measured
+======================== ========== ================================================================
+channel utilization      PASS       53.6% at the floorplan (60.1% at 5_1_grt)
+channel spacing (base)   FAIL       14.99 to 15.04 um over the 10 gaps, widest north of u_channel_3
+SLVT share, scb_channel  PASS       0.5% of 28,880 cells (5_1_grt)
+SLVT share, scb_top      PASS       4.2% of 23,848 cells (4_1_cts)
+scan chains, scb_channel PASS       8 chains, 591 to 592 flops
+scan chains, scb_top     PASS       4 chains, 1,401 to 1,402 flops
+IR drop, scb_channel     NOT RUN    no sign-off report of the channel
+IR drop, scb_top         NOT RUN    the top's last sign-off run did not include ir
+match decision           FAIL       none of the 11 bench logs of the top's last sign-off run passed
+======================== ========== ================================================================
+
+The spacing check has no placement tolerance, so the 15.04 um gap above u_channel_3 fails the 15 um limit.
+
+Not run yet: scan_shift and flat timing on the final netlists, flat timing with SPEF, the reset check on the final netlists, the IR split, and the decision bound on a passing bench run.
