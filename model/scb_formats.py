@@ -11,6 +11,11 @@ IDENTITY = 0x5CB00008
 TOP_TARGET = 8
 SIGNATURE_POLYNOMIAL = 0x04C11DB7
 
+# edges from the first clk edge that sees rst_n low (or high) to the edge at which the reset
+# acts on (or releases) the top's core logic and the channels, which register rst_n at their pin
+TOP_RESET_DELAY = 2
+CHANNEL_RESET_DELAY = 3
+
 KIND_MISMATCH = 0
 KIND_UNMATCHED = 1
 KIND_TIMEOUT = 2

@@ -1,7 +1,8 @@
 from dataclasses import dataclass
 
 from scb_formats import (
-    NUM_BANKS, BANK_DEPTH, DEFAULT_POLYNOMIAL, DEFAULT_TIMEOUT, REBUILD_CYCLES, IDENTITY,
+    NUM_BANKS, BANK_DEPTH, DEFAULT_POLYNOMIAL, DEFAULT_TIMEOUT, REBUILD_CYCLES, IDENTITY, TOP_RESET_DELAY,
+    CHANNEL_RESET_DELAY,
     KIND_MISMATCH, KIND_UNMATCHED, KIND_TIMEOUT, CONTROL, COMMAND, POLYNOMIAL, TIMEOUT, STATUS,
     INSERTS, MATCHES, MISMATCHES, UNMATCHED, TIMEOUTS, BEAT_DROPS, RECORD_DROPS, DISCARDS, COUNTERS,
     IDENTITY_REGISTER, TIMESTAMP_REGISTER, SCRATCH, ACCESSES, RING_WRITE, RING_READ, RING_RESPONSE,
@@ -25,8 +26,6 @@ class Timing:
     # edges between a register access leaving the ring node and its effect, and ring round trip
     ring_effect: int = 60
     ring_done: int = 150
-    # edges from a core reset pin falling to the internal reset
-    reset_assert_delay: int = 2
 
 
 @dataclass
@@ -169,8 +168,10 @@ class ChannelModel:
     def register(self, edge, write, index, data, reply):
         self.push(edge, ("register", write, index, data, reply))
 
-    def reset(self, assert_edge, release_edge):
-        self.push(assert_edge, ("reset", release_edge))
+    def reset(self, fall_edge, release_edge):
+        # edges at the pins: the first that sees rst_n low, and the first that sees it high
+        assert fall_edge + CHANNEL_RESET_DELAY > self.edge, (fall_edge, self.edge)
+        self.push(fall_edge + CHANNEL_RESET_DELAY, ("reset", release_edge))
 
     # derived state
 
@@ -240,7 +241,7 @@ class ChannelModel:
             if item[0] == "reset":
                 self.apply_reset(edge, item[1])
         if self.in_reset:
-            if edge >= self.release_edge + 2:
+            if edge >= self.release_edge + CHANNEL_RESET_DELAY:
                 self.in_reset = False
             else:
                 for item in inputs:
@@ -326,7 +327,7 @@ class ChannelModel:
         self.in_reset = True
         self.release_edge = release_edge
         # exp_ready first rises after edge k + 2
-        self.ready_from = release_edge + 3
+        self.ready_from = release_edge + TOP_RESET_DELAY + 1
 
     def move_pipeline(self, edge, prior):
         # I1 -> I2 while enabled, then the skid buffer -> I1
@@ -576,13 +577,13 @@ class TopModel:
         self.accesses = 0
         self.reset_until = None
 
-    def reset(self, assert_edge, release_edge):
+    def reset(self, fall_edge, release_edge):
         self.scratch = 0
         self.accesses = 0
         # the ring side may answer with the error flag until five ring_clk cycles after edge k + 2
-        self.reset_until = release_edge + 2 + 5 * 10
+        self.reset_until = release_edge + TOP_RESET_DELAY + 5 * 10
         for channel in self.channels:
-            channel.reset(assert_edge, release_edge)
+            channel.reset(fall_edge, release_edge)
 
     def advance(self, limit):
         for channel in self.channels:

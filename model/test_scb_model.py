@@ -225,6 +225,20 @@ def test_unmatched_reports_the_first_beat():
     assert record.kind == KIND_UNMATCHED and record.resp == 2 and record.direction == 0
 
 
+# rst_n is first seen low at edge 20 and high at 30, so the channel is in reset from edge 23 to 32 and
+# exp_ready rises after edge 32: an insert taken at 22 is lost, and one offered at 24 waits until 33
+
+def test_core_reset_edges():
+    channel = enabled_channel()
+    lost = channel.offer(22, exp_header(make_key(1, 1), 0, 2, 1), 0)
+    waiting = channel.offer(24, exp_header(make_key(2, 2), 0, 2, 1), 0)
+    channel.reset(20, 30)
+    channel.advance(60)
+    assert lost.accept_edge == 22 and lost.fate == "lost"
+    assert waiting.accept_edge == 33 and waiting.fate == "pending"
+    assert channel.counters[INSERTS] == 0 and not channel.effective(40)
+
+
 def test_revisit_bound():
     assert revisit_bound() == 1920
     assert revisit_bound() + 30720 < 32768

@@ -22,6 +22,7 @@ module scb_top_tb;
   localparam int EVENT_MARK = 9;
   localparam int EVENT_END = 10;
   localparam int EVENT_PROBE = 11;
+  localparam int EVENT_TEST_MODE = 12;
 
   localparam int PROBE_REFILL = 1;
   localparam int PROBE_TRIPLE = 2;
@@ -47,6 +48,10 @@ module scb_top_tb;
   localparam int WRITE_NONE = 2;
 
   localparam int DECISION_BOUND = 7;
+  localparam int WAIT_LIMIT = 20000;
+  // reset entry and release at the top's core logic, and at the status outputs one edge behind the channels
+  localparam int TOP_RESET_DELAY = 2;
+  localparam int STATUS_RESET_DELAY = 4;
   localparam int TIMESTAMP_SLACK = 0;
   localparam int QUEUE_TO_PINS = 6;
   localparam int REBUILD_CYCLES = 52;
@@ -152,6 +157,7 @@ module scb_top_tb;
   int           trace_quiet_count;
   longint       end_deadline;
   bit           checking_outputs;
+  int           waiting_edges;
 
   // expected stream drivers
   int           fifo_number [8][FIFO_DEPTH];
@@ -294,6 +300,8 @@ module scb_top_tb;
   int           side_op;
   int           side_word;
   bit           side_busy;
+  bit           side_forward;
+  longint       side_sent_edge;
   real          ring_request_time;
   real          core_ready_time;
   longint       ring_rx_edge;
@@ -1295,9 +1303,27 @@ module scb_top_tb;
     end
     // after a core reset during the access, or one just ended, the core side is not idle
     if (ring_op_resets != core_resets || events[op][256]) return;
+    // the response latency holds in functional mode only
+    if (test_mode && expected == RESPONSE_LATENCY) return;
     if (ring_rx_edge - ring_sent_edge[0] != expected) begin
       fail($sformatf("%s to %04h %04h began %0d ring edges after word 0, expected %0d", what,
                      events[op][143:128], events[op][159:144], ring_rx_edge - ring_sent_edge[0], expected));
+    end
+  endtask
+
+  // a packet that passes the node while it holds an access keeps its own latency, and the response waits
+  task automatic side_judge();
+    logic [63:0] expected;
+    side_forward = 0;
+    expected = events[side_op][255:192];
+    if ({ring_rx[3], ring_rx[2], ring_rx[1], ring_rx[0]} != expected) begin
+      fail($sformatf("packet forwarded during an access %04h %04h %04h %04h, expected %04h %04h %04h %04h",
+                     ring_rx[0], ring_rx[1], ring_rx[2], ring_rx[3],
+                     expected[15:0], expected[31:16], expected[47:32], expected[63:48]));
+    end
+    if (ring_rx_edge - side_sent_edge != FORWARD_LATENCY) begin
+      fail($sformatf("packet forwarded during an access began %0d ring edges after its word 0, expected %0d",
+                     ring_rx_edge - side_sent_edge, FORWARD_LATENCY));
     end
   endtask
 
@@ -1319,7 +1345,10 @@ module scb_top_tb;
     edge_now <= edge_now + 1;
   end
 
-  always @(posedge ring_clk) begin
+  // with test_mode high the ring node runs on clk, and so does the ring master
+  wire ring_node_clock = test_mode ? clk : ring_clk;
+
+  always @(posedge ring_node_clock) begin
     ring_edge_now <= ring_edge_now + 1;
   end
 
@@ -1351,6 +1380,17 @@ module scb_top_tb;
 
   bit core_low_seen;
   bit ring_low_seen;
+  bit ports_reset;
+  bit status_reset;
+  bit trace_held;
+  logic [127:0] trace_held_data;
+
+  // with edge j the first to see rst_n low and k the first to see it high, a reset that acts DELAY
+  // edges after the pin clears its outputs after edges j + DELAY to k + DELAY - 1
+  function automatic bit core_reset_window(longint after_edge, int delay);
+    if (after_edge < core_fall_edge + delay) return 0;
+    return core_low_seen || (core_release_edge > core_fall_edge && after_edge < core_release_edge + delay);
+  endfunction
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -1367,7 +1407,7 @@ module scb_top_tb;
     end
   end
 
-  always @(posedge ring_clk) begin
+  always @(posedge ring_node_clock) begin
     if (!ring_rst_n) begin
       ring_low_seen <= 1;
     end else if (ring_low_seen) begin
@@ -1563,6 +1603,9 @@ module scb_top_tb;
               core_pulse(real'(event_b(index)) / 1000.0, real'(event_c(index)) / 1000.0);
             end
           end
+          if (events[index][159:128] != 0) begin
+            ring_pulse(real'(events[index][191:160]) / 1000.0, real'(events[index][159:128]) / 1000.0);
+          end
         end
         EVENT_STATUS_HOLD, EVENT_STATUS_CHANGE: begin
           int reference;
@@ -1625,6 +1668,7 @@ module scb_top_tb;
             end
           end
         end
+        EVENT_TEST_MODE: test_mode = event_a(index) != 0;
         default: fail($sformatf("event %0d has unknown type %0d", index, kind));
       endcase
     end
@@ -1634,7 +1678,7 @@ module scb_top_tb;
     longint at_edge;
     at_edge = edge_now + 1;
 
-    // outputs after the last_edge at_edge
+    // the outputs seen now are those after edge at_edge - 1
     if (core_reset_armed && waiting_reset && core_resets >= core_reset_target && !core_low_seen
         && core_release_edge <= at_edge) begin
       waiting_reset = 0;
@@ -1642,7 +1686,11 @@ module scb_top_tb;
       core_reset_seen(core_release_edge);
     end
 
-    if (core_low_seen) begin
+    ports_reset = core_reset_window(at_edge - 1, TOP_RESET_DELAY);
+    status_reset = core_reset_window(at_edge - 1, STATUS_RESET_DELAY);
+
+    // status_enabled keeps its value until the reset reaches the status outputs
+    if (status_reset) begin
       for (int channel = 0; channel < 8; channel++) begin
         enabled_before[channel] = 0;
         control_bit[channel] = 0;
@@ -1652,24 +1700,25 @@ module scb_top_tb;
     end
 
     if (checking_outputs) begin
-      bit in_reset;
-      in_reset = (core_low_seen && at_edge >= core_fall_edge + 4)
-                 || (!core_low_seen && core_release_edge > core_fall_edge && at_edge <= core_release_edge + 2
-                     && at_edge >= core_fall_edge + 4);
-      if (in_reset) begin
+      if (trace_held && !ports_reset && (!trace_valid || trace_data != trace_held_data)) begin
+        fail($sformatf("trace record withdrawn before it was taken: %s", record_text(trace_held_data)));
+      end
+      if (ports_reset) begin
         if (exp_ready != 0) fail($sformatf("exp_ready %02h during a core reset", exp_ready));
         if (trace_valid) fail("trace_valid during a core reset");
+      end
+      if (status_reset) begin
         if ((status_enabled | status_rebuild | status_backpressure | status_log_full | status_dropped) != 0) begin
           fail($sformatf("status outputs %02h %02h %02h %02h %02h during a core reset", status_enabled,
                          status_rebuild, status_backpressure, status_log_full, status_dropped));
         end
       end
       // exp_ready first rises after edge k + 2, on every channel at once
-      if (!core_low_seen && at_edge == core_release_edge + 3 && exp_ready != 8'hFF) begin
+      if (!core_low_seen && at_edge - 1 == core_release_edge + TOP_RESET_DELAY && exp_ready != 8'hFF) begin
         fail($sformatf("exp_ready %02h after edge k + 2 of the core reset that ended at edge %0d", exp_ready,
                        core_release_edge));
       end
-      if (!in_reset && !core_low_seen) status_follow(at_edge);
+      if (!status_reset) status_follow(at_edge);
       run_checks(at_edge);
     end
 
@@ -1754,6 +1803,8 @@ module scb_top_tb;
     if (checking_outputs && trace_valid && trace_ready) begin
       receive_record(trace_data, at_edge);
     end
+    trace_held = checking_outputs && trace_valid && !trace_ready;
+    trace_held_data = trace_data;
   endtask
 
   // ring side
@@ -1786,7 +1837,9 @@ module scb_top_tb;
         ring_rx_count++;
         if (ring_rx_count == 4) begin
           ring_rx_count = 0;
-          if (ring_state != 2) begin
+          if (side_forward) begin
+            side_judge();
+          end else if (ring_state != 2) begin
             fail($sformatf("ring packet %04h %04h %04h %04h with no request outstanding", ring_rx[0], ring_rx[1],
                            ring_rx[2], ring_rx[3]));
           end else begin
@@ -1875,6 +1928,10 @@ module scb_top_tb;
       side_word = 0;
     end
     if (side_busy) begin
+      if (side_word == 0 && event_a(side_op) == CHECK_FORWARD) begin
+        side_forward = 1;
+        side_sent_edge = at_edge;
+      end
       ring_in_valid = 1;
       ring_in_data = events[side_op][128 + 16 * side_word +: 16];
       side_word++;
@@ -1904,11 +1961,13 @@ module scb_top_tb;
     core_reset_armed = 0;
     core_low_seen = 0;
     ring_low_seen = 0;
+    trace_held = 0;
     core_fall_edge = 0;
     core_release_edge = 0;
     ring_release_edge = 0;
     ring_ready_edge = 1 << 30;
     checking_outputs = 0;
+    waiting_edges = 0;
     decisions_checked = 0;
     time_origin = 0;
     for (int cluster = 0; cluster < 256; cluster++) cluster_last[cluster] = -1;
@@ -1935,6 +1994,7 @@ module scb_top_tb;
     ring_op_resets = 0;
     ring_words = 4;
     side_busy = 0;
+    side_forward = 0;
     ring_request_time = 0;
     core_ready_time = 0;
     end_deadline = 0;
@@ -2002,6 +2062,11 @@ module scb_top_tb;
     checking_outputs = 1;
     while (!finished) begin
       core_cycle();
+      if (waiting_reset || waiting_barrier) begin
+        waiting_edges++;
+      end else begin
+        waiting_edges = 0;
+      end
       if (ended) begin
         if (!records_outstanding() && ring_queue_head == ring_queue_tail && ring_state == 0) begin
           finished = 1;
@@ -2009,6 +2074,10 @@ module scb_top_tb;
           fail("watchdog: the run did not drain");
           finished = 1;
         end
+      end else if (waiting_edges > WAIT_LIMIT) begin
+        fail($sformatf("watchdog: still waiting for %s after %0d edges", waiting_reset ? "a core reset" : "a barrier",
+                       WAIT_LIMIT));
+        finished = 1;
       end
       if (!finished) @(negedge clk);
     end
@@ -2016,10 +2085,10 @@ module scb_top_tb;
   end
 
   initial begin
-    @(negedge ring_clk);
+    @(negedge ring_node_clock);
     forever begin
       if (!finished) ring_cycle();
-      @(negedge ring_clk);
+      @(negedge ring_node_clock);
     end
   end
 

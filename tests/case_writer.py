@@ -23,6 +23,7 @@ EVENT_STATUS_CHANGE = 8
 EVENT_MARK = 9
 EVENT_END = 10
 EVENT_PROBE = 11
+EVENT_TEST_MODE = 12
 
 # ring checks
 CHECK_EXACT = 0
@@ -61,9 +62,8 @@ RECORD_BITS = 576
 
 VARIANTS = [
     Timing(),
-    Timing(timeout_placement="min", front_capacity=2, ring_effect=30, ring_done=90, reset_assert_delay=1),
-    Timing(check_late=True, timeout_placement="max", front_capacity=5, ring_effect=110, ring_done=260,
-           reset_assert_delay=3),
+    Timing(timeout_placement="min", front_capacity=2, ring_effect=30, ring_done=90),
+    Timing(check_late=True, timeout_placement="max", front_capacity=5, ring_effect=110, ring_done=260),
 ]
 
 
@@ -159,15 +159,21 @@ class Scenario:
     def barrier(self, rel, extra=20, ring=True, exp=True, trace_quiet=0):
         self.close_segment(rel, EVENT_BARRIER, extra=extra, ring=ring, exp=exp, trace_quiet=trace_quiet)
 
-    def core_reset(self, rel, delay_ps=300, width_ps=10000, triggered=False, wait=True):
-        # without wait the pulse starts and the segment goes on until core_reset_wait
+    def core_reset(self, rel, delay_ps=300, width_ps=10000, triggered=False, wait=True, ring_width_ps=0):
+        # without wait the pulse starts and the segment goes on until core_reset_wait; with ring_width_ps a
+        # ring reset pulse starts at the same time
         if wait:
-            self.close_segment(rel, EVENT_CORE_RESET, delay_ps=delay_ps, width_ps=width_ps, triggered=triggered)
+            self.close_segment(rel, EVENT_CORE_RESET, delay_ps=delay_ps, width_ps=width_ps, triggered=triggered,
+                               ring_width_ps=ring_width_ps)
         else:
-            self.add(rel, EVENT_CORE_RESET, delay_ps=delay_ps, width_ps=width_ps, pulse_only=True)
+            self.add(rel, EVENT_CORE_RESET, delay_ps=delay_ps, width_ps=width_ps, pulse_only=True,
+                     ring_width_ps=ring_width_ps)
 
     def core_reset_wait(self, rel):
         self.close_segment(rel, EVENT_CORE_RESET, triggered=True, follows_pulse=True)
+
+    def test_mode(self, rel, value):
+        self.add(rel, EVENT_TEST_MODE, value=value)
 
     def trace_ready(self, rel, mode, threshold=0, seed=1):
         self.add(rel, EVENT_TRACE_READY, mode=mode, threshold=threshold, seed=seed)
@@ -199,9 +205,14 @@ def fields_of(event):
     return parse_ring_word0(event.fields["words"][0])
 
 
+def reset_fall(rel, delay_ps):
+    # first edge that sees rst_n low, for a pulse started delay_ps after the negedge before edge rel
+    return math.floor(rel - 0.5 + delay_ps / 1000.0) + 1
+
+
 def reset_release(rel, delay_ps, width_ps):
-    # first edge that sees rst_n high, for a pulse started delay_ps after the negedge before edge rel
-    return math.floor(rel - 0.5 + (delay_ps + width_ps) / 1000.0) + 1
+    # first edge that sees rst_n high
+    return reset_fall(rel, delay_ps + width_ps)
 
 
 class Outcome:
@@ -268,9 +279,9 @@ def simulate(scenario, timing):
             top.advance(new_base)
             outcome.bases[event.segment + 1] = new_base
         elif kind == EVENT_CORE_RESET and fields.get("pulse_only"):
+            fall = base + reset_fall(event.rel, fields["delay_ps"])
             release = base + reset_release(event.rel, fields["delay_ps"], fields["width_ps"])
-            top.advance(edge + timing.reset_assert_delay)
-            top.reset(edge + timing.reset_assert_delay, release)
+            top.reset(fall, release)
             pending_release = release
             ring_free = max(ring_free, release + RING_AFTER_RESET)
         elif kind == EVENT_CORE_RESET and fields.get("follows_pulse"):
@@ -280,12 +291,12 @@ def simulate(scenario, timing):
             if fields.get("triggered"):
                 # a pulse started from the ring side: its place in core edges is an estimate
                 start, trigger = last_ring
-                edge = start + 10 * (4 + trigger.get("ring_cycles", 0)) + 5
-                release = edge + math.ceil(trigger.get("width_ps", 4000) / 1000.0) + 1
+                fall = start + 10 * (4 + trigger.get("ring_cycles", 0)) + 5
+                release = fall + math.ceil(trigger.get("width_ps", 4000) / 1000.0) + 1
             else:
+                fall = base + reset_fall(event.rel, fields["delay_ps"])
                 release = base + reset_release(event.rel, fields["delay_ps"], fields["width_ps"])
-            top.advance(edge + timing.reset_assert_delay)
-            top.reset(edge + timing.reset_assert_delay, release)
+            top.reset(fall, release)
             top.advance(release)
             outcome.bases[event.segment + 1] = release
             ring_free = max(ring_free, release + RING_AFTER_RESET)
@@ -354,13 +365,18 @@ def record_flags(scenario, record, outcome):
     return flags
 
 
+def settled(scenario, record, outcome):
+    # lost_ok records may or may not be seen, lost ones must never be
+    flags = record_flags(scenario, record, outcome)
+    return flags.get("lost_ok", False) or flags.get("lost", False)
+
+
 def compare_variants(scenario, outcomes):
     nominal = outcomes[0]
 
     def kept(outcome, channel):
         return sorted(record_key(r, outcome) for r in outcome.top.channels[channel].records
-                      if not record_flags(scenario, r, outcome).get("lost_ok")
-                      and (channel, r.key) not in scenario.probe_keys)
+                      if not settled(scenario, r, outcome) and (channel, r.key) not in scenario.probe_keys)
 
     for variant, outcome in enumerate(outcomes[1:], start=1):
         for channel in range(8):
@@ -454,7 +470,7 @@ def encode_event(event):
         body = [((48, 16), f["check"]), ((64, 32), f.get("alternative", 0)), ((96, 32), f.get("base", 0)),
                 ((128, 64), sum(w << (16 * i) for i, w in enumerate(words))),
                 ((192, 64), sum(w << (16 * i) for i, w in enumerate(expected))),
-                ((256, 1), int(f.get("may_error", False))),
+                ((256, 1), int(f.get("may_error", False) or f.get("delayed", False))),
                 ((257, 1), int(f.get("world_write", False))),
                 ((264, 8), f.get("channel_ref", 0)),
                 ((272, 32), f.get("beats_from", 0)), ((304, 16), f.get("beats_segment", 0)),
@@ -471,7 +487,8 @@ def encode_event(event):
         body = [((48, 16), f["mode"]), ((64, 32), f["threshold"]), ((96, 32), f["seed"])]
     elif kind == EVENT_CORE_RESET:
         body = [((48, 1), int(f.get("triggered", False))), ((49, 1), int(f.get("pulse_only", False))),
-                ((64, 32), f.get("delay_ps", 0)), ((96, 32), f.get("width_ps", 0))]
+                ((64, 32), f.get("delay_ps", 0)), ((96, 32), f.get("width_ps", 0)),
+                ((128, 32), f.get("ring_width_ps", 0)), ((160, 32), f.get("delay_ps", 0))]
     elif kind in (EVENT_STATUS_HOLD, EVENT_STATUS_CHANGE):
         body = [((48, 4), f["signal"]), ((52, 4), f.get("reference", 0)), ((56, 1), f["value"]),
                 ((64, 32), f["low"]), ((96, 32), f["until"])]
@@ -479,6 +496,8 @@ def encode_event(event):
         body = [((48, 16), f["start"]), ((64, 32), f["what"])]
     elif kind == EVENT_END:
         body = [((64, 32), f["watchdog"])]
+    elif kind == EVENT_TEST_MODE:
+        body = [((48, 16), f["value"])]
     elif kind == EVENT_PROBE and f["probe"] == PROBE_REFILL:
         body = [((48, 8), PROBE_REFILL), ((64, 32), f["timeout"]), ((128, 52), f["keys"][0]),
                 ((192, 16), f["first"].fields["number"]), ((208, 16), f["refill"].fields["number"]),
@@ -592,7 +611,7 @@ def finish(scenario, out_dir, generator="tests/gen_cases.py", variants=VARIANTS)
     # a window that runs into the next segment would be placed by a barrier time that only the bench knows
     for channel in range(8):
         for record in nominal.top.channels[channel].records:
-            if record_flags(scenario, record, nominal).get("lost_ok") or (channel, record.key) in scenario.probe_keys:
+            if settled(scenario, record, nominal) or (channel, record.key) in scenario.probe_keys:
                 continue
             if nominal.locate(record.window[0])[0] != nominal.locate(record.window[1])[0]:
                 raise CaseError(f"{scenario.name}: channel {channel} record of key {record.key:013x} has a "
@@ -602,7 +621,8 @@ def finish(scenario, out_dir, generator="tests/gen_cases.py", variants=VARIANTS)
     record_lines = []
     per_channel = {}
     for channel in range(8):
-        records = [r for r in nominal.top.channels[channel].records if (channel, r.key) not in scenario.probe_keys]
+        records = [r for r in nominal.top.channels[channel].records
+                   if (channel, r.key) not in scenario.probe_keys and not record_flags(scenario, r, nominal).get("lost")]
         for record, group in build_groups(records, nominal):
             flags = record_flags(scenario, record, nominal)
             record_lines.append(hex_line(encode_record(record, group, nominal, flags), RECORD_BITS))

@@ -5,7 +5,8 @@ import random
 import sys
 
 from case_writer import (
-    PROBE_REFILL, PROBE_TRIPLE, PROBE_ROUND_ROBIN, Scenario, finish, simulate, CaseError, reset_release, VARIANTS,
+    PROBE_REFILL, PROBE_TRIPLE, PROBE_ROUND_ROBIN, Scenario, finish, simulate, CaseError, reset_fall, reset_release,
+    VARIANTS,
     CHECK_FORWARD, CHECK_ACCESSES, CHECK_SCRATCH, CHECK_BEAT_DROPS, CHECK_RECORD_DROPS, CHECK_NO_RESPONSE,
 )
 from scb_formats import (
@@ -672,6 +673,12 @@ def registers(seed):
     case.read(2, TOP_TARGET, SCRATCH, check=CHECK_SCRATCH)
     case.read(2, TOP_TARGET, ACCESSES, check=CHECK_ACCESSES)
 
+    # a response of another node passes while this one holds an access: it keeps its latency, and the
+    # access's own response follows it
+    case.read(2, 1, TIMEOUT, delayed=True)
+    case.ring(2, RING_RESPONSE, 6, 5, data=0x0F0F_3C3C, hops=0, check=CHECK_FORWARD, overlap=True)
+    case.read(2, TOP_TARGET, ACCESSES, check=CHECK_ACCESSES)
+
     # every register of channel 0
     for index in range(16):
         case.read(2, 0, index)
@@ -733,6 +740,18 @@ def registers(seed):
     case.status_hold(2, 2, "dropped", 0, 30)
     case.status_hold(2, 0, "enabled", 1, 30)
     case.status_hold(2, 1, "rebuild", 0, 30)
+
+    # test mode: the ring node runs on clk
+    case.test_mode(2, 1)
+    case.read(4, TOP_TARGET, IDENTITY_REGISTER)
+    case.write(4, TOP_TARGET, SCRATCH, 0x7E57_0001)
+    case.read(4, TOP_TARGET, SCRATCH, check=CHECK_SCRATCH)
+    case.read(4, 3, TIMEOUT)
+    case.ring(4, RING_READ, 5, 9, hops=2, check=CHECK_FORWARD)
+    case.read(4, 13, 0)
+    case.read(4, TOP_TARGET, ACCESSES, check=CHECK_ACCESSES)
+    case.barrier(40, extra=10)
+    case.test_mode(2, 0)
     case.closing(40, channels=range(1, 8))
     return case
 
@@ -791,6 +810,16 @@ def framing(seed):
     case.expect(14, 2, k, item)
     case.observe(50, 2, k, item, last=False)
     case.observe(60, 2, case.fresh_key(), case.transaction())
+
+    # a one-beat response that truncates a looked-up response closes two responses in one cycle
+    k = case.fresh_key()
+    item = case.transaction(count=3)
+    single = case.fresh_key()
+    single_item = case.transaction(count=1)
+    case.expect(15, 2, k, item)
+    case.expect(16, 2, single, single_item)
+    case.observe(70, 2, k, item, beats=item["beats"][:2], last=False)
+    case.observe(72, 2, single, single_item)
 
     # channel 3: a first beat in the cycle after another first beat is not looked up
     keys = [case.fresh_key() for _ in range(4)]
@@ -1038,6 +1067,10 @@ def flood_hook():
     return hook
 
 
+HOLD_ATTEMPTS = 8
+HOLD_PHASE_PS = 1250
+HOLD_WIDTH_PS = 80000
+HOLD_READ = 72
 RESET_SCRATCH = [0x0BAD_F00D, 0x1357_9BDF, 0x2468_ACE0, 0x3C3C_5A5A, 0x4242_4242]
 
 
@@ -1061,7 +1094,16 @@ def resets(seed):
         for position, (k, item) in enumerate(carried[channel]):
             case.expect(cut + 5 + position, channel, k, item)
         case.observe(cut + 6, channel, case.fresh_key(), case.transaction())
-    case.record_hooks.append(reset_hook(case.segment, cut))
+
+    # with edge j the first to see rst_n low, exp_ready is still high after edge j + 1, so the insert
+    # offered at j + 2 is taken and then lost. a record entering the queue at j - 4 is on trace_data
+    # after edge j + 1 and is taken at j + 2, and one entering at j - 3 is cleared in the top's slice
+    fall = reset_fall(cut, 300)
+    for channel in range(8):
+        case.expect(fall + 2, channel, case.fresh_key(), case.transaction())
+    case.response(fall - 8, 0, case.fresh_key(), case.beats(1), 0, 1)
+    case.response(fall - 7, 1, case.fresh_key(), case.beats(1), 0, 1)
+    case.record_hooks.append(reset_hook(case.segment, fall))
     case.core_reset(cut, delay_ps=300, width_ps=10000, wait=False)
     case.core_reset_wait(cut + 8)
 
@@ -1091,6 +1133,21 @@ def resets(seed):
         case.read(2, TOP_TARGET, ACCESSES, check=CHECK_ACCESSES)
         case.barrier(2, extra=10)
 
+    # a ring reset that ends inside a core reset, and a request sent before the core reset ends: once the
+    # core reset ends, the core side is ready about two ring_clk cycles before the ring side has closed its
+    # own reset, and the request arrives in between and waits. the core reset ends at a different phase of
+    # ring_clk each time, and every other attempt starts a second core reset while the request waits
+    second_reset = {"kind": 1, "word": 1, "ring_cycles": 0, "phase_ps": 11000, "width_ps": 4000}
+    for attempt in range(HOLD_ATTEMPTS):
+        case.core_reset(2, delay_ps=300, width_ps=HOLD_WIDTH_PS + HOLD_PHASE_PS * attempt, ring_width_ps=35000,
+                        wait=False)
+        case.read(HOLD_READ, TOP_TARGET, IDENTITY_REGISTER, may_error=True,
+                  trigger=second_reset if attempt % 2 else {})
+        case.core_reset_wait(HOLD_READ)
+        if attempt % 2:
+            case.core_reset(2, triggered=True)
+        case.barrier(4, extra=10)
+
     # ring resets during accesses, with traffic on every channel
     for channel in range(8):
         case.write(2, channel, CONTROL, 1)
@@ -1111,11 +1168,12 @@ def resets(seed):
     return case
 
 
-def reset_hook(segment, cut):
+def reset_hook(segment, fall):
+    # the trace export is in reset from edge fall + 2, six edges after a queue entry at fall - 4
     def hook(record, outcome, flags):
         located = outcome.locate(record.produced)
-        if located[0] == segment and located[1] >= cut - 40:
-            flags["lost_ok"] = True
+        if located[0] == segment and located[1] >= fall - 3:
+            flags["lost"] = True
     return hook
 
 
