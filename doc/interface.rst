@@ -392,7 +392,7 @@ Clocks and resets
 
 Each reset is asynchronous at its pin and passes a two-stage synchronizer in its own domain. The minimum pulse width is three cycles of that domain's clock. Let edge k be the first rising clk edge at which rst_n is seen high. Core logic leaves reset at edge k + 2: beats sampled at the pins from edge k + 2 on are taken, exp_ready first rises after edge k + 2, and trace_valid is low until then. Entry into reset is timed the same way. With edge j the first rising clk edge at which rst_n is seen low, the top's core logic is in reset from edge j + 2 (exp_ready and trace_valid are low after it), and the channels, which register their rst_n at the pin, from edge j + 3. The status outputs are low after edge j + 4. The ring side leaves reset in the same way on ring_clk.
 
-Core reset. exp_ready is low, observed beats are ignored, trace_valid is low, every channel returns to its reset state (no entry live, default polynomial, table whole), and the event queue, log and counters are cleared. The ring side keeps working. An access that is open on the core side when the core reset starts completes on the ring with data 0 and error 1. A request that arrives while the core is in reset, or before the ring side has seen the core leave reset (up to five ring_clk cycles after edge k + 2), gets the same response. Software must read an error response as an access whose outcome is unknown, because a write performed just before a core reset is cleared by it. A core reset of any width of at least three clk cycles is seen by the ring side, even one that ends between two ring_clk edges, so no access is lost, left hanging or performed twice.
+Core reset. exp_ready is low, observed beats are ignored, trace_valid is low, every channel returns to its reset state (no entry live, default polynomial, table whole), and the event queue, log and counters are cleared. The ring side keeps working. An access that is open on the core side when the core reset starts completes on the ring with data 0 and error 1. A request that arrives while the core is in reset, or before the ring side has seen the core leave reset (up to five ring_clk cycles after edge k + 2), gets the same response. Software must read an error response as an access whose outcome is unknown, because a write performed just before a core reset is cleared by it. A core reset of any width of at least three clk cycles is seen by the ring side, even one that ends between two ring_clk edges, so no access is lost, left hanging or performed twice. This holds for core resets that start at least 100 ns after the previous one ended. A second core reset sooner than that can fall inside the previous reset's acknowledge and be missed by the ring side. A request held across it is then performed once after it and answered normally instead of with the error flag, so no access is lost or performed twice in that case either.
 
 Ring reset. The ring node drops every packet in flight, half-received and half-sent ones included, and ring_out_valid is low. An access that the core side has started is performed once and gives no ring response. The core side ignores requests while the ring side is in reset. The core side, the channels and their traffic are not affected.
 
