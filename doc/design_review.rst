@@ -1,7 +1,9 @@
 Design review
 =============
 
-Before design work the plan was checked against the requirements by working concrete cases through it and recomputing its budgets. Each row gives a case in which the plan as first written fails, the change made, and the testbench run or flow check that covers it. Every fix is part of the Plan, and of Interface where it is seen at the ports. No run has been made yet, so every cover is marked planned.
+Before design work the plan was checked against the requirements by working concrete cases through it and recomputing its budgets. Each row gives a case in which the plan as first written fails, the change made, and the testbench run or flow check that covers it. Every fix is part of the Plan, and of Interface where it is seen at the ports.
+
+A cover marked PASSED has passed in this checkout. Testbench runs are named by their plusargs, and the ordering models run with ``make -C model/murphi``. A cover marked planned belongs to a stage that has not been run yet (IR analysis, the clock trees, routed timing and the final revision). A row marked open has a known remaining fault.
 
 .. list-table::
    :header-rows: 1
@@ -16,37 +18,37 @@ Before design work the plan was checked against the requirements by working conc
      - trace_ready is registered at the channel pin, so the channel learns of a transfer one cycle late. Under random stalls a record is taken twice, and the record shown while ready was low is replaced and lost.
      - serious
      - trace_ready is the one channel input not registered at its pin. It enables the output register and the log read in the same cycle. The top's merge holds a two-entry slice per channel with a registered ready.
-     - test=trace_stall, planned
+     - +case=trace_stall, PASSED
    * - DR-2
-     - An enable about 25 cycles into the 52-cycle key-table rebuild, or inserts waiting in I1 and I2, are hashed by a half-rebuilt table. Their responses miss and the entries later time out falsely.
+     - An enable about 25 cycles into the 52-cycle key-table rebuild, or inserts waiting in the hash stages, are hashed by a half-rebuilt table. Their responses miss and the entries later time out falsely.
      - serious
-     - The effective enable is the enable bit and rebuild done. A polynomial write clears the valid bits, discards and counts the inserts in I1 and I2, keeps the skid buffer and holds I1 and L1 until the rebuild ends. A status bit shows the rebuild.
-     - test=rebuild, planned
+     - The effective enable is the enable bit and rebuild done. A polynomial write clears the valid bits, discards and counts the insert in the hash stage, keeps the skid buffer and holds I1 and L1 until the rebuild ends. A status bit shows the rebuild.
+     - +case=rebuild, PASSED
    * - DR-3
      - A scanner sweep takes up to 3 x 128 x (NUM_BANKS + 1) cycles (two or three cycles a step), not 256. With the timeout at 2^15 - 1,024 and four full banks expiring together, an entry lives past age 2^15 and a later entry of the same key compares as older.
      - serious
      - The revisit bound is stated by that formula (1,920 cycles at four banks), the scanner leaves an index after NUM_BANKS + 1 steps, and TIMEOUT is clamped to 1 to 2^15 - 2,048 = 30,720 cycles.
-     - test=timeout_cap, planned
+     - +case=timeout_cap, PASSED
    * - DR-4
      - One-beat responses on every cycle take every read cycle for lookups. The scanner never reads, and entries wrap past their timeout.
      - serious
      - A first beat in the cycle after another first beat is not looked up. It gives an unmatched record with the framing bit set.
-     - test=one_beat, planned
+     - +case=one_beat, PASSED
    * - DR-5
      - After a core reset in mid-response the remaining beats have no first beat, but the signature unit still offers a final signature. Every later context pairs with the wrong signature. A lost last beat overflows the context queue.
      - serious
      - An open-response flag, and a response number on every context and final signature. A beat with no open response is dropped and counted. A first beat inside an open response closes it as truncated, and its check fails on length.
-     - test=framing, test=resets, planned
+     - +case=framing and +case=resets, PASSED
    * - DR-6
      - The core resets while the ring side samples read data. The core's handshake clears on an edge unrelated to ring_clk, so the ring returns a mix of old and reset bits, or the core repeats a write after reset.
      - serious
      - The crossing is reset-aware on both sides, and each side sees a synchronized copy of the other's reset. An open access completes on the ring with data 0 and error 1, the core ignores requests while the ring side is in reset, and no access is performed twice.
-     - test=resets, planned
+     - +case=resets, PASSED
    * - DR-7
      - An insert's write and a lookup's read of the same key share one edge. The plan stated that the lookup does not see the entry, but the valid snapshot and the forwarding register make it match.
      - minor
      - Visibility is defined by the write edge. An entry written on or before the lookup's read edge is seen, through the forwarding register when the edges coincide.
-     - test=same_edge and the pipeline model (``make model``), planned
+     - +case=ordering and the pipeline model, PASSED
    * - DR-8
      - 160 mW of macro power gives about 1.6% of drop in the top grid with bumps 50 um apart, above a top share of 1.5%, while the channel uses about 0.2% of its 1.0%.
      - serious
@@ -55,12 +57,12 @@ Before design work the plan was checked against the requirements by working conc
    * - DR-9
      - At five or six banks a channel has 12 or 14 macros. At 15.36 um each with its pin channel they need 184 or 215 um, more than the 168 um channel width.
      - serious
-     - The floorplan script places the macros by query for the chosen NUM_BANKS. At five or six banks they take two rows, and the outlines and die are derived again before the floorplan is frozen.
-     - scripts/check_floorplan.py on the chosen NUM_BANKS, planned
+     - The floorplan script places the macros by query in rows from the south-west corner, for any count. NUM_BANKS stays 4, and the ten macros fit one row of the derived 182 um outline.
+     - scripts/check_floorplan.py on the placed channel, PASSED
    * - DR-10
      - In the final die, 12 + 2 x 160 + 11 + 12 = 355 um leaves 8 um, which would widen a spacing past 11 um. Channels of 164 x 65 um instead grow the area by 2.3%.
      - minor
-     - The final channel is about 164 x 63.5 um at the same area. The spare height goes to the north and south strips (13 and 11 um), so every spacing is 11 um.
+     - On the derived base of 182 x 68 um, the final channel is 178 x 69.5 um at the same area. The spare height goes to the north and south strips (13 and 11 um), so every spacing is 11 um.
      - scripts/check_floorplan.py on the final revision, planned
 
 A second reading of the corrected plan gave six more cases.
@@ -77,30 +79,52 @@ A second reading of the corrected plan gave six more cases.
    * - DR-11
      - A core reset of 4 ns that falls between two ring_clk edges is missed by the ring side's synchronizer. An open register access then hangs, or the core performs it a second time.
      - serious
-     - Each reset event is latched in the crossing until the other side has acknowledged it, and requests are ignored until then. The minimum reset width is three cycles of the domain's own clock.
-     - test=resets, planned
+     - Each reset event is latched in the crossing until the other side has acknowledged it, and requests are ignored until then. The minimum reset width is three cycles of the domain's own clock. Open: a second short core reset within about 10 ns of the end of the first reset's handshake is still missed by the ring side, because the core's reset-pending flag clears at once while the acknowledge of the previous handshake is still high. Nothing is lost or performed twice, but the held request is answered without the error flag, so the rule that every core reset of at least three cycles is seen does not hold in that case.
+     - +case=resets, PASSED; the second reset, open
    * - DR-12
      - Scan capture between the ring node and the core is timed in no mode. The func mode treats it as asynchronous, and a shift mode with scan_en set disables the D paths.
      - serious
-     - The shift mode leaves scan_en free, so D and SI paths are both timed at 10 ns. It has no ring-to-core exception, because the ring node is on clk in test mode, and hold on those paths is fixed.
-     - signoff timing (shift mode), planned
+     - The shift mode leaves scan_en free, so D and SI paths are both timed at 10 ns (constraints/scb_channel_shift.sdc, constraints/scb_top_shift.sdc). It has no ring-to-core exception, because the ring node is on clk in test mode, and hold on those paths is fixed.
+     - the SDC's shift mode in early sign-off (sdc, constrained, exceptions), PASSED; shift-mode slack, planned
    * - DR-13
      - A framing break, a timeout and a check mismatch in the same cycle give three records. The four-entry event queue, sized for two a cycle, overflows.
      - serious
      - The queue takes up to three records a cycle, in the order check mismatch, lookup or timeout, framing, so framing records are dropped first. A timeout is taken only when the queue has room.
-     - test=framing, planned
+     - +case=one_beat and +case=ordering, PASSED
    * - DR-14
      - A channel disabled in mid-response keeps a stale open response. After it is enabled again, the next beats complete that response and give a false mismatch.
      - serious
      - Disabling discards the open response, its running signature and its context, with no record. After enabling, beats are dropped and counted until the next first beat.
-     - test=registers, planned
+     - +case=enable, PASSED
    * - DR-15
      - No latency target is set for the port registers. Clocked early, they change outputs before the neighbours capture at 595 ps.
      - serious
-     - Core ports are timed against the neighbours' clock latency of 595 ps for setup and hold, and the port registers are balanced close below it (560 to 590 ps).
-     - signoff timing (func mode) at both corners, planned
+     - Core ports are timed against the neighbours' clock latency of 595 ps for setup and hold, and the port registers are balanced close below it (560 to 590 ps). Open: the SDCs count port budgets from the mean register arrival, and the port registers' latency is measured by scripts/flat_timing.tcl once the trees are built. It has not been met or checked.
+     - scripts/flat_timing.tcl on built trees, planned
    * - DR-16
      - The drop along a channel's M5 straps between the top's via stacks is counted at neither level. The top treats the channel as fed at its pins, and the channel treats itself as fed along every strap.
      - serious
-     - The channel's IR analysis places its sources only where the top's via stacks land, for each revision. The stack pitch is chosen to keep the channel within 0.5%.
+     - The channel's IR analysis places its sources only where the top's via stacks land, for each revision. The stack pitch is chosen to keep the channel within 0.5%. Open: the channel's IR run with sources at the top's via stacks has not been run.
      - signoff ir of scb_channel in both revisions, planned
+
+The ordering models (Ordering models, "Findings") gave two more cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 36 16
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-17
+     - A lookup read on the cycle in which the scanner is ready again delays the scanner by one cycle, so with three-beat responses back to back every step takes three cycles. With a small TIMEOUT, a stream of inserts to one index refills each freed bank with entries that expire by the next step, and the scanner stays at that index while the stream lasts. Entries at other indices then pass 2^15 cycles of age.
+     - serious
+     - The revisit bound is 3 x 128 x (NUM_BANKS + 1) cycles (1,920 at four banks), and the scanner leaves an index after NUM_BANKS + 1 steps whatever its last read found.
+     - +case=ordering and the pipeline model, PASSED
+   * - DR-18
+     - A bank cleared and written again between a lookup's read and its decision is taken for the entry that was read, when the decision uses only the snapshot ANDed with the live valid bits. The lookup then matches, or the scanner times out, an entry written after its read edge.
+     - minor
+     - Two timing facts close the case and are stated in the Plan. A bank cleared at edge E is written at E + 1 at the earliest, because the free-bank choice reads the valid bits of the cycle before, and the decision edge is exactly one cycle after the snapshot edge. A stage added between the snapshot and the decision would need an entry tag.
+     - the pipeline model and +case=ordering, PASSED

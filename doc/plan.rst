@@ -3,21 +3,34 @@ Plan
 
 Chalcedony-SCB is an eight-channel transaction scoreboard in ASAP7 at 1.0 GHz. Each channel holds the transactions that the hardware reference model expects, matches every response that a bus monitor observes against the oldest expected transaction with the same key, and logs each mismatch, unmatched response and timeout. The channel is hardened once as ``scb_channel`` and placed eight times in ``scb_top``. Figures are at the slow corner (SS, 0.63 V, 100 C) unless a corner is named. The ports, registers, record formats and the behaviour seen at them are specified in Interface and are not repeated here.
 
-Sizes and positions derived from the planned cell counts are first estimates. The first synthesis replaces the counts, and the outlines are then derived again with the same formulas before the floorplan is frozen.
+The outlines and the die are derived from the synthesized area. Figures that rest on the typical-only SRAM view (macro timing and power) remain estimates, and so do the clock-tree and IR figures below until those stages have been run.
 
 Levels and revisions
 --------------------
 
-============ ========================== ============== ======================= ==========================================
-level        instances                  planned cells  macros                  sign-off configurations
-============ ========================== ============== ======================= ==========================================
-scb_channel  u_channel_0 to u_channel_7 23,000 each    10 fakeregfile_128x64   scb_channel.toml, scb_channel_final.toml
-scb_top      the die                    14,000 own     8 scb_channel           scb_top.toml, scb_top_final.toml
-============ ========================== ============== ======================= ==========================================
+============ ========================== ======================================= ======================= ==========================
+level        instances                  cells                                   macros                  sign-off configuration
+============ ========================== ======================================= ======================= ==========================
+scb_channel  u_channel_0 to u_channel_7 20,716 synthesized, 22,153 placed       10 fakeregfile_128x64   signoff/scb_channel.toml
+scb_top      the die                    13,661 synthesized, own logic only      8 scb_channel           signoff/scb_top.toml
+============ ========================== ======================================= ======================= ==========================
 
-Two revisions of the layout are built from the same RTL and the same synthesized netlists. The base revision is the first outline. The final revision gives up a 12 um strip along the full east edge to the grown trace-memory controller. Both revisions are judged against the same limits (signoff/scb_channel.limits.toml and signoff/scb_top.limits.toml).
+The synthesized count of the channel is from the bank comparison and the placed count from the placement on the latest RTL (run records "Channel cell count against NUM_BANKS" and "Channel placement timing"). The top's count is from its synthesis with the channel as a black box (run record "Top placement and the strip fences").
 
-The number of hash banks is the parameter ``NUM_BANKS`` (3 to 6, planned 4). A channel holds 2 x NUM_BANKS + 2 macros. NUM_BANKS is set once after the first synthesis so that the channel comes nearest 23,000 cells. The floorplan below is drawn for four banks.
+Two revisions of the layout are built from the same RTL and the same synthesized netlists. The base revision is the first outline. The final revision gives up a 12 um strip along the full east edge to the grown trace-memory controller. Both revisions are judged against the same limits (signoff/scb_channel.limits.toml and signoff/scb_top.limits.toml). The sign-off configurations of the final revision have not been written yet.
+
+The number of hash banks is the parameter ``NUM_BANKS`` (3 to 6). A channel holds 2 x NUM_BANKS + 2 macros. The channel was synthesized at every value:
+
+========= ======= ====== ===================
+NUM_BANKS cells   macros cell area (um2)
+========= ======= ====== ===================
+3         19,052  8      2,894
+4         20,716  10     3,146
+5         22,613  12     3,426
+6         24,357  14     3,689
+========= ======= ====== ===================
+
+NUM_BANKS stays 4. The specification's size figures count placed cells and 80 macros, which is ten macros a channel. Four banks place at 22,153 cells, 3.7% under 23,000. Five banks would place near 24,200 cells (an estimate from the four-bank ratio) with 96 macros, and their revisit bound of 2,304 cycles no longer fits below 2^15 with the TIMEOUT limit of 30,720.
 
 Clocks, resets and modes
 ------------------------
@@ -38,11 +51,13 @@ func  0         0         functional paths at 1.0 ns, the ring crossing as async
 shift 1         free      scan (SI) and capture (D) paths at 10 ns, the ring node on clk
 ===== ========= ========= ==================================================================
 
-The shift mode leaves scan_en free instead of setting it, so the capture paths are timed in test mode as well as the scan paths. Paths between the ring node and the core are synchronous in test mode. The shift mode therefore times them with no exception, and their hold is fixed like any other path. The func mode treats the same paths as a crossing bounded at 1.0 ns.
+The shift mode leaves scan_en free instead of setting it, so the capture paths are timed in test mode as well as the scan paths. Paths between the ring node and the core are synchronous in test mode. The shift constraints (constraints/scb_channel_shift.sdc, constraints/scb_top_shift.sdc) therefore time them with no exception, and their hold is fixed like any other path. The func mode bounds the same paths as a crossing at 1.0 ns.
 
-Every flop has a synchronous reset, because no ASAP7 scan flop has an asynchronous one. rst_n and ring_rst_n are asynchronous at the pins, and each passes a two-stage synchronizer in its own domain. The minimum reset width is three cycles of the clock of that domain (3 ns for rst_n, 30 ns for ring_rst_n). The channel receives the synchronized core reset on its rst_n pin, synchronous to clk.
+Every flop has a synchronous reset, because no ASAP7 scan flop has an asynchronous one. rst_n and ring_rst_n are asynchronous at the pins, and each passes a two-stage synchronizer in its own domain. The minimum reset width is three cycles of the clock of that domain (3 ns for rst_n, 30 ns for ring_rst_n). The channel receives the synchronized core reset on its rst_n pin and registers it there.
 
-Each reset event is latched in the ring crossing. A reset sets a flag on its side of the crossing, which stays set after the reset ends until the other side has acknowledged it through its synchronizer. The other side samples the flag instead of the reset, so a core reset of three cycles that starts and ends between two ring_clk edges is still seen. After a core reset the ring side completes an open access with data 0 and error 1 and answers requests the same way until it has acknowledged the flag, and the core side ignores requests until the acknowledgment arrives. A ring reset is latched and acknowledged in the same way in the other direction, with the outcome that Interface states. No access is lost, left open or performed twice.
+Each reset event is latched in the ring crossing. A reset sets a flag on its side of the crossing, which stays set after the reset ends until the other side has acknowledged it through its synchronizer. The other side samples the flag instead of the reset, so a core reset of three cycles that starts and ends between two ring_clk edges is still seen. After a core reset the ring side completes an open access with data 0 and error 1 and answers requests the same way until it has acknowledged the flag, and the core side ignores requests until the acknowledgment arrives. A ring reset is latched and acknowledged in the same way in the other direction, with the outcome that Interface states.
+
+One case is still missed. A second short core reset that begins within about 10 ns of the end of the first reset's handshake is not seen by the ring side, because the core's reset-pending flag clears at once while the acknowledge of the previous handshake is still high. No access is lost or performed twice in that case, but the request held across the reset is answered normally instead of with the error flag. Interface states the guarantee only for core resets that start at least 100 ns after the previous one ended.
 
 Channel
 -------
@@ -90,11 +105,11 @@ L3    snapshot ANDed with the live valid bits, oldest match by insert time, reti
 
 The match decision is made three cycles after the header is registered in L0. The specification's bound is seven cycles after the header reaches the channel, which leaves four cycles of margin. Retires and timeouts decided before L3 are seen through the live valid bits. An insert is seen if its write edge is on or before the lookup's read edge. Because the read of an address during a write to it is undefined in the macro, a write on the read edge reaches L2 through a one-entry forwarding register.
 
-The oldest entry is chosen by the 16-bit insert time compared modulo 2^16, which is correct only while every live entry is younger than 2^15 cycles. The scanner retires at most one entry a step and then reads the same index again, and it moves on after NUM_BANKS + 1 steps at one index whatever it found, so each index costs at most NUM_BANKS + 1 steps. The ordering models showed that without that limit a stream of short-lived inserts to one index holds the scanner there. A step takes two cycles when lookups leave every other read cycle free. When a lookup read falls on the cycle in which the scanner is ready again, which three-beat responses back to back do on every step, it takes three. A first beat in the cycle after another first beat is not looked up, which keeps one-beat responses from taking every read cycle. Every index is therefore revisited within::
+The oldest entry is chosen by the 16-bit insert time compared modulo 2^16, which is correct only while every live entry is younger than 2^15 cycles. The scanner retires at most one entry a step and then reads the same index again, and it moves on after NUM_BANKS + 1 steps at one index whatever it found, so each index costs at most NUM_BANKS + 1 steps. Without that limit a stream of short-lived inserts to one index holds the scanner there. A step takes two cycles when lookups leave every other read cycle free. When a lookup read falls on the cycle in which the scanner is ready again, which three-beat responses back to back do on every step, it takes three. A first beat in the cycle after another first beat is not looked up, which keeps one-beat responses from taking every read cycle. Every index is therefore revisited within::
 
    3 x 128 x (NUM_BANKS + 1) = 1,920 cycles at four banks
 
-and the timeout is clamped to 2^15 - 2,048 = 30,720 cycles, which leaves 128 cycles beyond the four-bank bound for timeouts that wait for room in the event queue. Five or six banks would need the clamp lowered to 2^15 - 2,304 or 2^15 - 2,688.
+and the timeout is clamped to 2^15 - 2,048 = 30,720 cycles, which leaves 128 cycles beyond the four-bank bound for timeouts that wait for room in the event queue. Five or six banks (2,304 or 2,688 cycles) would need a lower clamp, such as 2^15 - 3,072 = 29,696.
 
 Two timing facts keep a decision acting on the entry that its read found. A bank cleared at edge E can be written again at E + 1 at the earliest, because the free-bank choice reads the valid bits of the cycle before, and the decision edge is exactly one cycle after the snapshot edge. A stage added between the snapshot and the decision would need an entry tag.
 
@@ -106,7 +121,7 @@ Records come from check mismatches, unmatched lookups or timeouts, and framing b
 
 trace_ready is the one channel input that is not registered at its pin. It enables the output register and the log read in the same cycle, so no record is shown twice.
 
-Clearing CONTROL.enable discards the open response, its running signature and any context waiting for it, and writes no record. After the channel is enabled again, beats are dropped and counted until the next first beat. A polynomial write clears the valid bits, discards and counts the inserts in I1 and I2, keeps the skid buffer and holds I1 and L1 until the rebuild ends.
+Clearing CONTROL.enable discards the open response, its running signature and any context waiting for it, and writes no record. After the channel is enabled again, beats are dropped and counted until the next first beat. A polynomial write clears the valid bits, discards and counts the insert in the hash stage (at most one), keeps the skid buffer and holds I1 and L1 until the rebuild ends.
 
 Top
 ---
@@ -139,41 +154,41 @@ Floorplan
 
 The floorplan follows the data. Observed streams enter from the west and trace records leave to the east, so the channels stand in two columns of four rows. Row r holds channel 2r in the west column and channel 2r + 1 in the east column, with row 0 at the north. Expected streams come down from the north edge over the channels above.
 
-Channel outline. Utilization is the standard-cell area over the area left for cells, which is the outline less the macro row with its pin channels. At 54% the outline area is::
+Channel outline. Utilization is the standard-cell area over the area left for cells, which is the core less the macro row with its pin channels. At 54% the core area is::
 
    A = A_cells / 0.54 + N_macros x (8.36 + 7) x 33.6
 
-With the planned 23,000 cells at an average of 0.123 um2 (one scan flop of 0.36 um2 in six, and logic cells of about 0.075 um2), the first estimate is as follows. The synthesized area will replace the cell term::
+The synthesized four-bank channel has 3,593 um2 of standard cells after the scan swap (3,146 um2 of logic, 344 um2 added by the SDFHx1 swap of 4,725 flops and 103 um2 of taps and end caps) and 2,809 um2 of macros (run record "Channel outline from the synthesized area")::
 
-   A = 23,000 x 0.123 / 0.54 + 10 x 15.36 x 33.6
-     = 5,239 + 5,161 = 10,400 um2, taken as 168 x 62 = 10,416 um2
+   A = 3,593 / 0.54 + 10 x 15.36 x 33.6
+     = 6,654 + 5,161 = 11,815 um2
 
-The width is chosen so that the die comes to about 1.2:1 with the strips and spacings below, and it must hold the macro row. A macro fills 8.36 of its 15.36 um slot, so the utilization that counts macros as cells (OpenROAD's figure) differs from this one by less than one point.
+The core is inset by 1.08 um (four rows) on every side of the outline. The die's aspect of 1.2:1, with the strips and spacings below, ties the channel width to its height as W = 2.4 H + 18.3 um. Solving (W - 2.16)(H - 2.16) = 11,815 um2 gives H = 68.0 um and W = 181.6 um, which is taken as 182 x 68 um. After snapping to rows and sites the core is 11,798 um2. OpenROAD counts the macros as cells, and it reports 54.3% for that core (6,402 of 11,798 um2), within a point of the definition above. The first outline of 168 x 62 um reached 64.9% and was replaced.
 
-Macro row. The ten macros stand in one row along the south edge of the channel, each R0 with a 7 um channel on its pin side for pin access and hold buffers. Bank macros are placed west and in the middle, and the two trace-log macros east, next to the trace pins. The row takes 10 x 15.36 = 153.6 um of the 168 um width (164 um in the final revision). At five or six banks the row would need 12 x 15.36 = 184.3 um or 14 x 15.36 = 215.0 um, which does not fit, so the macros then take two rows and the outline and the die are derived again. Logic fills the 28 um band above the row (about 30 um in the final revision).
+Macro row. The ten macros stand in one row along the south edge of the channel, each R0 with a 7 um channel on its pin side for pin access and hold buffers. Bank macros are placed west and in the middle, and the two trace-log macros east, next to the trace pins. The row takes 10 x 15.36 = 153.6 um of the 179.8 um core width (175.8 um in the final revision). A soft blockage covers each pin channel, so that global placement leaves it to repair and hold buffers. The macros span y = 1.10 to 34.70 um, and logic fills the band of about 31 um above them (32.6 um in the final revision). At five or six banks the row would need 184.3 or 215.0 um and the macro loop would start a second row, so the outline and die would be derived again.
 
-Channel pins are on the west edge (observed), the north edge (expected, clk at the centre, timestamp, reg_*, rst_n, scan) and the east edge (trace, status). Every channel is placed R0.
+Channel pins are on the west edge (observed) and the east edge (trace, status), both above the macro row, and on the north edge (expected west of the centre, clk at the centre, then rst_n, timestamp, reg_* and scan). Every channel is placed R0.
 
 Die. The width is two channels, the spacing between the columns and the west and east strips. The height is four channels, three spacings and the north and south strips::
 
-   base   2 x 168 + 15 + 12 + 12 = 375 um     4 x 62 + 3 x 15 + 10 + 8 = 311 um
-   final  2 x 164 + 11 + 12 + 12 = 363 um     4 x 63.5 + 3 x 11 + 13 + 11 = 311 um
+   base   12 + 2 x 182 + 15 + 12 = 403 um     8 + 4 x 68 + 3 x 15 + 10 = 335 um
+   final  12 + 2 x 178 + 11 + 12 = 391 um     11 + 4 x 69.5 + 3 x 11 + 13 = 335 um
 
-The base die is 375 x 311 um (1.21:1, 0.117 mm2). In the final revision the width left for the two columns is 363 - 11 - 24 = 328 um, so a channel is 164 um wide. At the same area it is 10,416 / 164 = 63.5 um high. The 24 um of height that is then left goes to the north and south strips (13 and 11 um), so all spacings between channels are 11 um.
+The base die is 403 x 335 um (1.20:1, 0.135 mm2). In the final revision the width left for the two columns is 391 - 11 - 24 = 356 um, so a channel is 178 um wide. At the base area of 12,376 um2 it is 12,376 / 178 = 69.5 um high (12,371 um2). The 24 um of height that is then left goes to the north and south strips (13 and 11 um), so every spacing between channels is 11 um. The final core is about 11,820 um2, so the channel's utilization stays within 0.2 points of the base. The final die is 391 x 335 um (1.17:1, 0.131 mm2).
 
-The lower-left corners of the channels are given below in um (x for the west and east column). The floorplan script snaps them to the placement grid.
+The lower-left corners of the channels are given below in um (x for the west and east column). The floorplan script snaps them to the placement grid, which puts the east column of the base at x = 209.04 um and the rows at y = 257.04, 174.0, 91.01 and 8.02 um.
 
 ===== ========= ============ ======= ============ =======
 row   channels  base x       base y  final x      final y
 ===== ========= ============ ======= ============ =======
-0     0, 1      12, 195      239     12, 187      234.5
-1     2, 3      12, 195      162     12, 187      160
-2     4, 5      12, 195      85      12, 187      85.5
-3     6, 7      12, 195      8       12, 187      11
+0     0, 1      12, 209      257     12, 201      252.5
+1     2, 3      12, 209      174     12, 201      172
+2     4, 5      12, 209      91      12, 201      91.5
+3     6, 7      12, 209      8       12, 201      11
 ===== ========= ============ ======= ============ =======
 
 ============= ============================================== ====== ======
-strip         contents                                       base   final
+strip         intended contents                              base   final
 ============= ============================================== ====== ======
 west          observed port registers                        12 um  12 um
 east          trace merge, status                            12 um  12 um
@@ -181,14 +196,23 @@ north         expected slices, ring node, timestamp          10 um  13 um
 south         clock entry, reset synchronizers, scan         8 um   11 um
 ============= ============================================== ====== ======
 
-The strips have room for their registers. The west strip holds 1,544 observed port flops (563 um2) in 3,732 um2, and the east strip about 2,200 trace-merge and status flops (about 800 um2) in 3,732 um2. The north strip holds about 2,000 flops (about 730 um2) in 3,510 um2 in the base revision. These are first estimates, and the rest of each strip takes the repeaters of the routes over the channels.
+The top's registers are not fenced into the strips. With fences, legalization left 127 to 710 cells unplaced, while the same netlist without fences placed legally in about a minute. The placer puts each register next to what it connects to, so the registers of the west column stay in the strips and those of the east column sit in the 15 um gap beside their channel's pins (run record "Top placement and the strip fences"):
 
-The channels route on M1 to M5. The top routes over them on M6 and M7 and places its repeaters in the spacings and strips. The east 12 um of the base die holds no pin and no cell that the final revision cannot move. In the final revision the east pins keep their order and vertical positions and move 12 um west with the edge, and the west, north and south pins stay where they are. The frozen netlists are placed, scan-stitched in the same chain order, clocked and routed again.
+========================================= ============= =======
+unit                                      in its strip  in gaps
+========================================= ============= =======
+u_obs_ports                               748 (west)    748
+u_exp_ports                               829 (north)   729
+u_trace_merge                             810 (east)    1,363
+u_ring_node, u_reg_master, u_timestamp    0 (north)     377
+========================================= ============= =======
+
+No cell lies over a channel or within 1 um of one. The channels route on M1 to M5. The top routes over them on M6 and M7 and places its repeaters in the spacings and strips. The east 12 um of the base die holds no pin and no fixed cell, so the final revision can give it up. In the final revision the east pins keep their order and vertical positions and move 12 um west with the edge, and the west, north and south pins stay where they are. The frozen netlists are placed, scan-stitched in the same chain order, clocked and routed again.
 
 Clock tree
 ----------
 
-The south clk pin drives a trunk up the spacing between the two columns, with a tap in the north strip and in each horizontal spacing. Each tap feeds the north-centre clock pins of the two channels below it and the top registers of its strip. The pin is placed at x = 183.5 um, inside the spacing of both revisions (180 to 195 um in the base, 176 to 187 um in the final), so the trunk needs no jog when the die narrows.
+The south clk pin drives a trunk up the spacing between the two columns, with a tap in the north strip and in each horizontal spacing. Each tap feeds the north-centre clock pins of the two channels below it and the top registers of its strip. The spacing between the columns runs from x = 194 to 209 um in the base and from 190 to 201 um in the final revision. A trunk without a jog in both revisions needs the pin between 194 and 201 um. The floorplan places it at the die centre (x = 201.5 um), which is 0.5 um east of the final spacing, so its position is open.
 
 =============================== =================
 clock point                     planned latency
@@ -201,9 +225,9 @@ other top registers             510 to 590 ps
 every flop and SRAM pin         at most 595 ps
 =============================== =================
 
-The budget is 300 ps from the die pin to a channel pin and 250 ps inside the channel, 550 ps in all, against the cap of 595 ps. SRAM clock pins are placed 40 ps ahead of the flops of their channel to cover the macro hold time and to help the read path. The spread from 510 to 590 ps leaves 20 ps of the 100 ps skew limit.
+The budget is 300 ps from the die pin to a channel pin and 250 ps inside the channel, 550 ps in all, against the cap of 595 ps. SRAM clock pins are placed 40 ps ahead of the flops of their channel to cover the macro hold time and to help the read path. The spread from 510 to 590 ps leaves 20 ps of the 100 ps skew limit. The trees of both levels are being built, and no latency above is a measured figure yet.
 
-Core ports are timed against a neighbour clock latency of 595 ps, for setup and for hold, so that outputs do not change before the neighbours capture them. The port registers are balanced close below that figure (planned 560 to 590 ps). Port budgets count from the mean arrival at the port registers, so the constraints add the difference between 595 ps and that mean to each input maximum and subtract it from each output minimum (a negative minimum). The other two bounds are kept as written, which is pessimistic. The 595 ps is a slow-corner figure, and at the fast corner the difference is scaled by the ratio of the fast to the slow mean arrival.
+Core ports are timed against a neighbour clock latency of 595 ps, for setup and for hold, so that outputs do not change before the neighbours capture them. The port registers must therefore be balanced close below that figure (planned 560 to 590 ps). The SDCs count every port budget from the mean clock arrival at the registers (at_mean_arrival of the sign-off library), and the 595 ps figure does not appear in them. Flat timing (scripts/flat_timing.tcl) reports the latency of the port registers once both trees are built, and that check has not been met or run on built trees.
 
 Power grid
 ----------
@@ -220,14 +244,23 @@ scb_top     2.0%     12.6 mV
 total       2.5%     15.75 mV
 =========== ======== ========
 
-Every macro is counted at 2 mW (an estimate), so the top carries 80 x 2 = 160 mW of macro power before logic. Over the eight channel outlines (0.083 mm2) that is 1.9 W/mm2. Scaled from a drop of 1.3% at 1.6 W/mm2 with bumps 50 um apart and pad-wide feed points, the top's drop is about 1.6%, above a 1.5% share, while the drop inside a channel is about 0.2%. The split is therefore 0.5% and 2.0%, and the top is analysed with the channels' measured power. The top's feed model is stated in the integration notes.
+Every macro is counted at 2 mW (an estimate), so the top carries 80 x 2 = 160 mW of macro power before logic. Over the eight derived channel outlines (0.099 mm2) that is 1.6 W/mm2. Scaled from a drop of 1.3% at 1.6 W/mm2 with bumps 50 um apart and pad-wide feed points, the top's drop is about 1.3%, while the drop inside a channel is about 0.2%. The split of 0.5% and 2.0% stands in the locked limits and keeps margin at the top. The top is analysed with the channels' measured power, and its feed model is stated in the integration notes.
 
-The channel's IR analysis feeds its M5 straps only where the top's via stacks land, with one set of points for each revision, so the drop along a strap between two stacks is counted in the channel. The pitch of the top's M8 straps, and with it the stack pitch, is chosen so that this drop keeps the channel within 0.5%.
+The channel's IR analysis feeds its M5 straps only where the top's via stacks land, with one set of points for each revision, so the drop along a strap between two stacks is counted in the channel. The pitch of the top's M8 straps, and with it the stack pitch, is chosen so that this drop keeps the channel within 0.5%. No IR analysis has been run at either level.
 
 Scan
 ----
 
-Every flop is a scan flop. Flops are swapped to SDFHx1_ASAP7_75t_R after synthesis and stitched by location after placement by a project script. A chain never ends on the first stage of a synchronizer. Each channel has eight chains and the top four, with lengths within 10% at each level. The planned 3,800 flops of a channel give chains of about 480, and the top's 5,900 give about 1,480 (first estimates), which shift in about 15 us at 100 MHz. Top chains are scan_in[3:0], and chain c of channel p is at index 4 + 8p + c.
+Every flop is a scan flop. Flops are swapped to SDFHx1_ASAP7_75t_R after synthesis and stitched by location after global placement by flow/common/scan.tcl. A chain never ends on the first stage of a synchronizer. Top chains are scan_in[3:0], and chain c of channel p is at index 4 + 8p + c.
+
+=========== ====== ======= ===============
+level       chains flops   chain length
+=========== ====== ======= ===============
+scb_channel 8      4,730   591 to 592
+scb_top     4      5,606   1,401 to 1,402
+=========== ====== ======= ===============
+
+The lengths are from the scan shift check (Verification scripts, "Latest results"). The longest chain shifts in 14.0 us at 100 MHz. Each SDFHx1 drives only QN, so every flop inverts, and the polarity at scan_out follows from the chain length.
 
 Timing budget
 -------------
@@ -268,37 +301,59 @@ Every other port, and every port in shift, is given 40% of its clock's period ou
 Verification
 ------------
 
-The specification and the Python reference model come before the RTL. Two Murphi models check the ordering rules before the match RTL is written. One models the messages (insert, lookup, retire, timeout, flush). The other models the insert, lookup and scan pipelines cycle by cycle with the valid bits, the forwarding register and only the stalls and bypasses stated here, at one index with two banks and two keys. They run with ``make model``, outside CI.
+The specification and the Python reference model came before the RTL. Two Murphi models check the ordering rules (Ordering models). One models the messages (insert, lookup, retire, timeout, flush). The other models the insert, lookup and scan pipelines cycle by cycle with the valid bits, the forwarding register and only the stalls and bypasses stated here, at one index with two banks and two keys. They run with ``make -C model/murphi``, outside CI.
 
-The top-level testbench is self-checking and is written from this specification and Interface independently of the RTL. It checks every trace record, exp_ready and register read against the reference model. Its runs are named by their plusargs:
+The top-level testbench (tb/scb_top_tb.sv) is self-checking and is written from this specification and Interface independently of the RTL. It checks every trace record, exp_ready and register read against the reference model. tests/gen_cases.py writes the stimulus and expected records of each run into tests/cases/. The runs are named by their plusargs:
 
 ================== ==============================================================================
 run                stimulus
 ================== ==============================================================================
-test=workload      sustained traffic on all channels, throughput figures and the activity for power
-test=duplicates    same-key inserts up to NUM_BANKS live entries and a waiting one, reordering within and across IDs
-test=full          every bank full at one index, exp_ready falling and resuming after a retire
-test=timeout_cap   TIMEOUT at 30,720, every slot full and expiring together, a same-key insert near the wrap
-test=one_beat      one-beat responses every cycle, framing records, timeouts still on time
-test=framing       lost first and last beats, a first beat inside an open response, three records in one cycle
-test=resets        each reset alone in mid-traffic and mid-response, short core resets between ring_clk edges, an access in the first cycle after each reset
-test=trace_stall   random trace_ready stalls with many records on all channels, each record exactly once
-test=rebuild       a polynomial write with an immediate enable and waiting traffic, discards counted
-test=same_edge     an insert and a lookup of one key whose write and read edges coincide, and one cycle apart
-test=registers     every register, the clamp, unlisted indices and targets, disable and enable in mid-response
++case=workload     three rounds of 128 inserts and 128 two-beat responses in random order on every channel, with duplicate keys, corrupted beats, wrong response codes and random reserved header bits, for the throughput figures
++case=ordering     the three cases of the ordering models (bank refill under a read in flight, scanner held at one index, three-cycle scanner step), three records in one cycle, duplicates retired oldest first, reordering within and across IDs, the response, direction and length compares, an insert and a lookup of one key one edge before, on and after the same edge, a retire seen by the next lookup, entries expiring together at one index, a retire freeing its bank
++case=backpressure the fifth duplicate waiting until the oldest retires, every slot of every bank full and one more insert (exp_ready falling and resuming), a flush while disabled, a waiting insert written after a flush
++case=rebuild      a polynomial write with inserts waiting in every stage and discards counted, a new polynomial on every channel, keys that collide under one polynomial and not under the other
++case=registers    every register of the top and of channel 0, the TIMEOUT clamp, unlisted indices, targets 9 to 15, packets passing the node, packets cut short, a second request while an access is held, test mode with the ring node on clk
++case=framing      lost first and last beats, the fields of an unmatched record, the beat count saturating at 255, a first beat inside an open response, a one-beat response closing two responses in one cycle, a first beat in the cycle after another, long responses cut by a core reset
++case=enable       disable in mid-response and enable again with beats dropped and counted until the next first beat, disable in mid-stream discarding every undecided lookup
++case=trace_stall  random trace_ready stalls with many records on every channel, each record exactly once, a full trace log with drops counted, round-robin order at the export
++case=one_beat     one-beat responses every cycle, legal one-beat lookups every other cycle while entries time out, truncations, framing beats, lookups and timeouts crowding the event queue, the queue's priority within one edge
++case=resets       a core reset in mid-traffic and mid-response, the first cycles after it, 4 ns core resets between two ring_clk edges while a write is open, a ring reset ending inside a core reset with a request waiting and a second core reset, ring resets during accesses with traffic on every channel
++case=timeout_cap  TIMEOUT written above the clamp, two channels with every slot full expiring together across the timestamp wrap, an older same-key entry still oldest just before it expires, a new entry of a key after the whole table expired
 ================== ==============================================================================
 
 The workload run prints three figures, each the least over the eight channels. Each is 1,000 times the count divided by the cycles from the first event to the cycle after the last, so a burst with no bubble gives exactly the bound.
 
-================== =============================================================== ==============
-figure             count                                                           bound
-================== =============================================================== ==============
-insert_per_kcycle  inserts accepted, in a burst of 128 inserts to free slots       at least 1,000
-lookup_per_kcycle  lookups decided, over back-to-back two-beat responses           at least 500
-beat_per_kcycle    observed beats checked, with obs_valid held high                at least 1,000
-================== =============================================================== ==============
+================== =============================================================== ============== ========
+figure             count                                                           bound          measured
+================== =============================================================== ============== ========
+insert_per_kcycle  inserts accepted, in a burst of 128 inserts to free slots       at least 1,000 1,000
+lookup_per_kcycle  lookups decided, over back-to-back two-beat responses           at least 500   501
+beat_per_kcycle    observed beats checked, with obs_valid held high                at least 1,000 1,000
+================== =============================================================== ============== ========
 
-Each level is signed off with ``signoff`` in every mode at the slow and fast corners. Project scripts cover the rest: a scan shift simulation through every chain, a four-state reset simulation in Icarus in which no control output is unknown, flat timing of the die with both levels' netlists and parasitics (insertion, skew and the channel port split), and scripts/check_floorplan.py, which holds the placed design to the utilization, keep-outs, pin sides, macro orientation, chains and routing layers above. CI runs ``signoff run --only lock,design,bench``, ``signoff run --early`` on each level, the channel flow through global placement and the floorplan check. Nothing has been run yet.
+Each level is signed off with ``signoff`` in every mode at the slow and fast corners. Project scripts cover the rest (Verification scripts): a scan shift simulation through every chain, a four-state reset simulation in Icarus in which no control output is unknown, flat timing of the die with both levels' netlists and parasitics (insertion, skew and the channel port split), and the targets that the sign-off command does not measure. scripts/check_floorplan.py holds the placed design to the utilization, keep-outs, pin sides, macro orientation, chains and routing layers above. CI runs ``signoff run --only lock,design,bench`` on each level, the channel flow through placement with the floorplan check and ``signoff run --early`` on the placed channel, and ``signoff run --early`` on the top's synthesized netlist.
+
+Results so far:
+
+============================== ====================================================================== =======
+check                          result                                                                 verdict
+============================== ====================================================================== =======
+testbench, RTL                 11 of 11 runs                                                          pass
+coverage                       99.7% of lines, 99.6% of branches                                      pass
+mutants                        29 of 30 (all), 17 of 20 (control)                                     pass
+ordering models                messages 87,584 states, pipeline 314,128 states, no error              pass
+channel placement              WNS +3.2 ps, no failing endpoint (ideal clocks)                        pass
+top placement                  WNS +1.4 ps, no failing endpoint (ideal clocks, placed channel views)  pass
+floorplan check                both placed levels                                                     pass
+early sign-off                 lock, placement, SDC, constraints, exceptions, both modes and levels   pass
+scan shift                     every chain of both levels, lengths as in Scan                         pass
+reset X check                  RTL and synthesized netlists, 72 control outputs                       pass
+targets                        5 of 9 met, channel spacing 14.99 to 15.04 um against 15 um            fail
+============================== ====================================================================== =======
+
+The placement figures are from the run records "Channel placement timing" and "Top placement and the strip fences". The targets check has no placement tolerance, and the snapped east column leaves a gap of 15.04 um. Its IR targets were not run, and its decision-bound target read an older bench run.
+
+The clock trees, routing, GDS and the full sign-off of both levels are in progress and have not finished. Hold, the shift mode, the fast corner, flat timing with parasitics, IR, DRC, LVS and equivalence have therefore not been checked, and the final revision has not been built.
 
 RTL freeze
 ----------
