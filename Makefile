@@ -3,25 +3,30 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 VT_LIST := L R SL
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL*
 CLOCK_PERIOD := 1000
-export PLATFORM_DIR VT_LIST DONT_USE THREADS
+CORNERS := slow
+export PLATFORM_DIR VT_LIST DONT_USE THREADS CORNERS
 
 CHANNEL := build/scb_channel
 TOP := build/scb_top
+CHANNEL_VIEWS := $(CHANNEL)/views/scb_channel.lef $(foreach corner,slow fast typical,$(CHANNEL)/views/scb_channel_$(corner).lib)
 
 design_files = $(or $(shell python3 -c 'import json, sys; print(" ".join(f for f in json.load(open(sys.argv[1]))["files"] if f.startswith("rtl/")))' designs/$(1).json 2>/dev/null),$(wildcard rtl/*.sv))
 CHANNEL_RTL := $(call design_files,scb_channel)
 TOP_RTL := $(call design_files,scb_top)
-COMMON_TCL := $(filter-out flow/common/images.tcl,$(wildcard flow/common/*.tcl))
+COMMON_TCL := $(filter-out flow/common/images.tcl flow/common/clock.tcl,$(wildcard flow/common/*.tcl))
 
 .DELETE_ON_ERROR:
 .PRECIOUS: %.digest
-.PHONY: FORCE all channel top views banks images check-floorplan ci ci-function ci-flow ci-top clean-channel clean-top \
+.PHONY: FORCE model all channel top views channel-views banks images check-floorplan ci ci-function ci-flow ci-top clean-channel clean-top \
 	scb_channel-synth scb_channel-floorplan scb_channel-power scb_channel-place \
-	scb_top-synth scb_top-floorplan scb_top-power scb_top-place
+	scb_channel-cts scb_channel-grt scb_channel-route scb_channel-final scb_channel-gds \
+	scb_top-synth scb_top-floorplan scb_top-power scb_top-place \
+	scb_top-cts scb_top-grt scb_top-route scb_top-final scb_top-gds gds signoff
 
 all: channel top
-channel: scb_channel-place views
-top: scb_top-place
+channel: $(CHANNEL)/6_final.gds $(CHANNEL_VIEWS)
+top: $(TOP)/6_final.gds
+gds: $(CHANNEL)/6_final.gds $(TOP)/6_final.gds
 
 # a stage's digest is rewritten only when the content of its inputs changed,
 # so a stage reruns after a real edit and not after a touch or a checkout.
@@ -40,9 +45,25 @@ define run
 	@cat $(@D)/logs/$(basename $(notdir $@)).time
 endef
 
+KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+KIT_GDS := $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+# stream DESIGN LEFS GDS: the DEF into GDS with the platform's layer map. the .lyt names its
+# LEFs relative to the DEF, so it is written next to it. the SRAM has no layout and stays an empty cell.
+stream = python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		--output $(@D)/klayout.lyt --reference-dir $(@D) --lef-files $(2) && \
+	env GDS_ALLOW_EMPTY='fakeregfile_128x64' klayout -zz -rd design_name=$(1) -rd in_def=$(@D)/6_final.def \
+		-rd in_files="$(3)" -rd seal_file= -rd layer_map= -rd out_file=$@ -rd tech_file=$(@D)/klayout.lyt \
+		-r $(FLOW_HOME)/util/def2stream.py
+
+view = env BUILD=$(@D:/views=) LEVEL=$(notdir $(@D:/views=)) CORNER=$(1) SOURCE=$(2) openroad -no_init -exit flow/stages/views.tcl
+
 synthesize = env DESIGN=$(1) OUT=$(@D) RTL="$(2)" BLACKBOXES="$(3)" PARAMS="$(4)" \
 	CLOCK_PERIOD=$(CLOCK_PERIOD) yosys -c flow/synth.tcl
 openroad = env BUILD=$(@D) openroad -no_init -exit $(1)
+# from the clock tree on, both corners are loaded and repaired
+openroad_corners = env BUILD=$(@D) LEVEL=$(notdir $(@D)) CORNERS="slow fast" openroad -no_init -exit $(1)
 
 # channel
 $(CHANNEL)/synth.digest: $(CHANNEL_RTL) flow/synth.tcl
@@ -57,28 +78,59 @@ $(CHANNEL)/power.digest: $(CHANNEL)/2_floorplan.odb flow/scb_channel/power.tcl
 $(CHANNEL)/2_power.odb: $(CHANNEL)/power.digest
 	$(call run,$(call openroad,flow/scb_channel/power.tcl))
 
-$(CHANNEL)/place.digest: $(CHANNEL)/2_power.odb flow/scb_channel/place.tcl constraints/scb_channel_func.sdc
+$(CHANNEL)/place.digest: $(CHANNEL)/2_power.odb flow/scb_channel/place.tcl flow/common/scan.tcl constraints/scb_channel_func.sdc
 $(CHANNEL)/3_place.odb: $(CHANNEL)/place.digest
 	$(call run,$(call openroad,flow/scb_channel/place.tcl))
 
-VIEW_SOURCE ?= 3_place
-$(CHANNEL)/views.digest: DIGEST = $(VIEW_SOURCE)
-$(CHANNEL)/views.digest: $(CHANNEL)/$(VIEW_SOURCE).odb flow/scb_channel/views.tcl constraints/scb_channel_func.sdc
+$(CHANNEL)/cts.digest: $(CHANNEL)/3_place.odb flow/scb_channel/cts.tcl flow/common/clock.tcl constraints/scb_channel_func.sdc
+$(CHANNEL)/4_1_cts.odb: $(CHANNEL)/cts.digest
+	$(call run,$(call openroad_corners,flow/scb_channel/cts.tcl))
+
+$(CHANNEL)/cts_shift.digest: $(CHANNEL)/4_1_cts.odb flow/stages/cts_shift.tcl constraints/scb_channel_shift.sdc constraints/scb_channel_func.sdc
+$(CHANNEL)/4_cts.odb: $(CHANNEL)/cts_shift.digest
+	$(call run,$(call openroad_corners,flow/stages/cts_shift.tcl))
+
+$(CHANNEL)/grt.digest: $(CHANNEL)/4_cts.odb flow/stages/grt.tcl constraints/scb_channel_func.sdc
+$(CHANNEL)/5_1_grt.odb: $(CHANNEL)/grt.digest
+	$(call run,$(call openroad_corners,flow/stages/grt.tcl))
+
+$(CHANNEL)/route.digest: $(CHANNEL)/5_1_grt.odb flow/stages/route.tcl
+$(CHANNEL)/5_route.odb: $(CHANNEL)/route.digest
+	$(call run,$(call openroad_corners,flow/stages/route.tcl))
+
+$(CHANNEL)/final.digest: $(CHANNEL)/5_route.odb flow/stages/final.tcl
+$(CHANNEL)/6_final.odb: $(CHANNEL)/final.digest
+	$(call run,$(call openroad_corners,flow/stages/final.tcl))
+$(CHANNEL)/6_final.def $(CHANNEL)/6_final.v $(CHANNEL)/6_final.spef $(CHANNEL)/clock_tree.txt: $(CHANNEL)/6_final.odb
+	@test -f $@
+
+$(CHANNEL)/6_final.gds: $(CHANNEL)/6_final.def
+	$(call run,$(call stream,scb_channel,$(KIT_LEFS),$(KIT_GDS)))
+
+VIEW_SOURCE ?= 6_final
+$(CHANNEL)/views.digest: private DIGEST = $(VIEW_SOURCE)
+$(CHANNEL)/views.digest: $(CHANNEL)/$(VIEW_SOURCE).odb flow/stages/views.tcl constraints/scb_channel_func.sdc \
+	$(if $(filter 6_final,$(VIEW_SOURCE)),$(CHANNEL)/6_final.spef)
 $(CHANNEL)/views/scb_channel_%.lib: $(CHANNEL)/views.digest
-	$(call run,env BUILD=$(CHANNEL) CORNER=$* SOURCE=$(VIEW_SOURCE) openroad -no_init -exit flow/scb_channel/views.tcl)
+	$(call run,$(call view,$*,$(VIEW_SOURCE)))
 $(CHANNEL)/views/scb_channel.lef: $(CHANNEL)/views/scb_channel_slow.lib
 	@test -f $@
 
-views: $(CHANNEL)/views/scb_channel.lef $(CHANNEL)/views/scb_channel_fast.lib $(CHANNEL)/views/scb_channel_typical.lib
+channel-views: $(CHANNEL_VIEWS)
 
 scb_channel-synth: $(CHANNEL)/1_synth.v
 scb_channel-floorplan: $(CHANNEL)/2_floorplan.odb
 scb_channel-power: $(CHANNEL)/2_power.odb
 scb_channel-place: $(CHANNEL)/3_place.odb
+scb_channel-cts: $(CHANNEL)/4_cts.odb
+scb_channel-grt: $(CHANNEL)/5_1_grt.odb
+scb_channel-route: $(CHANNEL)/5_route.odb
+scb_channel-final: $(CHANNEL)/6_final.odb
+scb_channel-gds: $(CHANNEL)/6_final.gds
 
 # trial synthesis of other bank counts, for the cell count alone
 BANK_TRIALS := 3 5 6
-$(foreach count,$(BANK_TRIALS),$(eval $(CHANNEL)/banks_$(count)/synth.digest: DIGEST = NUM_BANKS=$(count)))
+$(foreach count,$(BANK_TRIALS),$(eval $(CHANNEL)/banks_$(count)/synth.digest: private DIGEST = NUM_BANKS=$(count)))
 $(foreach count,$(BANK_TRIALS),$(CHANNEL)/banks_$(count)/synth.digest): $(CHANNEL_RTL) flow/synth.tcl
 $(CHANNEL)/banks_%/1_synth.v: $(CHANNEL)/banks_%/synth.digest
 	$(call run,$(call synthesize,scb_channel,$(CHANNEL_RTL),,NUM_BANKS=$*))
@@ -100,27 +152,98 @@ $(TOP)/power.digest: $(TOP)/2_floorplan.odb flow/scb_top/power.tcl
 $(TOP)/2_power.odb: $(TOP)/power.digest
 	$(call run,$(call openroad,flow/scb_top/power.tcl))
 
-$(TOP)/place.digest: $(TOP)/2_power.odb flow/scb_top/place.tcl constraints/scb_top_func.sdc $(CHANNEL)/views/scb_channel_slow.lib
+$(TOP)/place.digest: $(TOP)/2_power.odb flow/scb_top/place.tcl flow/common/scan.tcl constraints/scb_top_func.sdc $(CHANNEL)/views/scb_channel_slow.lib
 $(TOP)/3_place.odb: $(TOP)/place.digest
 	$(call run,$(call openroad,flow/scb_top/place.tcl))
+
+$(TOP)/cts.digest: $(TOP)/3_place.odb flow/scb_top/cts.tcl flow/common/clock.tcl constraints/scb_top_func.sdc $(CHANNEL_VIEWS) $(CHANNEL)/clock_tree.txt
+$(TOP)/4_1_cts.odb: $(TOP)/cts.digest
+	$(call run,$(call openroad_corners,flow/scb_top/cts.tcl))
+
+$(TOP)/cts_shift.digest: $(TOP)/4_1_cts.odb flow/stages/cts_shift.tcl constraints/scb_top_shift.sdc constraints/scb_top_func.sdc
+$(TOP)/4_cts.odb: $(TOP)/cts_shift.digest
+	$(call run,$(call openroad_corners,flow/stages/cts_shift.tcl))
+
+$(TOP)/grt.digest: $(TOP)/4_cts.odb flow/stages/grt.tcl constraints/scb_top_func.sdc
+$(TOP)/5_1_grt.odb: $(TOP)/grt.digest
+	$(call run,$(call openroad_corners,flow/stages/grt.tcl))
+
+$(TOP)/route.digest: $(TOP)/5_1_grt.odb flow/stages/route.tcl
+$(TOP)/5_route.odb: $(TOP)/route.digest
+	$(call run,$(call openroad_corners,flow/stages/route.tcl))
+
+$(TOP)/final.digest: $(TOP)/5_route.odb flow/stages/final.tcl
+$(TOP)/6_final.odb: $(TOP)/final.digest
+	$(call run,$(call openroad_corners,flow/stages/final.tcl))
+$(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef: $(TOP)/6_final.odb
+	@test -f $@
+
+# the channel's GDS is merged in as the layout of its abstract
+$(TOP)/6_final.gds: $(TOP)/6_final.def $(CHANNEL)/6_final.gds
+	$(call run,$(call stream,scb_top,$(KIT_LEFS) $(CHANNEL)/views/scb_channel.lef,$(KIT_GDS) $(CHANNEL)/6_final.gds))
 
 scb_top-synth: $(TOP)/1_synth.v
 scb_top-floorplan: $(TOP)/2_floorplan.odb
 scb_top-power: $(TOP)/2_power.odb
 scb_top-place: $(TOP)/3_place.odb
+scb_top-cts: $(TOP)/4_cts.odb
+scb_top-grt: $(TOP)/5_1_grt.odb
+scb_top-route: $(TOP)/5_route.odb
+scb_top-final: $(TOP)/6_final.odb
+scb_top-gds: $(TOP)/6_final.gds
 
-# checks; the place databases precede scan stitching, so their chains are reported as not checked
-CHECK_FLOORPLAN = openroad -no_init -exit -python scripts/check_floorplan.py --before-stitch
+# checks
+CHECK_FLOORPLAN = openroad -no_init -exit -python scripts/check_floorplan.py
 
 check-floorplan: $(CHANNEL)/3_place.odb
 	$(CHECK_FLOORPLAN) scb_channel $(CHANNEL)/3_place.odb
 	@if [ -f $(TOP)/3_place.odb ]; then $(CHECK_FLOORPLAN) scb_top $(TOP)/3_place.odb; fi
 
+# hand-off of the base outline: layout, abstract, timing views, netlist, parasitics, constraints and pins
+HANDOFF := build/handoff/base
+TOP_VIEWS := $(TOP)/views/scb_top.lef $(foreach corner,slow fast typical,$(TOP)/views/scb_top_$(corner).lib)
+
+$(TOP)/views.digest: $(TOP)/6_final.odb $(TOP)/6_final.spef flow/stages/views.tcl constraints/scb_top_func.sdc $(CHANNEL_VIEWS)
+$(TOP)/views/scb_top_%.lib: $(TOP)/views.digest
+	$(call run,$(call view,$*,6_final))
+$(TOP)/views/scb_top.lef: $(TOP)/views/scb_top_slow.lib
+	@test -f $@
+
+views: gds $(CHANNEL_VIEWS) $(TOP_VIEWS)
+	@mkdir -p $(HANDOFF)
+	@for level in scb_channel scb_top; do \
+		cp build/$$level/6_final.gds $(HANDOFF)/$$level.gds; \
+		cp build/$$level/6_final.v $(HANDOFF)/$$level.v; \
+		cp build/$$level/6_final.spef $(HANDOFF)/$$level.spef; \
+		cp build/$$level/views/$$level.lef build/$$level/views/$$level.pins build/$$level/views/$${level}_*.lib $(HANDOFF)/; \
+		cp constraints/$${level}_func.sdc constraints/$${level}_shift.sdc $(HANDOFF)/; \
+	done
+	@ls $(HANDOFF)
+
+# the project's own check scripts, each a command run from the root once both levels are built
+CHECK_SCRIPTS ?= "$(MAKE) own-checks"
+
+# every level to GDS from whatever is missing, then sign-off and the project checks; all run before the verdict
+signoff: views
+	@failed=""; \
+	$(CHECK_FLOORPLAN) scb_channel $(CHANNEL)/6_final.odb || failed="$$failed check_floorplan:scb_channel"; \
+	$(CHECK_FLOORPLAN) scb_top $(TOP)/6_final.odb || failed="$$failed check_floorplan:scb_top"; \
+	signoff run signoff/scb_channel.toml || failed="$$failed signoff:scb_channel"; \
+	signoff run signoff/scb_top.toml || failed="$$failed signoff:scb_top"; \
+	for script in $(CHECK_SCRIPTS); do $$script || failed="$$failed $$script"; done; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+
 ci: ci-function ci-flow ci-top
 
 ci-function:
 	signoff run signoff/scb_channel.toml --only lock,design,bench
-	signoff run signoff/scb_top.toml --only lock,design,bench
+	signoff run signoff/scb_top.toml --only lock,design,bench,coverage,mutants
+
+# ordering models (rumur), outside CI
+model:
+	$(MAKE) -C model/murphi
+
+include scripts/checks.mk
 
 ci-flow: $(CHANNEL)/3_place.odb
 	$(CHECK_FLOORPLAN) scb_channel $(CHANNEL)/3_place.odb
@@ -129,10 +252,10 @@ ci-flow: $(CHANNEL)/3_place.odb
 ci-top: $(TOP)/1_synth.v
 	signoff run signoff/scb_top.toml --early $(TOP)/1_synth.v
 
-# layout pictures for runs/
-images: $(CHANNEL)/3_place.odb $(TOP)/3_place.odb
-	LEVEL=scb_channel STAGE=3_place QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/common/images.tcl
-	LEVEL=scb_top STAGE=3_place DETAIL="0 160 120 335" QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/common/images.tcl
+# pictures of the routed layouts for runs/
+images: $(CHANNEL)/6_final.odb $(TOP)/6_final.odb
+	LEVEL=scb_channel STAGE=6_final IMAGE=runs/scb_channel.png QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/common/images.tcl
+	LEVEL=scb_top STAGE=6_final IMAGE=runs/scb_top.png QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/common/images.tcl
 
 clean-channel:
 	rm -rf $(CHANNEL)

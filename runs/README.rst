@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run below is timed at the slow corner (SS, 0.63 V, 100 C) in the functional mode, with ideal clocks and placement parasitics, 5% derates (10% on the SRAMs) and 30 ps of setup uncertainty. No run has reached clock tree synthesis or routing, so hold is before any repair and there is no routing overflow or DRC count yet. Area is that of the cells, taps and macros (the eight channels at the top).
+Every run below is timed at the slow corner (SS, 0.63 V, 100 C) in the functional mode, with 5% derates (10% on the SRAMs) and 30 ps of setup uncertainty. Up to placement the clocks are ideal and hold is before any repair. From the clock tree on the clocks are propagated, the fast corner is loaded as well, and hold is the worst of both corners. Parasitics are those of the placement up to the clock tree, of the global route at global route, and extracted after detailed routing. Area is that of the cells, taps and macros (the eight channels at the top), without fill.
 
 .. list-table::
    :header-rows: 1
@@ -123,6 +123,87 @@ Every run below is timed at the slow corner (SS, 0.63 V, 100 C) in the functiona
      - not routed
      - not run
      - 102,601
+   * - Channel placement, chains stitched
+     - scb_channel
+     - placement
+     - +17.1
+     - 0
+     - -9.5
+     - not routed
+     - not run
+     - 6,579
+   * - Channel clock tree, SRAM pins on tree nets
+     - scb_channel
+     - clock tree, stopped in repair
+     - -187.5
+     - -16.6
+     - not timed
+     - not routed
+     - not run
+     - not measured
+   * - Channel clock tree, SRAM buffers
+     - scb_channel
+     - clock tree
+     - +13.1
+     - 0
+     - +10.0
+     - not routed
+     - not run
+     - 7,049
+   * - Channel global route, pin channels open
+     - scb_channel
+     - global route, failed
+     - not timed
+     - not timed
+     - not timed
+     - 7,218
+     - not run
+     - 7,053
+   * - Channel global route, 25% after repair
+     - scb_channel
+     - global route, failed
+     - -61.2
+     - -0.18
+     - -71.6
+     - 126
+     - not run
+     - 7,190
+   * - Channel global route, 15% after repair
+     - scb_channel
+     - global route
+     - -75.1
+     - -1.12
+     - -7.7
+     - 0
+     - not run
+     - 7,190
+   * - Channel detailed route, 12 iterations
+     - scb_channel
+     - detailed route, stopped at fill
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 408
+     - 7,190
+   * - Top placement, chains stitched
+     - scb_top
+     - placement
+     - +0.1
+     - 0
+     - -7.3
+     - not routed
+     - not run
+     - 102,719
+   * - Top clock tree, trunk and builder's tree
+     - scb_top
+     - clock tree
+     - -422.4
+     - -4.49
+     - -135.6
+     - not routed
+     - not run
+     - 103,657
 
 Records
 -------
@@ -132,8 +213,11 @@ Records
 - synthesis_hierarchy.rst: where synthesis flattens, and what it does to register names.
 - channel_placement.rst: the channel's placed timing, its long paths and the reset fan-out.
 - top_placement.rst: the top's placement, the strip fences and the top's placed timing.
+- channel_clock_scan.rst: the channel's scan chains, scan_en buffering and the SRAM clock pins.
+- channel_routing.rst: the channel's pin channels, repair after global route and the routed result.
+- top_clock.rst: the top's clock trunk and the four trials of its register tree.
 
 Pictures
 --------
 
-``scb_channel_3_place.png`` shows the placed channel, with the ten macros along the south edge. ``scb_top_3_place.png`` shows the top with its eight channels, and ``scb_top_3_place_detail.png`` its north-west corner, where the port registers fill the west and north strips.
+``scb_channel_3_place.png`` shows the placed channel, with the ten macros along the south edge. ``scb_top_3_place.png`` shows the top with its eight channels, and ``scb_top_3_place_detail.png`` its north-west corner, where the port registers fill the west and north strips. ``scb_channel.png`` and ``scb_top.png`` are to show the routed layouts and are written by ``make images`` once both levels are routed.

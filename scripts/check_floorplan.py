@@ -93,12 +93,19 @@ def settings_layer(settings):
     return match.group(1) if match else None
 
 
+# cells that clock tree synthesis, hold repair and fill add after placement
+LATER = re.compile(r"(clkbuf_|clkload|delaybuf_|hold\d|sram_clock_|clock_|FILLER|DECAP)")
+
+
 def check_utilization(report, block, target):
+    """the placed cells, taps and macros; what the tree, hold repair and fill add later is left out."""
     core = box_um(block, block.getCoreArea())
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     used = 0.0
     for inst in block.getInsts():
         master = inst.getMaster()
+        if LATER.match(inst.getName()) or LATER.match(master.getName()):
+            continue
         used += um(block, master.getWidth()) * um(block, master.getHeight())
     pct = 100.0 * used / core_area
     report.item("utilization", abs(pct - target["utilization_pct"]) <= target["utilization_tolerance"],
@@ -264,6 +271,19 @@ def driver(net):
     return None
 
 
+def driving_instance(net):
+    """the instance that drives a net, through buffers and inverters."""
+    while net:
+        drivers = [it for it in net.getITerms() if it.isOutputSignal()]
+        if not drivers:
+            return None
+        inst = drivers[0].getInst()
+        if not re.match(r"(BUF|INV)", inst.getMaster().getName()):
+            return inst.getName()
+        net = inst.findITerm("A").getNet()
+    return None
+
+
 def sinks(net):
     """the instance inputs on a net, through any buffers that repair added."""
     found = []
@@ -302,9 +322,10 @@ def check_scan(report, block, target, before_stitch):
     # follow each chain from its scan_in port through SI and QN
     lengths = []
     seen = set()
+    orders = []
     for index in sorted(heads):
         net = heads[index]
-        length = 0
+        order = []
         while True:
             nexts = [it.getInst() for it in sinks(net)
                      if it.getMTerm().getName() == "SI" and it.getInst().getName() not in seen]
@@ -312,16 +333,31 @@ def check_scan(report, block, target, before_stitch):
                 break
             inst = nexts[0]
             seen.add(inst.getName())
-            length += 1
+            order.append(inst)
             net = inst.findITerm("QN").getNet()
-        if length:
-            lengths.append(length)
+        if order:
+            lengths.append(len(order))
+            orders.append(order)
     chains = len(lengths)
     report.item("scan chain count", chains == target["chains"], f"{chains} chains, target {target['chains']}")
     if lengths:
         spread = (max(lengths) - min(lengths)) / max(lengths)
         report.item("scan chain lengths", spread <= 0.10, f"{min(lengths)} to {max(lengths)} flops")
     report.item("scan coverage", len(seen) == len(flops), f"{len(seen)} of {len(flops)} flops on a chain")
+
+    # a synchronizer's first stage must feed its second stage alone, so the chain goes on to that flop
+    stages = 0
+    wrong = []
+    for order in orders:
+        for position, inst in enumerate(order):
+            if not inst.getName().endswith("first_stage_reg"):
+                continue
+            stages += 1
+            following = order[position + 1] if position + 1 < len(order) else None
+            if following is None or driving_instance(following.findITerm("D").getNet()) != inst.getName():
+                wrong.append(inst.getName())
+    report.item("synchronizers on chains", not wrong,
+                f"{stages} first stages, {len(wrong)} not followed by their second stage" + (f", e.g. {wrong[0]}" if wrong else ""))
 
 
 def main():

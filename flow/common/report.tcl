@@ -40,3 +40,41 @@ proc report_stage {stage} {
     report_check_types -max_slew -max_capacitance -max_fanout -violators >> $dir/$stage.txt
     report_design_area >> $dir/$stage.txt
 }
+
+# clock arrival at the register clock pins, flops and macros apart, for each corner.
+# returns {corner {kind {count min mean max}}}
+proc report_clock_tree {clock} {
+    set macros [::clock_arrival::macros]
+    set found [::clock_arrival::latencies]
+    if {![dict exists $found $clock]} {
+        utl::report "clock $clock: ideal or not found"
+        return {}
+    }
+    set times {}
+    dict for {pin corners} [dict get $found $clock] {
+        set kind [expr {[[[$pin instance] cell] name] in $macros ? "macros" : "flops"}]
+        dict for {corner time} $corners {
+            dict lappend times $corner $kind [sta::time_sta_ui $time]
+        }
+    }
+    set summary {}
+    dict for {corner pairs} $times {
+        set all {}
+        set line "clock $clock $corner:"
+        foreach kind {flops macros} {
+            set values {}
+            foreach {name value} $pairs {
+                if {$name eq $kind} { lappend values $value }
+            }
+            if {![llength $values]} continue
+            lappend all {*}$values
+            set figures [list [llength $values] [tcl::mathfunc::min {*}$values] \
+                [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [tcl::mathfunc::max {*}$values]]
+            dict set summary $corner $kind $figures
+            append line [format " %s %d min %.1f mean %.1f max %.1f ps," $kind {*}$figures]
+        }
+        append line [format " skew %.1f ps" [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]]
+        utl::report $line
+    }
+    return $summary
+}

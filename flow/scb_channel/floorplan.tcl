@@ -44,6 +44,16 @@ foreach name $names {
 }
 set macro_top [expr {$margin + ($index + $per_row - 1) / $per_row * ($macro_height + 2 * $halo)}]
 
+# the placer fills the pin channels with logic, and routing then overflows at their mouths,
+# so they are kept for pin access and hold buffers by soft blockages
+foreach name $names {
+    set box [[$block findInst $name] getBBox]
+    odb::dbBlockage_create $block [expr {[$box xMin] - [ord::microns_to_dbu $pin_channel]}] \
+        [expr {[$box yMin] - [ord::microns_to_dbu $halo]}] [$box xMin] [expr {[$box yMax] + [ord::microns_to_dbu $halo]}]
+    set blockage [lindex [$block getBlockages] end]
+    $blockage setSoft
+}
+
 # pins: observed west, trace and status east, both above the macros
 set band_top [expr {$die_height - 2.0}]
 set band_bottom [expr {$macro_top + 2.0}]

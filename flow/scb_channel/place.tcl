@@ -7,8 +7,22 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_kit_dont_use
 
 global_placement -timing_driven -routability_driven -density 0.60 -pad_left 1 -pad_right 1
+
+# chains follow the global placement, or a given order for a new outline
+if {[info exists ::env(SCAN_ORDER)]} {
+    set chains [read_scan_chains $::env(SCAN_ORDER)]
+} else {
+    set chains [order_scan_chains 8]
+}
+stitch_scan_chains $chains $build/scan_chains.txt
+
 estimate_parasitics -placement
+
+# scan_en and test_mode are held by case analysis in the functional mode, which hides
+# their fan-out from repair, so they are buffered with the case analysis lifted
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup
 detailed_placement
 optimize_mirroring

@@ -7,9 +7,11 @@ source flow/common/checks.tcl
 set design scb_channel
 set build $::env(BUILD)
 set sdc constraints/scb_channel_func.sdc
+set shift_sdc constraints/scb_channel_shift.sdc
 set signal_layers M2-M5
 set clock_layers M4-M5
+set displacement {27 27}
 
 set_thread_count $::env(THREADS)
 read_kit_lefs
-read_kit_liberty slow
+read_kit_liberty $::env(CORNERS)

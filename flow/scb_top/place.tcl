@@ -1,18 +1,30 @@
 source flow/scb_top/setup.tcl
 read_db $build/2_power.odb
 read_sdc_checked $sdc
-# the channels' chains are not stitched yet, so their views give scan_out no arcs
-check_constraints {scan_out*}
+check_constraints
 set_kit_rc
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_kit_dont_use
 
 global_placement -timing_driven -routability_driven -density 0.60 -pad_left 1 -pad_right 1
+
+# the top's own chains; those of the channels are wired in the RTL
+if {[info exists ::env(SCAN_ORDER)]} {
+    set chains [read_scan_chains $::env(SCAN_ORDER)]
+} else {
+    set chains [order_scan_chains 4]
+}
+stitch_scan_chains $chains $build/scan_chains.txt
+
 estimate_parasitics -placement
+
+# scan_en and test_mode are held by case analysis in the functional mode, which hides
+# their fan-out from repair, so they are buffered with the case analysis lifted
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup
-# buffers on long nets land over the channels, up to 34 um from the nearest row
-detailed_placement -max_displacement {100 60}
+detailed_placement -max_displacement $displacement
 optimize_mirroring
 check_placement -verbose
 

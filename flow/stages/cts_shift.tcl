@@ -1,0 +1,23 @@
+source flow/$::env(LEVEL)/setup.tcl
+read_db $build/4_1_cts.odb
+
+# shift and capture paths in test mode, with scan_en free; only hold can fail at 10 ns
+set ::clock_tree_built 1
+read_sdc_checked $shift_sdc
+set_kit_rc
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_kit_dont_use
+estimate_parasitics -placement
+
+if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 30} message]} {
+    utl::warn FLW 11 "hold repair stopped: $message"
+}
+detailed_placement -max_displacement $displacement
+optimize_mirroring
+check_placement -verbose
+
+global_connect
+check_supplies
+report_clock_tree clk
+report_stage 4_cts_shift
+write_db $build/4_cts.odb
