@@ -114,7 +114,7 @@ flat_timing    func fast: setup WNS -1,860.0 ps, hold WNS -2,397.5 ps, insertion
                to 2,645.7 ps, no SPEF
 flat_timing    shift slow and fast: setup WNS 210.6 and 532.9 ps, hold WNS -4,610.2 and    FAIL
                -2,763.7 ps, no SPEF
-targets        5 of 9 met, see below                                                       FAIL
+targets        6 of 9 met, see below                                                       FAIL
 ============== =========================================================================== =======
 
 In flat timing the top-level registers were clocked 2.4 to 4.4 ns after the clk pin, against about 0.3 to 0.6 ns for the channel flops. Their clock paths pass long chains of BUFx12f padding buffers (clock_pad_* and delaybuf_*) in the top's tree at 4_1_cts, and the hold misses between the channels and the top come from that difference. The worst hold path into a channel in the func mode ran from scan_in[66] to an SI pin in u_channel_7 (-20.3 ps at the slow corner).
@@ -125,14 +125,14 @@ target                   verdict    measured
 channel utilization      PASS       53.6% at the floorplan (60.1% at 5_1_grt)
 channel spacing (base)   FAIL       14.99 to 15.04 um over the 10 gaps, widest north of u_channel_3
 SLVT share, scb_channel  PASS       0.5% of 28,880 cells (5_1_grt)
-SLVT share, scb_top      PASS       4.2% of 23,848 cells (4_1_cts)
+SLVT share, scb_top      PASS       1.8% of 35,665 cells (4_cts)
 scan chains, scb_channel PASS       8 chains, 591 to 592 flops
 scan chains, scb_top     PASS       4 chains, 1,401 to 1,402 flops
 IR drop, scb_channel     NOT RUN    no sign-off report of the channel
 IR drop, scb_top         NOT RUN    the top's last sign-off run did not include ir
-match decision           FAIL       none of the 11 bench logs of the top's last sign-off run passed
+match decision           PASS       781 decisions judged in +case=ordering, none later than 7 cycles
 ======================== ========== ================================================================
 
 The spacing check has no placement tolerance, so the 15.04 um gap above u_channel_3 fails the 15 um limit.
 
-Not run yet: scan_shift and flat timing on the final netlists, flat timing with SPEF, the reset check on the final netlists, the IR split, and the decision bound on a passing bench run.
+The targets table was run again after the bench passed (`make targets`, on the top's sign-off bench run of the current RTL and on the 5_1_grt channel and 4_cts top databases). Not run yet: scan_shift and flat timing on the final netlists, flat timing with SPEF, the reset check on the final netlists, and the IR split.
