@@ -47,3 +47,20 @@ proc set_kit_rc {} {
 proc set_kit_dont_use {} {
     set_dont_use $::env(DONT_USE)
 }
+
+# hold repair with the kit's delay cells, which the dont-use list bars from every other step.
+# a delay cell gives three times the delay of a BUFx2 in 1.4 times its area, but drives a long
+# wire badly, so slew is repaired after it and the rest of the hold with buffers.
+proc repair_hold {args} {
+    set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
+    unset_dont_use $delay_cells
+    set failed [catch {repair_timing -hold {*}$args} message]
+    set_dont_use $delay_cells
+    if {!$failed} {
+        repair_design
+        set failed [catch {repair_timing -hold {*}$args} message]
+    }
+    if {$failed} {
+        utl::warn FLW 11 "hold repair stopped: $message"
+    }
+}

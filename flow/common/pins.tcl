@@ -1,5 +1,6 @@
 # the ports of an edge, in the order given, spread evenly from one position to another
-proc place_edge_pins {edge names from to} {
+# over the tracks that lie outside the blocked intervals {low high}
+proc place_edge_pins {edge names from to {blocked {}}} {
     if {![llength $names]} {
         error "place_edge_pins: no ports for the $edge edge"
     }
@@ -19,17 +20,34 @@ proc place_edge_pins {edge names from to} {
     }
     set inset 0.096
 
-    set tracks [expr {int(abs($to - $from) / $pitch)}]
-    set count [llength $names]
-    if {$count > 1 && $count > $tracks} {
-        error "place_edge_pins: $count ports on $tracks tracks of the $edge edge"
+    set low [expr {min($from, $to) - ($from == $to ? $pitch / 2 : 0)}]
+    set high [expr {max($from, $to) + ($from == $to ? $pitch / 2 : 0)}]
+    set free {}
+    for {set track [expr {int(ceil(($low - $offset) / $pitch))}]} {$offset + $track * $pitch <= $high + 1e-6} {incr track} {
+        set along [expr {$offset + $track * $pitch}]
+        set open 1
+        foreach interval $blocked {
+            if {$along >= [lindex $interval 0] && $along <= [lindex $interval 1]} {
+                set open 0
+                break
+            }
+        }
+        if {$open} {
+            lappend free $along
+        }
     }
-    set step [expr {$count > 1 ? ($to - $from) / ($count - 1) : 0}]
+    if {$from > $to} {
+        set free [lreverse $free]
+    }
+    set count [llength $names]
+    if {$count > [llength $free]} {
+        error "place_edge_pins: $count ports on [llength $free] free tracks of the $edge edge"
+    }
+    set step [expr {$count > 1 ? double([llength $free] - 1) / ($count - 1) : 0}]
 
     set index 0
     foreach name $names {
-        set along [expr {$from + $index * $step}]
-        set along [expr {$offset + round(($along - $offset) / $pitch) * $pitch}]
+        set along [lindex $free [expr {int(round($index * $step))}]]
         switch $edge {
             west { set location [list $inset $along] }
             east { set location [list [expr {$die_width - $inset}] $along] }
@@ -56,4 +74,14 @@ proc ports_by_pattern {patterns} {
         lappend names {*}$matched
     }
     return $names
+}
+
+# the x intervals of a pair of power straps repeated at a pitch, widened by a clearance,
+# so that no pin lands on a strap's track
+proc strap_intervals {start width spacing pitch limit clearance} {
+    set intervals {}
+    for {set x $start} {$x < $limit} {set x [expr {$x + $pitch}]} {
+        lappend intervals [list [expr {$x - $width / 2 - $clearance}] [expr {$x + 1.5 * $width + $spacing + $clearance}]]
+    }
+    return $intervals
 }

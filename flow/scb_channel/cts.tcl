@@ -80,7 +80,7 @@ report_clock_tree clk
 
 # setup and hold in the functional mode; the SRAM inputs need room for hold buffers
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 10 -max_buffer_percent 30
+repair_hold -hold_margin 10 -max_buffer_percent 30
 detailed_placement
 optimize_mirroring
 check_placement -verbose

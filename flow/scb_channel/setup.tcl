@@ -11,6 +11,11 @@ set shift_sdc constraints/scb_channel_shift.sdc
 set signal_layers M2-M5
 set clock_layers M4-M5
 set displacement {27 27}
+# M5 power straps: width, spacing within the pair, pitch and offset from the core edge
+set strap_width 0.12
+set strap_spacing 0.072
+set strap_pitch 4.32
+set strap_offset 1.5
 
 set_thread_count $::env(THREADS)
 read_kit_lefs

@@ -12,7 +12,8 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 # buffers on long nets land over the channels, up to 34 um from the nearest row
 set displacement {100 60}
-set views build/scb_channel/views
+set channel_build [expr {[info exists ::env(CHANNEL_BUILD)] ? $::env(CHANNEL_BUILD) : "build/scb_channel"}]
+set views $channel_build/views
 
 set_thread_count $::env(THREADS)
 read_kit_lefs

@@ -9,9 +9,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_kit_dont_use
 estimate_parasitics -placement
 
-if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 30} message]} {
-    utl::warn FLW 11 "hold repair stopped: $message"
-}
+repair_hold -hold_margin 10 -max_buffer_percent 30
 detailed_placement -max_displacement $displacement
 optimize_mirroring
 check_placement -verbose

@@ -6,26 +6,35 @@ set_kit_rc
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_kit_dont_use
 
+# the repair times against the last route's parasitics, written out and read back, so that it
+# does not reroute incrementally: that rerouting stops on GRT-0183 (heap underflow in the 3D
+# maze router) on this design. nets the repair changes take the placement estimate until the
+# next full route.
+proc repair_against_route {pass} {
+    estimate_parasitics -global_routing -spef_file $::build/5_1_grt_$pass.spef
+    report_stage 5_1_grt_route_$pass
+    estimate_parasitics -placement
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $::build/5_1_grt_${pass}_$corner.spef
+    }
+    repair_design
+    repair_timing -setup -setup_margin 10
+    repair_hold -hold_margin 10 -max_buffer_percent 30
+    detailed_placement -max_displacement $::displacement
+}
+
+# 25% of each layer held back on the first route, 15% after it: after hold repair the
+# channel's west pin field overflowed at 25% with no layer above 62% used
 set_global_routing_layer_adjustment $signal_layers 0.25
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $build/reports/5_1_congestion.rpt -verbose
-estimate_parasitics -global_routing
-report_stage 5_1_grt_before_repair
+repair_against_route 1
 
-# repair against the routed estimate, then route again from scratch. an incremental route after
-# the hold repair ran single-threaded for over 20 minutes on the channel, against 3 for a full one.
-repair_design
-repair_timing -setup -setup_margin 5
-if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 30} message]} {
-    utl::warn FLW 11 "hold repair stopped: $message"
-}
-detailed_placement -max_displacement $displacement
-
-# 15% held back for the detailed router from here on: after hold repair the channel overflowed by
-# 120 at its west pin field alone, with no layer above 62% used. the first route keeps 25%,
-# because with 15% the repair's rerouting stopped on GRT-0183 (heap underflow).
 set_global_routing_layer_adjustment $signal_layers 0.15
-global_route -congestion_iterations 50 -congestion_report_file $build/reports/5_1_congestion_repaired.rpt -verbose
+global_route -congestion_iterations 50 -congestion_report_file $build/reports/5_1_congestion_2.rpt -verbose
+repair_against_route 2
+
+global_route -congestion_iterations 50 -congestion_report_file $build/reports/5_1_congestion_3.rpt -verbose
 estimate_parasitics -global_routing
 check_placement -verbose
 
