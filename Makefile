@@ -1,4 +1,4 @@
-THREADS ?= 4
+THREADS ?= 8
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 VT_LIST := L R SL
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL*
@@ -17,11 +17,11 @@ COMMON_TCL := $(filter-out flow/common/images.tcl flow/common/clock.tcl,$(wildca
 
 .DELETE_ON_ERROR:
 .PRECIOUS: %.digest
-.PHONY: FORCE model all channel top views channel-views banks images check-floorplan ci ci-function ci-flow ci-top clean-channel clean-top \
+.PHONY: FORCE ir-sources model all channel top views channel-views banks images check-floorplan ci ci-function ci-flow ci-top clean-channel clean-top \
 	scb_channel-synth scb_channel-floorplan scb_channel-power scb_channel-place \
-	scb_channel-cts scb_channel-grt scb_channel-route scb_channel-final scb_channel-gds \
+	scb_channel-cts scb_channel-grt scb_channel-route scb_channel-eco scb_channel-final scb_channel-gds \
 	scb_top-synth scb_top-floorplan scb_top-power scb_top-place \
-	scb_top-cts scb_top-grt scb_top-route scb_top-final scb_top-gds gds signoff
+	scb_top-cts scb_top-grt scb_top-route scb_top-eco scb_top-final scb_top-gds gds signoff
 
 all: channel top
 channel: $(CHANNEL)/6_final.gds $(CHANNEL_VIEWS)
@@ -98,7 +98,11 @@ $(CHANNEL)/route.digest: $(CHANNEL)/5_1_grt.odb flow/stages/route.tcl
 $(CHANNEL)/5_route.odb: $(CHANNEL)/route.digest
 	$(call run,$(call openroad_corners,flow/stages/route.tcl))
 
-$(CHANNEL)/final.digest: $(CHANNEL)/5_route.odb flow/stages/final.tcl
+$(CHANNEL)/eco.digest: $(CHANNEL)/5_route.odb flow/stages/eco.tcl
+$(CHANNEL)/5_2_eco.odb: $(CHANNEL)/eco.digest
+	$(call run,$(call openroad_corners,flow/stages/eco.tcl))
+
+$(CHANNEL)/final.digest: $(CHANNEL)/5_2_eco.odb flow/stages/final.tcl
 $(CHANNEL)/6_final.odb: $(CHANNEL)/final.digest
 	$(call run,$(call openroad_corners,flow/stages/final.tcl))
 $(CHANNEL)/6_final.def $(CHANNEL)/6_final.v $(CHANNEL)/6_final.spef $(CHANNEL)/clock_tree.txt: $(CHANNEL)/6_final.odb
@@ -125,6 +129,7 @@ scb_channel-place: $(CHANNEL)/3_place.odb
 scb_channel-cts: $(CHANNEL)/4_cts.odb
 scb_channel-grt: $(CHANNEL)/5_1_grt.odb
 scb_channel-route: $(CHANNEL)/5_route.odb
+scb_channel-eco: $(CHANNEL)/5_2_eco.odb
 scb_channel-final: $(CHANNEL)/6_final.odb
 scb_channel-gds: $(CHANNEL)/6_final.gds
 
@@ -172,11 +177,20 @@ $(TOP)/route.digest: $(TOP)/5_1_grt.odb flow/stages/route.tcl
 $(TOP)/5_route.odb: $(TOP)/route.digest
 	$(call run,$(call openroad_corners,flow/stages/route.tcl))
 
-$(TOP)/final.digest: $(TOP)/5_route.odb flow/stages/final.tcl
+$(TOP)/eco.digest: $(TOP)/5_route.odb flow/stages/eco.tcl
+$(TOP)/5_2_eco.odb: $(TOP)/eco.digest
+	$(call run,$(call openroad_corners,flow/stages/eco.tcl))
+
+$(TOP)/final.digest: $(TOP)/5_2_eco.odb flow/stages/final.tcl
 $(TOP)/6_final.odb: $(TOP)/final.digest
 	$(call run,$(call openroad_corners,flow/stages/final.tcl))
 $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef: $(TOP)/6_final.odb
 	@test -f $@
+
+# the channel's IR feed points, where the top's via stacks land on its straps (generated, committed)
+IR_SOURCES := signoff/scb_channel_ir_sources.toml
+ir-sources: $(TOP)/2_power.odb scripts/channel_ir_sources.py
+	openroad -no_init -exit -python scripts/channel_ir_sources.py $(TOP)/2_power.odb $(IR_SOURCES)
 
 # the channel's GDS is merged in as the layout of its abstract
 $(TOP)/6_final.gds: $(TOP)/6_final.def $(CHANNEL)/6_final.gds
@@ -189,6 +203,7 @@ scb_top-place: $(TOP)/3_place.odb
 scb_top-cts: $(TOP)/4_cts.odb
 scb_top-grt: $(TOP)/5_1_grt.odb
 scb_top-route: $(TOP)/5_route.odb
+scb_top-eco: $(TOP)/5_2_eco.odb
 scb_top-final: $(TOP)/6_final.odb
 scb_top-gds: $(TOP)/6_final.gds
 

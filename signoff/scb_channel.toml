@@ -32,3 +32,18 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after placement"
+
+[[allow]]
+what = "unread_input"
+names = ["exp_header[63]", "exp_header[64]", "exp_header[65]", "exp_header[66]", "exp_header[67]", "exp_header[68]", "exp_header[69]", "exp_header[70]", "exp_header[71]"]
+reason = "expected header bits 71 to 63 are reserved and ignored (interface, expected header)"
+
+[[allow]]
+what = "unread_input"
+names = ["obs_header[57]", "obs_header[58]", "obs_header[59]", "obs_header[60]", "obs_header[61]", "obs_header[62]", "obs_header[63]"]
+reason = "observed header bits 63 to 57 are reserved and ignored (interface, observed header)"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the channel has one clock and no test-mode logic; the pin keeps the channels' scan interface equal to the top's, where test_mode switches the ring node to clk"

@@ -59,3 +59,56 @@ proc clock_tree_nets {root} {
     }
     return $tree
 }
+
+# arrival of the rising clock at a pin at one corner, in ps
+proc clock_time {pin corner {clock clk}} {
+    set vertex [lindex [[get_pins $pin] vertices] 0]
+    sta::time_sta_ui [dict get [::clock_arrival::at_vertex $vertex rise] $clock $corner]
+}
+
+# register clock pins below a clock input, through buffers, clock gates and the test mux
+proc clock_leaves {iterm} {
+    set leaves {}
+    set queue [list $iterm]
+    while {[llength $queue]} {
+        set pin [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        set master [[$pin getInst] getMaster]
+        if {[$master isBlock] || ([$master isSequential] && ![string match ICG* [$master getName]])} {
+            lappend leaves $pin
+            continue
+        }
+        foreach output [[$pin getInst] getITerms] {
+            if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+            foreach load [[$output getNet] getITerms] {
+                if {[$load isInputSignal]} {
+                    lappend queue $load
+                }
+            }
+        }
+    }
+    return $leaves
+}
+
+# min, mean and max clock arrival over pins at one corner
+proc arrival_figures {pins corner} {
+    set times {}
+    foreach pin $pins {
+        lappend times [clock_time [$pin getName] $corner]
+    }
+    list [tcl::mathfunc::min {*}$times] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] \
+        [tcl::mathfunc::max {*}$times]
+}
+
+# clock gates to one drive strength, legalized after. an x1 gate drives the routed wire to its
+# tree's root badly: on the channel it gave 212 ps of slew, and its flops came 100 ps later than
+# the clock tree stage had estimated.
+proc size_clock_gates {master args} {
+    set target [[ord::get_db] findMaster $master]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match ICG* [[$inst getMaster] getName]] && [$inst getMaster] ne $target} {
+            $inst swapMaster $target
+        }
+    }
+    detailed_placement {*}$args
+}

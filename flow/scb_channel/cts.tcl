@@ -5,6 +5,7 @@ read_sdc_checked $sdc
 set_kit_rc
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_kit_dont_use
+size_clock_gates ICGx4_ASAP7_75t_R
 
 # the tree builder gives macros a tree of their own, which clocks them far ahead of the
 # flops, so the SRAM clock pins stay off the tree and join it afterwards

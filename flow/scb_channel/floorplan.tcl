@@ -61,8 +61,8 @@ place_edge_pins west [ports_by_pattern {obs_valid obs_header* obs_beat*}] $band_
 place_edge_pins east [ports_by_pattern {trace_valid trace_ready trace_data* status_*}] $band_top $band_bottom
 
 # pins: north edge, expected streams west of the clock and control east of it. the M5 straps
-# reach the north edge, so the pins keep off their tracks, or the router shorts them to the straps.
-set straps [strap_intervals [expr {$margin + $strap_offset}] $strap_width $strap_spacing $strap_pitch $die_width 0.05]
+# reach the north edge, so the pins keep their wide-metal spacing (0.072 um) from them.
+set straps [strap_intervals [expr {$margin + $strap_offset}] $strap_width $strap_spacing $strap_pitch $die_width 0.09]
 set centre [expr {$die_width / 2}]
 place_edge_pins north [ports_by_pattern {exp_valid exp_ready exp_header* exp_signature*}] 2.0 [expr {$centre - 2.0}] $straps
 place_edge_pins north {clk} $centre $centre $straps

@@ -17,7 +17,7 @@ proc repair_against_route {pass} {
     foreach corner $::env(CORNERS) {
         read_spef -corner $corner $::build/5_1_grt_${pass}_$corner.spef
     }
-    repair_design
+    repair_design -slew_margin 20 -cap_margin 10
     repair_timing -setup -setup_margin 10
     repair_hold -hold_margin 10 -max_buffer_percent 30
     detailed_placement -max_displacement $::displacement
