@@ -35,7 +35,6 @@ module scb_trace_merge (
     logic         in_fire;
     logic         main_free;
     logic         main_load;
-    logic         main_open;
     logic         skid_load;
     logic         main_valid_next;
     logic         skid_valid_next;
@@ -61,34 +60,26 @@ module scb_trace_merge (
       end
     end
 
-    // the gates open on register outputs alone and the loads take effect as data enables:
-    // trace_ready reaches main_load and skid_load too late for a gate's early clock
-    assign main_open = (~main_valid | grant[c]) & (skid_valid | in_fire);
-
     scb_clock_gate u_main_gate (
       .clk       (clk),
-      .enable    (main_open),
+      .enable    (main_load),
       .scan_en   (scan_en),
       .gated_clk (main_clk)
     );
 
     scb_clock_gate u_skid_gate (
       .clk       (clk),
-      .enable    (in_fire),
+      .enable    (skid_load),
       .scan_en   (scan_en),
       .gated_clk (skid_clk)
     );
 
     always_ff @(posedge main_clk) begin
-      if (main_load) begin
-        main_record <= skid_valid ? skid_record : channel_trace_data[128*c +: 128];
-      end
+      main_record <= skid_valid ? skid_record : channel_trace_data[128*c +: 128];
     end
 
     always_ff @(posedge skid_clk) begin
-      if (skid_load) begin
-        skid_record <= channel_trace_data[128*c +: 128];
-      end
+      skid_record <= channel_trace_data[128*c +: 128];
     end
 
     assign channel_trace_ready[c] = ready;
@@ -132,15 +123,13 @@ module scb_trace_merge (
 
   scb_clock_gate u_out_gate (
     .clk       (clk),
-    .enable    (|head_valid),
+    .enable    (out_take),
     .scan_en   (scan_en),
     .gated_clk (out_clk)
   );
 
   always_ff @(posedge out_clk) begin
-    if (out_take) begin
-      trace_data <= {selected[127:9], grant_index, selected[5:0]};
-    end
+    trace_data <= {selected[127:9], grant_index, selected[5:0]};
   end
 
 endmodule
