@@ -177,9 +177,10 @@ $(TOP)/route.digest: $(TOP)/5_1_grt.odb flow/stages/route.tcl
 $(TOP)/5_route.odb: $(TOP)/route.digest
 	$(call run,$(call openroad_corners,flow/stages/route.tcl))
 
-$(TOP)/eco.digest: $(TOP)/5_route.odb flow/stages/eco.tcl
-$(TOP)/5_2_eco.odb: $(TOP)/eco.digest
-	$(call run,$(call openroad_corners,flow/stages/eco.tcl))
+# the top is not repaired after routing: its misses lie in the trace merge and the scan ports,
+# which sizing and buffers cannot close, and a second route takes as long as the first
+$(TOP)/5_2_eco.odb: $(TOP)/5_route.odb
+	cp $< $@
 
 $(TOP)/final.digest: $(TOP)/5_2_eco.odb flow/stages/final.tcl
 $(TOP)/6_final.odb: $(TOP)/final.digest

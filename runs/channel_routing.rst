@@ -1,68 +1,109 @@
 Channel global and detailed routing
 ===================================
 
-The channel routes on M2 to M5 (M1 carries the rails only), with the clock on M4 and M5. The global route stage routes once, repairs slew, setup and hold against that route, legalizes, and routes again from scratch.
+The channel routes on M2 to M5 (M1 carries the rails only), with the clock on M4 and M5. The global route stage routes, repairs against that route and routes again from scratch, twice. Detailed routing follows, then a post-route ECO stage that repairs against extracted parasitics and routes the repaired layout once more. All figures are at the slow corner in the functional mode unless a corner is named.
 
 Pin channels
 ------------
 
-The first global route, on the placement without blockages, ended with 7,218 overflows::
+The first global route of the earlier pass, on the placement without blockages, ended with 7,218 overflows, all below y = 36 um, where the placer had filled the 7 um pin channels between the SRAMs with logic. The floorplan puts a soft blockage over each pin channel, from 1 um below to 1 um above the macro. Every route since has had no overflow (``build/scb_channel/logs/5_1_grt.log``)::
 
-    M2              238892        149663           62.65%             5 /  2 / 4115
-    M3              322160        200088           62.11%             1 /  6 / 1266
-    M4              253493         90606           35.74%             3 /  1 / 1372
-    M5              235720         52709           22.36%             0 /  5 / 465
-    [ERROR GRT-0116] Global routing finished with congestion.
+    M2              271168        113010           41.68%             0 /  0 /  0
+    M3              352112        156346           44.40%             0 /  0 /  0
+    M4              282563        113728           40.25%             0 /  0 /  0
+    M5              263195         35481           13.48%             0 /  0 /  0
 
-All 7,216 that the congestion report lists lay below y = 36 um, in the macro row, where the placer had filled the 7 um pin channels with logic (``build/scb_channel/reports/5_1_congestion.rpt``, sorted by place). The floorplan now puts a soft blockage over each pin channel, from 1 um below to 1 um above the macro. Global placement keeps out of them, and repair and legalization can still use them for hold buffers at the SRAM inputs. The next route had no overflow, and the band above the macros rose to the same density as the rest.
+Repair at global route
+----------------------
 
-Repair after the first route
-----------------------------
+Repair after the first route stopped the stage::
 
-The first route leaves hold at -71.6 ps, nearly all on SI pins, which the functional mode times as well: the clock nets' routed parasitics spread the flops from 246 to 302 ps to 267 to 369 ps. Hold repair then adds about 1,800 buffers and moves cells by up to 31 um. Two problems followed, each stopped and fixed:
+    [ERROR GRT-0183] Net net2820: heap underflow during 3D maze routing.
 
-- ``global_route -end_incremental`` after the repair ran on one thread for over 20 minutes and was stopped. A full route takes 3 minutes, so the stage routes again from scratch.
-- The second route at the platform's 25% layer adjustment overflowed by 126, 120 of them at the west pin field, where the observed inputs' hold buffers sit. No layer was above 62% used, so the second route holds back 15%. With 15% on the first route as well, the repair's rerouting stopped on ``GRT-0183`` (heap underflow), so the first route keeps 25%.
+The repair reroutes the nets it changes incrementally, and the 3D maze router runs out of candidates in the small region it is given around an SRAM's wdata pins. This is a known fault of the router in this version. The stage now writes the route's parasitics as SPEF (``estimate_parasitics -global_routing -spef_file``), reads them back over the placement estimate, and repairs against that. The repair then reroutes nothing, the changed nets take the placement estimate, and the next full route brings them in. Two such rounds are run.
+
+The first route's worst path was a HB4xp67 hold cell driving 34 fF to an SRAM's wdata pin at 835 ps of slew. The hold repair of the earlier pass used BUFx2 chains of up to seven cells on the observed inputs, which filled the west pin field and kept the detailed route from converging (408 markers after 11 iterations). It now frees the kit's HB delay cells for hold (``repair_hold`` in ``flow/common/kit.tcl``), then repairs slew and the rest of the hold with buffers. Hold buffers at global route fell from about 1,800 to between 300 and 530.
 
 .. list-table::
    :header-rows: 1
 
    * - run
-     - overflow, first route
-     - overflow, after repair
-     - WNS (ps)
-     - hold (ps)
-   * - pin channels open
-     - 7,218
-     - not reached
-     - not timed
-     - not timed
-   * - soft blockages, 25% on both routes
+     - after route 1: WNS / TNS / hold
+     - end of stage: WNS / TNS / hold
+     - overflow
+   * - incremental repair (earlier pass)
+     - -75.6 ps / -0.31 ns / -83.4 ps
+     - stopped, GRT-0183
+     - 0 before the stop
+   * - one SPEF round, 25% then 15% adjustment
+     - -75.6 ps / -0.31 ns / -83.4 ps
+     - -27.1 ps / -0.12 ns / -0.5 ps
      - 0
-     - 126
-     - -61.2 (first route)
-     - -71.6 (first route)
-   * - soft blockages, 25% then 15%
+   * - two SPEF rounds (run A, 4 threads)
+     - -75.6 ps / -0.31 ns / -83.4 ps
+     - -18.6 ps / -0.04 ns / +1.9 ps
      - 0
+   * - two SPEF rounds (run B, pins moved, 8 threads)
+     - -131.1 ps / -4.10 ns / -64.2 ps
+     - -23.9 ps / -0.25 ns / -2.0 ps
      - 0
-     - -75.1
-     - -7.7
+   * - two SPEF rounds, x4 clock gates (run C)
+     - -162.6 ps / -2.48 ns / -24.8 ps
+     - -5.6 ps / -0.01 ns / +2.6 ps
+     - 0
 
-The remaining setup miss at global route is on observed inputs behind chains of up to seven hold buffers, for example obs_header[50] into u_check.l0_header[50]_reg (-75 ps). Hold repair stops with RSZ-0064 at -7.7 ps on scan inputs.
+A 30% adjustment on the first route made the detours longer and the first route's WNS -207 ps, so the first route keeps 25%.
 
 Detailed route
 --------------
 
-Detailed routing on the last global route converged slowly, and nearly all of what stayed was in the west pin field::
+Run A converged to three markers by the seventh iteration and kept them::
 
-    [INFO DRT-0199]   Number of violations = 15324.     (iteration 0)
-    [INFO DRT-0199]   Number of violations = 1118.      (iteration 5)
-    [INFO DRT-0199]   Number of violations = 408.       (iteration 11)
+    [INFO DRT-0199]   Number of violations = 12832.
+    [INFO DRT-0199]   Number of violations = 2799.
+    ...
+    [INFO DRT-0199]   Number of violations = 3.
 
-Of the last 408 markers, 382 lie within 20 um of the west edge, between the 193 observed input pins on M4 and their input registers, where the hold repair put chains of up to seven BUFx2 on each input. An unbounded route removed about an eighth of the markers an iteration and was stopped at iteration 11 with 488. The route stage is now bounded at 12 iterations.
+All three were M5 spacing between a north pin and a supply strap (0.048 um against 0.072 um, the spacing to a strap wider than 0.025 um). The pins are fixed, so the router could not mend them. The north pins now keep 0.09 um from each strap pair (``strap_intervals`` in ``flow/common/pins.tcl``). Runs B and C ended with no marker, in 1,017 s and 917 s on 8 threads.
 
-The bounded run then stopped at fill (``DPL-0050 No fillers found for RVTN``), because each flavour's rows take that flavour's fillers. Its routed database was not written. The stage now writes ``5_route_unfilled.odb`` before fill, and places FILLER and FILLERxp5 of all three flavours. That version has not been run.
+Post-route ECO
+--------------
 
-Not reached: the filled routed database, ``6_final`` (ODB, DEF, netlist, SPEF), the GDS, the routed views and any timing on extracted parasitics. check_antennas found no violation on the bounded route, as expected with the kit's rules.
+Extracted, run B's route missed setup by 44.4 ps (TNS -0.98 ns) and hold by 1.0 ps. The worst paths run from the L3 stage of the match pipeline into the trace log's event queue, past a HB4xp67 hold cell on the endpoint's D pin. The ECO stage (``flow/stages/eco.tcl``) repairs against the extracted parasitics and routes again. Three faults were met on the way:
 
-The fix to try next is in the west pin field. The hold need at the observed inputs comes from the specification's minimum input delay of 0 against the flops' later clocks. Freeing the kit's HB delay cells for hold repair (the platform's *xp* pattern bars them) would cut the number of cells per input by about two thirds, and a soft blockage along the west edge would spread the input registers.
+- The repair stopped on ``EST-0104 inconsistent parasitics state`` when the fill was removed after the parasitics were read. The fill now comes out first.
+- A detailed route that kept the untouched wires stopped on connectivity breaks (``checkConnectivity break``) against the new guides. The stage now removes every signal wire and routes from scratch.
+- The database was written after extraction. ``extract_parasitics`` re-encodes the wires and dropped the router's patches, so sign-off found 13,403 router markers (8,834 of them M2 minimum area) and 10,873 deck violations on a route the router had left clean. The database is now written before extraction.
+
+Sign-off's first run on run B also showed 8 clock pins over the 60 ps slew limit at the typical corner, the context flops 100 ps later than the clock tree stage had estimated, slews over 320 ps at 7 data pins and 6 ports without a buffer. The context flops hang on an x1 clock gate that drove the routed wire to its tree's root at 212 ps of slew. Clock gates are now sized to x4 before the tree (``size_clock_gates``). Repair runs with a slew margin of 20% at global route and after routing, and the ECO puts a buffer on every port that meets logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run C stage
+     - WNS (ps)
+     - TNS (ns)
+     - hold (ps)
+     - flops, slow corner (ps)
+   * - clock tree, placement parasitics
+     - +1.7
+     - 0
+     - +10.0
+     - 226.7 to 298.2
+   * - global route
+     - -5.6
+     - -0.01
+     - +2.6
+     - 239.4 to 311.8
+   * - detailed route, extracted
+     - -40.2
+     - -0.55
+     - +3.9
+     - not measured
+   * - ECO, extracted
+     - -19.0
+     - -0.06
+     - -8.6
+     - 238.3 to 315.2
+
+The route again from scratch moves the paths. The ECO repaired setup with a 10 ps margin and hold with 8 ps, and the new route left -19.0 ps and -8.6 ps. A second round was not run. The figures of the sign-off run on run C are in ``runs/signoff.csv`` and the README.

@@ -1,4 +1,4 @@
-include = "signoff/scb_channel.limits.toml"
+include = ["signoff/scb_channel.limits.toml", "signoff/scb_channel_ir_sources.toml"]
 design = "designs/scb_channel.json"
 patience = 3
 
