@@ -358,4 +358,6 @@ The clock trees, routing, GDS and the full sign-off of both levels are in progre
 RTL freeze
 ----------
 
-Not declared. No commit has been named yet.
+The RTL is frozen at commit daa3df6 ("Register the channel's reset at its pin"). The first full pass routed both levels from that RTL. One change was made and reverted in that pass: data enables in the trace merge (commit 3b3786b) raised the top's failing endpoints at the clock tree stage from 257 to 2,391, and commit 58aeaf3 restored the frozen RTL. A later RTL change needs a reason from a report, a review or a failing test, named in its commit.
+
+The trace merge is the known candidate. At the top, trace_ready (500 ps outside) reaches the clock-gate enables of the eight slices, and the select from the slices across the die into trace_data is one cycle. Both miss setup at the slow corner by about 240 ps. Closing them needs a merge pipelined over the die with a registered ready, which adds at least one cycle between a channel and the trace pins.

@@ -204,6 +204,42 @@ Every run below is timed at the slow corner (SS, 0.63 V, 100 C) in the functiona
      - not routed
      - not run
      - 103,657
+   * - Channel global route, one SPEF round
+     - scb_channel
+     - global route
+     - -27.1
+     - -0.12
+     - -0.5
+     - 0
+     - not run
+     - 7,044
+   * - Channel run A, two SPEF rounds
+     - scb_channel
+     - detailed route
+     - -33.1
+     - -0.75
+     - +0.6
+     - 0
+     - 3
+     - 7,047
+   * - Channel run B, pins clear of the straps
+     - scb_channel
+     - ECO
+     - -40.8
+     - -0.31
+     - +1.1
+     - 0
+     - 13,403 at sign-off
+     - 7,061
+   * - Channel run C, x4 clock gates
+     - scb_channel
+     - sign-off
+     - -19.0
+     - -0.06
+     - -8.6
+     - 0
+     - 0
+     - 7,027
 
 Records
 -------
@@ -214,10 +250,10 @@ Records
 - channel_placement.rst: the channel's placed timing, its long paths and the reset fan-out.
 - top_placement.rst: the top's placement, the strip fences and the top's placed timing.
 - channel_clock_scan.rst: the channel's scan chains, scan_en buffering and the SRAM clock pins.
-- channel_routing.rst: the channel's pin channels, repair after global route and the routed result.
+- channel_routing.rst: the channel's pin channels, repair against the global route's parasitics, the detailed route and the post-route ECO.
 - top_clock.rst: the top's clock trunk and the four trials of its register tree.
 
 Pictures
 --------
 
-``scb_channel_3_place.png`` shows the placed channel, with the ten macros along the south edge. ``scb_top_3_place.png`` shows the top with its eight channels, and ``scb_top_3_place_detail.png`` its north-west corner, where the port registers fill the west and north strips. ``scb_channel.png`` and ``scb_top.png`` are to show the routed layouts and are written by ``make images`` once both levels are routed.
+``scb_channel_3_place.png`` shows the placed channel, with the ten macros along the south edge. ``scb_top_3_place.png`` shows the top with its eight channels, and ``scb_top_3_place_detail.png`` its north-west corner, where the port registers fill the west and north strips. ``scb_channel.png`` shows the routed channel of run C (``make images``), with the M5 straps and the M4 and M5 signal routes over the macro row.

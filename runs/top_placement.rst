@@ -77,6 +77,37 @@ No cell lies over a channel or within 1 um of one, and nothing fixed lies in the
 
 This departs from the floorplan's assignment of units to strips. The port budgets still hold at placement (WNS -5.0 ps), so the strips are not needed for timing. They may matter for the final revision, which moves only the east strip.
 
+Channel corners and the clock pin
+---------------------------------
+
+``place_macro`` rounds a corner up onto the channel's pin tracks (M5 across, M4 up), which widened some gaps to 15.04 um. The floorplan now puts every corner on those tracks itself. The south-west corner is rounded up, and each next corner to the east or north is rounded down from the last corner plus the pitch, so a gap can only shrink. The south clk pin stands 3.5 um east of the west column, inside the spacing of both revisions.
+
+Measured from the placed database of the top trial (``3_place.odb``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before
+     - top trial
+   * - gap between the columns, every row
+     - 14.99 to 15.04 um
+     - 14.992 um
+   * - gap between rows, both columns
+     - 14.99 to 15.04 um
+     - 14.992 um
+   * - west column x, east column x
+     - 12.0, 209.04 um
+     - 12.000, 208.992 um
+   * - row y from the north
+     - 257.04, 174.0, 91.01, 8.02 um
+     - 256.992, 174.000, 91.008, 8.016 um
+   * - clk pin x
+     - 201.5 um (die centre)
+     - 197.484 um (197.5 asked, on the pin grid)
+
+The floorplan check passes on that database (15 of 15 items, channel grid "two columns of four rows, 15.0 um apart").
+
 Timing
 ------
 
@@ -94,5 +125,11 @@ The worst path runs from the east pin trace_ready (500 ps outside) through the r
              -5.0   slack (VIOLATED)
 
 On the latest RTL and channel views the top places at +1.4 ps with no failing endpoint. The worst path again starts at trace_ready, now into the ready register of channel 2's slice.
+
+The top trial places the same netlist against the channel's post-tree views (abstract and timing views written from the channel's clock-tree database)::
+
+    3_place: cells 18643 flops 5606 slvt 1.0% area 102715.5 um2 util 77.0% wns -51.8 ps tns -139.4 ps hold -7.3 ps
+
+Its worst path again starts at trace_ready, now into the skid gate of channel 6's slice. The stage took 190 s on four threads.
 
 Not checked: the top against routed channel views (these are from the placed channel, with ideal clocks), hold, the shift mode, the fast corner and flat timing across the levels. The channels' scan outputs have no arcs in the views until the chains are stitched, so the place stage's own check_setup leaves scan_out out.

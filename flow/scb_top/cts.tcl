@@ -5,146 +5,424 @@ read_sdc_checked $sdc
 set_kit_rc
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_kit_dont_use
+size_clock_gates ICGx4_ASAP7_75t_R -max_displacement $displacement
 
-# the tree builder would put the channels on a macro tree of their own, so their clock
-# pins stay off it and are fed by the trunk below
+# every load comes off the port net. the tree builder would put the channels on a macro tree of
+# their own and balance gated branches coarsely, so it only fills in below each branch.
 set block [ord::get_db_block]
+set port [$block findBTerm clk]
+set port_net [$port getNet]
 set channels {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "scb_channel"} {
+set sinks {}
+set flops {}
+foreach iterm [$port_net getITerms] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
         lappend channels [$inst getName]
+    } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
+        lappend flops $iterm
+    } else {
+        lappend sinks $iterm
     }
-}
-set channels [lsort -dictionary $channels]
-foreach name $channels {
-    [[$block findInst $name] findITerm clk] disconnect
-}
-
-# the top's registers get the tree builder's own tree, which balances the gated branches,
-# with its buffers kept off the channels
-set clock_buffer BUFx12f_ASAP7_75t_L
-clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer \
-    -sink_clustering_enable -repair_clock_nets -apply_ndr none -obstruction_aware
-detailed_placement -max_displacement $displacement
-
-# trunk: from the south pin up the spacing between the columns, with a tap in the south strip
-# for the top's tree and one 5 um above each row of channel clock pins. a branch to each channel
-# has a repeater halfway.
-set die [$block getDieArea]
-set centre [expr {[ord::dbu_to_microns [$die xMax]] / 2}]
-set port_net [[$block findBTerm clk] getNet]
-set register_loads [$port_net getITerms]
-foreach iterm $register_loads {
     $iterm disconnect
 }
+set channels [lsort -dictionary $channels]
 
-# the trunk drives 80 um spans with two branches on each, so it takes the largest buffer
-set clock_buffer BUFx24_ASAP7_75t_L
-set south [add_buffer clock_trunk_south $centre 4.0 $port_net]
+# trunk. the north row's pins lie 420 um of wire away and must see the clock by 288.6 ps, since
+# the channel's flops follow up to 306.4 ps later. LVT buffers took 322 ps, so the path is SLVT.
+set box [$port getBBox]
+set trunk_x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+set clock_buffer BUFx24_ASAP7_75t_SL
+set taps [list [list 4.0 [add_buffer clock_trunk_south $trunk_x 4.0 $port_net]]]
 set rows {}
 foreach name $channels {
     set box [[[$block findInst $name] findITerm clk] getBBox]
     dict lappend rows [expr {[ord::dbu_to_microns [$box yMax]] + 5.0}] $name
 }
-set trunk $south
 set index 0
 foreach y [lsort -real [dict keys $rows]] {
-    set trunk [add_buffer clock_trunk_$index $centre $y $trunk]
+    lappend taps [list $y [add_buffer clock_trunk_$index $trunk_x $y [lindex $taps end 1]]]
+    incr index
+}
+
+# channel branches. the repeater stands right above the pin, because the pin loads 15 fF and a
+# repeater halfway left 45 um of wire in front of it (24 ps).
+foreach tap [lrange $taps 1 end] {
+    lassign $tap y trunk
     foreach name [dict get $rows $y] {
         set iterm [[$block findInst $name] findITerm clk]
         set x [ord::dbu_to_microns [[$iterm getBBox] xMin]]
-        set branch [add_buffer clock_branch_$name [expr {$x < $centre ? $centre - 10.0 : $centre + 10.0}] $y $trunk]
-        $iterm connect [add_buffer clock_repeater_$name [expr {($centre + $x) / 2}] $y $branch]
+        set branch [add_buffer clock_branch_$name [expr {$x < $trunk_x ? $trunk_x - 10.0 : $trunk_x + 10.0}] $y $trunk]
+        $iterm connect [add_buffer clock_repeater_$name $x $y $branch]
     }
-    incr index
 }
+
+# register branches
+proc nearest_tap {y} {
+    set best 0
+    set index 0
+    foreach tap $::taps {
+        if {abs([lindex $tap 0] - $y) < abs([lindex $::taps $best 0] - $y)} {
+            set best $index
+        }
+        incr index
+    }
+    return $best
+}
+
+proc location {inst} {
+    lmap value [$inst getLocation] {ord::dbu_to_microns $value}
+}
+
+# instance names for new cells, from hierarchical names with escaped brackets
+proc label {name} {
+    string map {/ _ . _ \\ {} [ _ ] _} $name
+}
+
+set branches {}
+set test_branches {}
+foreach iterm $sinks {
+    set inst [$iterm getInst]
+    if {![[$inst getMaster] isSequential]} {
+        lappend test_branches [$inst getName]
+    }
+    dict set branches [$inst getName] [list $iterm [clock_leaves $iterm] [location $inst]]
+}
+
+# ungated flop groups. each group buffer hangs on the port net until its drop is built.
 set clock_buffer BUFx12f_ASAP7_75t_L
-foreach iterm $register_loads {
-    $iterm connect $south
+set groups {}
+foreach iterm $flops {
+    lassign [location [$iterm getInst]] x y
+    set side [expr {$x < $trunk_x ? "west" : "east"}]
+    dict lappend groups [nearest_tap $y]_${side}_[expr {int(abs($x - $trunk_x) / 50.0)}] $iterm
 }
+dict for {key members} $groups {
+    set xs {}
+    set ys {}
+    foreach iterm $members {
+        lassign [location [$iterm getInst]] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    set net [add_buffer clock_group_$key $x $y $port_net]
+    foreach iterm $members {
+        $iterm connect $net
+    }
+    dict set branches clock_group_$key [list [[$block findInst clock_group_$key] findITerm A] $members [list $x $y]]
+}
+
+# feeders: roots beside every tap, spines of repeaters 50 um apart at the tap's height, and a
+# drop for the branches within 20 um of each other
+set pitch 50.0
+set drops {}
+dict for {name branch} $branches {
+    lassign [lindex $branch 2] x y
+    set tap [nearest_tap $y]
+    dict lappend drops $tap,[expr {$x < $trunk_x ? "west" : "east"}] [list [expr {abs($x - $trunk_x)}] $name]
+}
+dict for {key members} $drops {
+    lassign [split $key ,] tap side
+    set y [lindex $taps $tap 0]
+    set direction [expr {$side eq "west" ? -1 : 1}]
+    set spine [list [add_buffer clock_root_${tap}_$side [expr {$trunk_x + 4.0 * $direction}] $y [lindex $taps $tap 1]]]
+    set clusters {}
+    foreach member [lsort -real -index 0 $members] {
+        lassign $member distance name
+        if {[llength $clusters] && $distance - [lindex $clusters end 0] <= 20.0} {
+            lset clusters end 1 [concat [lindex $clusters end 1] [list $name]]
+            lset clusters end 2 [concat [lindex $clusters end 2] $distance]
+        } else {
+            lappend clusters [list $distance [list $name] [list $distance]]
+        }
+    }
+    set index 0
+    foreach cluster $clusters {
+        lassign $cluster nearest names distances
+        set distance [expr {[tcl::mathop::+ {*}$distances] / [llength $distances]}]
+        set stop [expr {int($distance / $pitch)}]
+        while {[llength $spine] <= $stop} {
+            set stop_x [expr {$trunk_x + $direction * $pitch * [llength $spine]}]
+            lappend spine [add_buffer clock_spine_${tap}_${side}_[llength $spine] $stop_x $y [lindex $spine end]]
+        }
+        set drop [add_buffer clock_drop_${tap}_${side}_$index [expr {$trunk_x + $direction * $distance}] $y [lindex $spine $stop]]
+        foreach name $names {
+            set input [lindex [dict get $branches $name] 0]
+            $input disconnect
+            $input connect $drop
+        }
+        incr index
+    }
+}
+
+# wide gates. the tree builder spread the registers of a gate that spans a channel over up to
+# 63 ps, so its registers are split by band and 60 um of x, each part behind a buffer.
+set parts {}
+dict for {name branch} $branches {
+    lassign $branch input leaves
+    if {$name in $test_branches} continue
+    set xs [lmap leaf $leaves {lindex [location [$leaf getInst]] 0}]
+    set ys [lmap leaf $leaves {lindex [location [$leaf getInst]] 1}]
+    if {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) <= 60.0} continue
+    set clusters {}
+    foreach leaf $leaves {
+        lassign [location [$leaf getInst]] x y
+        dict lappend clusters [nearest_tap $y]_[expr {int($x / 60.0)}] $leaf
+    }
+    if {[dict size $clusters] < 2} continue
+    set label [label $name]
+    set inst [$block findInst $name]
+    set gated_net [[lindex $leaves 0] getNet]
+    set fan [add_buffer clock_fan_$label {*}[location $inst] $gated_net]
+    set index 0
+    dict for {key members} $clusters {
+        set x [expr {[tcl::mathop::+ {*}[lmap leaf $members {lindex [location [$leaf getInst]] 0}]] / [llength $members]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap leaf $members {lindex [location [$leaf getInst]] 1}]] / [llength $members]}]
+        set net [add_buffer clock_part_${label}_$index $x $y $fan]
+        foreach leaf $members {
+            $leaf disconnect
+            $leaf connect $net
+        }
+        dict lappend parts $name [list [[$block findInst clock_part_${label}_$index] findITerm A] $members]
+        incr index
+    }
+}
+
+# trees below the groups, the gates, the parts and the mux
+set tree_nets {}
+dict for {name branch} $branches {
+    foreach leaf [lindex $branch 1] {
+        lappend tree_nets [[$leaf getNet] getName]
+    }
+}
+# names with escaped brackets go in as plain words, since braces would become part of the name
+set tree_nets [lsort -unique $tree_nets]
+clock_tree_synthesis -clk_nets [join $tree_nets] -root_buf $clock_buffer -buf_list $clock_buffer \
+    -sink_clustering_enable -repair_clock_nets -apply_ndr none -obstruction_aware
+detailed_placement -max_displacement $displacement
 
 set ::clock_tree_built 1
 read_sdc_checked $sdc
 estimate_parasitics -placement
 report_clock_tree clk
 
-# the top's flops and the channels' flops meet at one mean latency T: each channel pin is
-# delayed to T less the channel's own mean, and the top's tree to T, by buffers in front
-set file [open build/scb_channel/clock_tree.txt]
+# padding. a channel pin counts with the centre of the channel's own spread, and the mux branch
+# is timed with test_mode at 1, where it carries clk to the ring node.
+set file [open $channel_build/clock_tree.txt]
 set channel_tree [read $file]
 close $file
-set channel_mean [lindex [dict get $channel_tree slow flops] 2]
+proc channel_range {corner} {
+    set kinds {flops macros}
+    list [tcl::mathfunc::min {*}[lmap kind $kinds {lindex [dict get $::channel_tree $corner $kind] 1}]] \
+        [tcl::mathfunc::max {*}[lmap kind $kinds {lindex [dict get $::channel_tree $corner $kind] 3}]]
+}
+lassign [channel_range slow] channel_low channel_high
+set channel_centre [expr {($channel_low + $channel_high) / 2}]
+
+proc set_test_mode {value} {
+    unset_case_analysis [get_ports test_mode]
+    set_case_analysis $value [get_ports test_mode]
+    sta::worst_slack_cmd max
+}
+
+# branch figures at one corner
+proc branch_figures {corner} {
+    global branches test_branches channels block
+    sta::worst_slack_cmd max
+    set figures {}
+    dict for {name branch} $branches {
+        if {$name ni $test_branches} {
+            dict set figures $name [arrival_figures [lindex $branch 1] $corner]
+        }
+    }
+    foreach name $channels {
+        dict set figures $name [arrival_figures [list [[$block findInst $name] findITerm clk]] $corner]
+    }
+    set_test_mode 1
+    foreach name $test_branches {
+        dict set figures $name [arrival_figures [lindex [dict get $branches $name] 1] $corner]
+    }
+    set_test_mode 0
+    return $figures
+}
 
 proc measure {} {
-    upvar channels channels
+    global channels channel_centre
     set arrivals {}
-    foreach name $channels {
-        dict set arrivals $name [slow_arrival $name/clk]
+    dict for {name figures} [branch_figures slow] {
+        lassign $figures low mean high
+        if {$name in $channels} {
+            dict set arrivals $name [expr {$mean + $channel_centre}]
+        } else {
+            dict set arrivals $name [expr {($low + $high) / 2}]
+        }
     }
-    dict set arrivals registers [lindex [dict get [report_clock_tree clk] slow flops] 2]
     return $arrivals
 }
 
-set unit 17.0
-set arrivals [measure]
-set target [dict get $arrivals registers]
-foreach name $channels {
-    set target [expr {max($target, [dict get $arrivals $name] + $channel_mean)}]
+proc pad_input {name} {
+    global branches block
+    if {[dict exists $branches $name]} {
+        return [lindex [dict get $branches $name] 0]
+    }
+    [$block findInst clock_branch_$name] findITerm A
 }
+
+# parts of each wide gate to its latest part
+set clock_buffer BUFx4f_ASAP7_75t_L
 for {set pass 0} {$pass < 2} {incr pass} {
+    sta::worst_slack_cmd max
+    dict for {name members} $parts {
+        set middles {}
+        foreach part $members {
+            lassign [arrival_figures [lindex $part 1] slow] low mean high
+            lappend middles [expr {($low + $high) / 2}]
+        }
+        set latest [tcl::mathfunc::max {*}$middles]
+        set index 0
+        foreach part $members middle $middles {
+            set label [label $name]_$index
+            set count [expr {int(round(($latest - $middle) / 15.0))}]
+            add_delay clock_part_pad_${pass}_$label [list [lindex $part 0]] $count
+            incr index
+        }
+        if {$pass == 1} {
+            utl::report [format "clock parts %s: %s ps" $name [join [lmap middle $middles {format %.1f $middle}]]]
+        }
+    }
+    estimate_parasitics -placement
+}
+
+# branches to the middle of the window that the 595 ps cap and the 100 ps skew limit leave. the
+# first pass fills 85% of each gap with an assumed step, so that no branch overshoots.
+set limit 595.0
+set skew_limit 100.0
+set target [expr {$limit - $skew_limit / 2}]
+set clock_buffer BUFx4f_ASAP7_75t_L
+set arrivals [measure]
+utl::report [format "clock padding start: means %.1f to %.1f ps, target %.1f ps" \
+    [tcl::mathfunc::min {*}[dict values $arrivals]] [tcl::mathfunc::max {*}[dict values $arrivals]] $target]
+set units {}
+dict for {name arrival} $arrivals {
+    dict set units $name 15.0
+}
+
+# channels to the latest channel pin, since no pad can make a pin earlier
+set channel_target $target
+foreach name $channels {
+    set channel_target [expr {max($channel_target, [dict get $arrivals $name])}]
+}
+
+proc pad_pass {pass} {
+    global arrivals units target channel_target reserve channels
     set counts {}
     dict for {name arrival} $arrivals {
-        if {$name eq "registers"} {
-            set count [expr {int(round(($target - $arrival) / $unit))}]
-            add_delay clock_pad_${pass}_registers $register_loads $count
+        set gap [expr {($name in $channels ? $channel_target : $target) - $arrival}]
+        if {$pass == 0} {
+            set count [expr {int(floor(0.85 * $gap / [dict get $units $name]))}]
+        } elseif {$name in $channels} {
+            set count [expr {int(floor(($gap - $reserve) / [dict get $units $name]))}]
         } else {
-            set count [expr {int(round(($target - $channel_mean - $arrival) / $unit))}]
-            add_delay clock_pad_${pass}_$name [list [[$block findInst clock_branch_$name] findITerm A]] $count
+            set count [expr {int(round(($gap - $reserve) / [dict get $units $name]))}]
         }
+        set ::clock_buffer [expr {$name in $channels ? "BUFx4f_ASAP7_75t_SL" : "BUFx4f_ASAP7_75t_L"}]
+        add_delay clock_pad_${pass}_[label $name] [list [pad_input $name]] $count
         dict set counts $name $count
     }
     estimate_parasitics -placement
     set previous $arrivals
     set arrivals [measure]
-    set steps {}
     dict for {name count} $counts {
         if {$count > 0} {
-            lappend steps [expr {([dict get $arrivals $name] - [dict get $previous $name]) / $count}]
+            dict set units $name [expr {max(5.0, ([dict get $arrivals $name] - [dict get $previous $name]) / $count)}]
         }
     }
-    if {[llength $steps]} {
-        set unit [expr {[tcl::mathop::+ {*}$steps] / [llength $steps]}]
-    }
-}
-utl::report [format "clock target %.1f ps, unit %.1f ps" $target $unit]
-dict for {name arrival} $arrivals {
-    utl::report [format "clock %s: %.1f ps" $name $arrival]
+    utl::report [format "clock padding pass %d: %d buffers, means %.1f to %.1f ps, target %.1f ps" \
+        $pass [tcl::mathop::+ 0 {*}[lmap count [dict values $counts] {expr {max($count, 0)}}]] \
+        [tcl::mathfunc::min {*}[dict values $arrivals]] [tcl::mathfunc::max {*}[dict values $arrivals]] $target]
 }
 
-# the tree across both levels, with each channel's own figures added to its pin
-set summary [report_clock_tree clk]
-foreach corner {slow fast} {
-    set low [lindex [dict get $summary $corner flops] 1]
-    set high [lindex [dict get $summary $corner flops] 3]
-    foreach name $channels {
-        set vertex [lindex [[get_pins $name/clk] vertices] 0]
-        set pin [sta::time_sta_ui [dict get [::clock_arrival::at_vertex $vertex rise] clk $corner]]
-        foreach kind {flops macros} {
-            set low [expr {min($low, $pin + [lindex [dict get $channel_tree $corner $kind] 1])}]
-            set high [expr {max($high, $pin + [lindex [dict get $channel_tree $corner $kind] 3])}]
-        }
-    }
-    utl::report [format "clock clk %s, both levels: min %.1f max %.1f ps, skew %.1f ps" $corner $low $high [expr {$high - $low}]]
+# legalizing spreads the chains by a few ps, so the passes before it stop short. the channel
+# pads are SLVT like the trunk, which keeps the rows together at the fast corner.
+set reserve 6.0
+for {set pass 0} {$pass < 3} {incr pass} {
+    pad_pass $pass
+}
+set reserve 0.0
+for {set pass 3} {$pass < 5} {incr pass} {
+    detailed_placement -max_displacement $displacement
+    estimate_parasitics -placement
+    set arrivals [measure]
+    pad_pass $pass
 }
 detailed_placement -max_displacement $displacement
 estimate_parasitics -placement
 
-# setup and hold in the functional mode. with the tree's skew, hold repair can reach its
-# buffer limit (RSZ-0060); the stage then goes on and the remaining hold shows in its report.
-repair_timing -setup -setup_margin 10
-if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 30} message]} {
-    utl::warn FLW 11 "hold repair stopped: $message"
+# channel trim: a smaller repeater, one size at a time, up to 2 ps past the target. a new master
+# drops the parasitics of its nets (EST-0104 in repair), so they are estimated again.
+set arrivals [measure]
+foreach name $channels {
+    set repeater [$block findInst clock_repeater_$name]
+    foreach size {BUFx16f BUFx12f BUFx10 BUFx8 BUFx6f} {
+        if {[dict get $arrivals $name] > $channel_target - 2.0} break
+        set previous [$repeater getMaster]
+        $repeater swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_SL]
+        estimate_parasitics -placement
+        sta::worst_slack_cmd max
+        set arrival [expr {[clock_time $name/clk slow] + $channel_centre}]
+        if {$arrival > $channel_target + 2.0} {
+            $repeater swapMaster $previous
+            estimate_parasitics -placement
+            break
+        }
+        dict set arrivals $name $arrival
+    }
 }
+utl::report [format "clock channel pins: %s ps, target %.1f ps" \
+    [join [lmap name $channels {format %.1f [expr {[dict get $arrivals $name] - $channel_centre}]}]] [expr {$channel_target - $channel_centre}]]
+set clock_buffer BUFx12f_ASAP7_75t_L
+
+# figures by branch and across both levels
+proc report_branches {} {
+    global channels
+    set report {}
+    foreach corner {slow fast} {
+        dict for {name figures} [branch_figures $corner] {
+            dict lappend report $name $corner {*}$figures
+        }
+    }
+    dict for {name figures} $report {
+        utl::report [format "clock branch %s: %s %.1f %.1f %.1f, %s %.1f %.1f %.1f ps" $name {*}$figures]
+    }
+}
+
+proc report_both_levels {label} {
+    global channels block
+    set summary [report_clock_tree clk]
+    foreach corner {slow fast} {
+        lassign [dict get $summary $corner flops] count top_low mean top_high
+        set pins [arrival_figures [lmap name $channels {[$block findInst $name] findITerm clk}] $corner]
+        lassign [channel_range $corner] inside_low inside_high
+        set low [expr {min($top_low, [lindex $pins 0] + $inside_low)}]
+        set high [expr {max($top_high, [lindex $pins 2] + $inside_high)}]
+        utl::report [format "clock clk %s %s: top flops %.1f to %.1f ps, channel pins %.1f to %.1f ps, both levels %.1f to %.1f ps, skew %.1f ps" \
+            $label $corner $top_low $top_high [lindex $pins 0] [lindex $pins 2] $low $high [expr {$high - $low}]]
+    }
+}
+
+report_branches
+report_both_levels func
+set_test_mode 1
+report_both_levels test
+set_test_mode 0
+
+# setup and hold in the functional mode
+report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 1
+repair_timing -setup -setup_margin 10
+repair_hold -hold_margin 10 -max_buffer_percent 30
 detailed_placement -max_displacement $displacement
 optimize_mirroring
 check_placement -verbose

@@ -21,16 +21,30 @@ source $platform_dir/openRoad/make_tracks.tcl
 
 swap_scan_flops scan_en
 
-# channel c sits in row c / 2 from the north edge, even channels west
+# channel c sits in row c / 2 from the north edge, even channels west. place_macro rounds a corner
+# up onto the pin tracks (M5 across, M4 up), which widened gaps past the spacing. the corners are
+# therefore put on those tracks here: the south-west one rounded up, every next one east or north
+# rounded down from the last corner plus the pitch, so a gap can only shrink.
 set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set x_pitch [lindex [[$block findTrackGrid [$tech findLayer M5]] getGridPatternX 0] 2]
+set y_pitch [lindex [[$block findTrackGrid [$tech findLayer M4]] getGridPatternY 0] 2]
+set x_left [expr {(([ord::microns_to_dbu $west] + $x_pitch - 1) / $x_pitch) * $x_pitch}]
+set columns [list $x_left [expr {(($x_left + [ord::microns_to_dbu [expr {$channel_width + $spacing}]]) / $x_pitch) * $x_pitch}]]
+set y_bottom [expr {(([ord::microns_to_dbu $south] + $y_pitch - 1) / $y_pitch) * $y_pitch}]
+set rows [list $y_bottom]
+for {set row 2} {$row >= 0} {incr row -1} {
+    set rows [linsert $rows 0 [expr {(([lindex $rows 0] + [ord::microns_to_dbu [expr {$channel_height + $spacing}]]) / $y_pitch) * $y_pitch}]]
+}
+
 set row_top {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "scb_channel"} continue
     regexp {u_channel_(\d+)$} [$inst getName] -> number
     set row [expr {$number / 2}]
-    set x [expr {$west + ($number % 2) * ($channel_width + $spacing)}]
-    set y [expr {$die_height - $north - $channel_height - $row * ($channel_height + $spacing)}]
-    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0
+    set x [ord::dbu_to_microns [lindex $columns [expr {$number % 2}]]]
+    set y [ord::dbu_to_microns [lindex $rows $row]]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
     dict set row_top $row [expr {$y + $channel_height}]
 }
 
@@ -64,11 +78,13 @@ place_edge_pins north [ports_by_pattern {ring_clk ring_rst_n ring_in_* ring_out_
 place_edge_pins east [ports_by_pattern {trace_valid trace_ready trace_data* status_*}] \
     [expr {$die_height - $north - 2.0}] [expr {$south + 2.0}]
 
-# south: clock at the centre, then reset and scan
-set centre [expr {$die_width / 2}]
-place_edge_pins south {clk} $centre $centre
-place_edge_pins south [ports_by_pattern {rst_n scan_en test_mode scan_in*}] [expr {$west + 1.0}] [expr {$centre - 2.0}]
-place_edge_pins south [ports_by_pattern {scan_out*}] [expr {$centre + 2.0}] [expr {$die_width - $east - 1.0}]
+# south: clock in the spacing between the columns, then reset and scan. 3.5 um east of the
+# west column keeps it inside the spacing of the final revision too, where the channels are
+# 178 um wide and 11 um apart.
+set clock_x [expr {$west + $channel_width + 3.5}]
+place_edge_pins south {clk} $clock_x $clock_x
+place_edge_pins south [ports_by_pattern {rst_n scan_en test_mode scan_in*}] [expr {$west + 1.0}] [expr {$clock_x - 2.0}]
+place_edge_pins south [ports_by_pattern {scan_out*}] [expr {$clock_x + 2.0}] [expr {$die_width - $east - 1.0}]
 
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
     -halo_width_x 1.0 -halo_width_y 1.0
