@@ -173,7 +173,9 @@ def ir_drop(level):
         return "NOT RUN", "ir not run", source(path)
     figures = dict(report.get("figures", {}))
     figures.update(check.get("figures", {}))
-    drops = [value for key, value in figures.items() if key.startswith("ir_drop") and key.endswith("_pct")]
+    # a check's own figures carry the value in a record of their own
+    drops = [value["value"] if isinstance(value, dict) else value
+             for key, value in figures.items() if key.startswith("ir_drop") and key.endswith("_pct")]
     if not drops:
         return "FAIL", f"ir {check.get('status')}, no drop figure", source(path)
     status = "PASS" if max(drops) <= IR_DROP_PCT[level] else "FAIL"
