@@ -212,7 +212,7 @@ No cell lies over a channel or within 1 um of one. The channels route on M1 to M
 Clock tree
 ----------
 
-The south clk pin drives a trunk up the spacing between the two columns, with a tap in the north strip and in each horizontal spacing. Each tap feeds the north-centre clock pins of the two channels below it and the top registers of its strip. The spacing between the columns runs from x = 194 to 209 um in the base and from 190 to 201 um in the final revision. A trunk without a jog in both revisions needs the pin between 194 and 201 um. The floorplan places it at the die centre (x = 201.5 um), which is 0.5 um east of the final spacing, so its position is open.
+The south clk pin drives a trunk up the spacing between the two columns, with a tap in the north strip and in each horizontal spacing. Each tap feeds the north-centre clock pins of the two channels below it and the top registers of its strip. The spacing between the columns runs from x = 194 to 209 um in the base and from 190 to 201 um in the final revision. A trunk without a jog in both revisions needs the pin between 194 and 201 um. The floorplan places it 3.5 um east of the west column (x = 197.5 um), inside the spacing of both revisions.
 
 =============================== =================
 clock point                     planned latency
@@ -225,7 +225,9 @@ other top registers             510 to 590 ps
 every flop and SRAM pin         at most 595 ps
 =============================== =================
 
-The budget is 300 ps from the die pin to a channel pin and 250 ps inside the channel, 550 ps in all, against the cap of 595 ps. SRAM clock pins are placed 40 ps ahead of the flops of their channel to cover the macro hold time and to help the read path. The spread from 510 to 590 ps leaves 20 ps of the 100 ps skew limit. The trees of both levels are being built, and no latency above is a measured figure yet.
+Measured in the first full pass at the slow corner, the channel pins arrive at 253.6 to 283.8 ps, the channel's flops 238.3 to 315.2 ps after their pin and its SRAM pins 228.1 to 245.3 ps after it, and the top's flops at 498.0 to 569.8 ps. Flat, every flop and SRAM pin lies within 441.8 to 569.8 ps (run record "Top route and the first whole sign-off").
+
+The budget is 300 ps from the die pin to a channel pin and 250 ps inside the channel, 550 ps in all, against the cap of 595 ps. SRAM clock pins are placed 40 ps ahead of the flops of their channel to cover the macro hold time and to help the read path. The spread from 510 to 590 ps leaves 20 ps of the 100 ps skew limit. The planned latencies above are targets; the measured ones are given before them.
 
 Core ports are timed against a neighbour clock latency of 595 ps, for setup and for hold, so that outputs do not change before the neighbours capture them. The port registers must therefore be balanced close below that figure (planned 560 to 590 ps). The SDCs count every port budget from the mean clock arrival at the registers (at_mean_arrival of the sign-off library), and the 595 ps figure does not appear in them. Flat timing (scripts/flat_timing.tcl) reports the latency of the port registers once both trees are built, and that check has not been met or run on built trees.
 
@@ -353,7 +355,7 @@ targets                        5 of 9 met, channel spacing 14.99 to 15.04 um aga
 
 The placement figures are from the run records "Channel placement timing" and "Top placement and the strip fences". The targets check has no placement tolerance, and the snapped east column leaves a gap of 15.04 um. Its IR targets were not run, and its decision-bound target read an older bench run.
 
-The clock trees, routing, GDS and the full sign-off of both levels are in progress and have not finished. Hold, the shift mode, the fast corner, flat timing with parasitics, IR, DRC, LVS and equivalence have therefore not been checked, and the final revision has not been built.
+The first full pass took both levels to GDS and a whole sign-off run in both modes (run records "Channel global and detailed routing" and "Top route and the first whole sign-off"). Routing, LVS and equivalence pass at both levels and DRC at the channel. Setup, hold, IR drop, the top grid's via stacks and the flat-timing figures miss and are listed with their figures in signoff/pending. The final revision has not been built.
 
 RTL freeze
 ----------

@@ -240,6 +240,15 @@ Every run below is timed at the slow corner (SS, 0.63 V, 100 C) in the functiona
      - 0
      - 0
      - 7,027
+   * - Top route, routed channel views
+     - scb_top
+     - sign-off
+     - -284.4
+     - -2.72
+     - -13.6
+     - 0
+     - 51,816 (grid via stacks)
+     - 103,729
 
 Records
 -------
@@ -251,9 +260,10 @@ Records
 - top_placement.rst: the top's placement, the strip fences and the top's placed timing.
 - channel_clock_scan.rst: the channel's scan chains, scan_en buffering and the SRAM clock pins.
 - channel_routing.rst: the channel's pin channels, repair against the global route's parasitics, the detailed route and the post-route ECO.
-- top_clock.rst: the top's clock trunk and the four trials of its register tree.
+- top_clock.rst: the top's clock trunk and the trials of its register tree.
+- top_route.rst: the top's route, its first whole sign-off run and flat timing across both levels.
 
 Pictures
 --------
 
-``scb_channel_3_place.png`` shows the placed channel, with the ten macros along the south edge. ``scb_top_3_place.png`` shows the top with its eight channels, and ``scb_top_3_place_detail.png`` its north-west corner, where the port registers fill the west and north strips. ``scb_channel.png`` shows the routed channel of run C (``make images``), with the M5 straps and the M4 and M5 signal routes over the macro row.
+``scb_channel_3_place.png`` shows the placed channel, with the ten macros along the south edge. ``scb_top_3_place.png`` shows the top with its eight channels, and ``scb_top_3_place_detail.png`` its north-west corner, where the port registers fill the west and north strips. ``scb_top.png`` shows the routed top and ``scb_channel.png`` the routed channel of run C (``make images``), with the M5 straps and the M4 and M5 signal routes over the macro row.

@@ -15,3 +15,20 @@ scb_channel,setup_slack_ns,-0.019037
 scb_channel,synth_cells,20880
 scb_channel,timed_endpoints,25521
 scb_channel,wire_length_um,246210
+scb_top,bench_beat_per_kcycle,1000
+scb_top,bench_cycles,10281
+scb_top,bench_insert_per_kcycle,1000
+scb_top,bench_lookup_per_kcycle,501
+scb_top,cell_area_um2,4480.93
+scb_top,core_area_um2,133318
+scb_top,die_area_um2,135005
+scb_top,excepted_endpoints,380
+scb_top,exceptions,11
+scb_top,hold_slack_ns,-0.013615
+scb_top,max_delays_ns,1
+scb_top,period_ns,1
+scb_top,power_mw,653.682
+scb_top,setup_slack_ns,-0.284363
+scb_top,synth_cells,13653
+scb_top,timed_endpoints,34254
+scb_top,wire_length_um,780637
