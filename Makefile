@@ -19,9 +19,9 @@ COMMON_TCL := $(filter-out flow/common/images.tcl flow/common/clock.tcl,$(wildca
 .PRECIOUS: %.digest
 .PHONY: FORCE ir-sources model all channel top views channel-views banks images check-floorplan ci ci-function ci-flow ci-top clean-channel clean-top \
 	scb_channel-synth scb_channel-floorplan scb_channel-power scb_channel-place \
-	scb_channel-cts scb_channel-grt scb_channel-route scb_channel-eco scb_channel-final scb_channel-gds \
+	scb_channel-cts scb_channel-grt scb_channel-route scb_channel-eco scb_channel-eco-rounds scb_channel-final scb_channel-gds \
 	scb_top-synth scb_top-floorplan scb_top-power scb_top-place \
-	scb_top-cts scb_top-grt scb_top-route scb_top-eco scb_top-final scb_top-gds gds signoff
+	scb_top-cts scb_top-grt scb_top-route scb_top-eco scb_top-eco-rounds scb_top-final scb_top-gds gds signoff
 
 all: channel top
 channel: $(CHANNEL)/6_final.gds $(CHANNEL_VIEWS)
@@ -65,6 +65,22 @@ openroad = env BUILD=$(@D) openroad -no_init -exit $(1)
 # from the clock tree on, both corners are loaded and repaired
 openroad_corners = env BUILD=$(@D) LEVEL=$(notdir $(@D)) CORNERS="slow fast" openroad -no_init -exit $(1)
 
+# later ECO rounds on the routed database, each routing only what it touched: clock changes,
+# then functional repair timed by their extraction, then hold in the shift mode
+ECO_STEPS := clock:5_2_eco:5_3_eco func:5_3_eco:5_4_eco shift:5_4_eco:5_5_eco
+define eco_round
+$(1)/$(3).spef: $(1)/$(3).odb
+	@test -f $$@
+$(1)/eco_$(4).digest: $(1)/$(3).odb $(1)/$(3).spef flow/stages/eco_round.tcl $(wildcard flow/$(2)/eco.tcl)
+$(1)/$(5).odb: $(1)/eco_$(4).digest
+	$$(call run,$(6) env STEP=$(4) SOURCE=$(3) TARGET=$(5) $$(call openroad_corners,flow/stages/eco_round.tcl))
+endef
+eco_rounds = $(foreach step,$(ECO_STEPS),$(call eco_round,$(1),$(2),$(word 2,$(subst :, ,$(step))),$(word 1,$(subst :, ,$(step))),$(word 3,$(subst :, ,$(step))),$(3))$(newline))
+define newline
+
+
+endef
+
 # channel
 $(CHANNEL)/synth.digest: $(CHANNEL_RTL) flow/synth.tcl
 $(CHANNEL)/1_synth.v: $(CHANNEL)/synth.digest
@@ -102,7 +118,9 @@ $(CHANNEL)/eco.digest: $(CHANNEL)/5_route.odb flow/stages/eco.tcl
 $(CHANNEL)/5_2_eco.odb: $(CHANNEL)/eco.digest
 	$(call run,$(call openroad_corners,flow/stages/eco.tcl))
 
-$(CHANNEL)/final.digest: $(CHANNEL)/5_2_eco.odb flow/stages/final.tcl
+$(eval $(call eco_rounds,$(CHANNEL),scb_channel,))
+
+$(CHANNEL)/final.digest: $(CHANNEL)/5_5_eco.odb flow/stages/final.tcl
 $(CHANNEL)/6_final.odb: $(CHANNEL)/final.digest
 	$(call run,$(call openroad_corners,flow/stages/final.tcl))
 $(CHANNEL)/6_final.def $(CHANNEL)/6_final.v $(CHANNEL)/6_final.spef $(CHANNEL)/clock_tree.txt: $(CHANNEL)/6_final.odb
@@ -130,6 +148,7 @@ scb_channel-cts: $(CHANNEL)/4_cts.odb
 scb_channel-grt: $(CHANNEL)/5_1_grt.odb
 scb_channel-route: $(CHANNEL)/5_route.odb
 scb_channel-eco: $(CHANNEL)/5_2_eco.odb
+scb_channel-eco-rounds: $(CHANNEL)/5_5_eco.odb
 scb_channel-final: $(CHANNEL)/6_final.odb
 scb_channel-gds: $(CHANNEL)/6_final.gds
 
@@ -181,7 +200,9 @@ $(TOP)/eco.digest: $(TOP)/5_route.odb flow/stages/eco.tcl
 $(TOP)/5_2_eco.odb: $(TOP)/eco.digest
 	$(call run,$(call openroad_corners,flow/stages/eco.tcl))
 
-$(TOP)/final.digest: $(TOP)/5_2_eco.odb flow/stages/final.tcl
+$(eval $(call eco_rounds,$(TOP),scb_top,))
+
+$(TOP)/final.digest: $(TOP)/5_5_eco.odb flow/stages/final.tcl
 $(TOP)/6_final.odb: $(TOP)/final.digest
 	$(call run,$(call openroad_corners,flow/stages/final.tcl))
 $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef: $(TOP)/6_final.odb
@@ -205,6 +226,7 @@ scb_top-cts: $(TOP)/4_cts.odb
 scb_top-grt: $(TOP)/5_1_grt.odb
 scb_top-route: $(TOP)/5_route.odb
 scb_top-eco: $(TOP)/5_2_eco.odb
+scb_top-eco-rounds: $(TOP)/5_5_eco.odb
 scb_top-final: $(TOP)/6_final.odb
 scb_top-gds: $(TOP)/6_final.gds
 

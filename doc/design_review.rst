@@ -80,7 +80,7 @@ A second reading of the corrected plan gave six more cases.
      - A core reset of 4 ns that falls between two ring_clk edges is missed by the ring side's synchronizer. An open register access then hangs, or the core performs it a second time. A second core reset that starts while the acknowledge of the first is still on its way back is taken as acknowledged by it, so the ring side never sees the second reset.
      - serious
      - The core reset crosses as an event flag and its echo. The register master sets the flag unequal to the synchronized echo in every cycle of a core reset and for three cycles after edge k + 2, and takes requests only once the echo matches it again. While the two differ, the ring node answers every request it holds and the core side has not completed with data 0 and error 1, and it echoes the flag only when no request is up. An echo left from an earlier reset can never match a later one, so every core reset is answered at any spacing. The minimum reset width is three cycles of the domain's own clock, and the ring reset is latched and acknowledged as before.
-     - +case=resets (467 reset trains, 4 ns and 1 to 20 cycles, spaced 1 to 20 cycles) passes on RTL and in the sign-off's gate-level runs of the final netlist, closed. The synthesized netlist fails 8 gate-level runs from one random start state with an extra count in ACCESSES, which is not traced (signoff/pending)
+     - +case=resets (467 reset trains, 4 ns and 1 to 20 cycles, spaced 1 to 20 cycles) passes on RTL and in the sign-off's gate-level runs of the final netlist, closed for resets in operation. The power-up case is DR-19
    * - DR-12
      - Scan capture between the ring node and the core is timed in no mode. The func mode treats it as asynchronous, and a shift mode with scan_en set disables the D paths.
      - serious
@@ -128,3 +128,20 @@ The ordering models (Ordering models, "Findings") gave two more cases.
      - minor
      - Two timing facts close the case and are stated in the Plan. A bank cleared at edge E is written at E + 1 at the earliest, because the free-bank choice reads the valid bits of the cycle before, and the decision edge is exactly one cycle after the snapshot edge. A stage added between the snapshot and the decision would need an entry tag.
      - the pipeline model and +case=ordering, PASSED
+
+Gate-level simulation from random start states gave one more case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 36 16
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-19
+     - At power-up the ring side's reset synchronizer (u_ring_reset) has no reset, so the ring node runs two ring_clk edges on its power-up state before it enters reset. If the core leaves reset in that window, the ring node can echo the core's reset flag from its stale synchronizer and hold a request from its power-up state. The register master then accepts and performs an access that no ring request made, and ACCESSES reads one too high. The testbench releases rst_n at 8.3 ns and ring_rst_n at 62 ns, with both asserted at 0 ns, and the ring node enters reset at 25.3 ns.
+     - serious
+     - Not fixed at this freeze. A register in scb_reg_master that is cleared by the core reset and set once the synchronized request has been seen low, ANDed into the accept condition, removes the observed case, but not a ring node that raises a new request from its power-up state in those two edges. A complete fix asserts the ring node's reset without waiting for the synchronizer, or sets a power-up order in which rst_n is released only after the ring side is in reset.
+     - sign-off gatesim of scb_top from seed2 (the synthesized netlist fails 8 of 11 cases), open (signoff/pending)

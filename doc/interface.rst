@@ -398,6 +398,8 @@ Core reset. exp_ready is low, observed beats are ignored, trace_valid is low, ev
 
 Ring reset. The ring node drops every packet in flight, half-received and half-sent ones included, and ring_out_valid is low. An access that the core side has started is performed once and gives no ring response. The core side ignores requests while the ring side is in reset. The core side, the channels and their traffic are not affected.
 
+Power-up. Every register powers up at an unknown value, and each side is in reset only two edges of its own clock after its reset pin is seen low. Until then the ring node runs on its power-up state. If the core side has already left reset, the ring node can answer the core's reset flag from its stale synchronizer and present a request from its power-up state, and the core side then performs one access that no ring request made (ACCESSES counts it). This is open (design review DR-19). Until it is fixed, rst_n must be released no earlier than three ring_clk cycles after ring_rst_n is first low at power-up.
+
 Test mode. With test_mode high the ring node runs on clk, so scan uses one clock. scan_en selects the scan path of every flop.
 
 Latencies

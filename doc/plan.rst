@@ -237,7 +237,20 @@ every flop and SRAM pin         at most 595 ps
 
 Measured in the first full pass at the slow corner, before the SRAM clocks were gated, the channel pins arrive at 253.6 to 283.8 ps, the channel's flops 238.3 to 315.2 ps after their pin and its SRAM pins 228.1 to 245.3 ps after it, and the top's flops at 498.0 to 569.8 ps. Flat, every flop and SRAM pin lies within 441.8 to 569.8 ps (run record "Top route and the first whole sign-off").
 
-The budget is 300 ps from the die pin to a channel pin and 250 ps inside the channel, 550 ps in all, against the cap of 595 ps. SRAM clock pins are placed 40 ps ahead of the flops of their channel to cover the macro hold time and to help the read path. The spread from 510 to 590 ps leaves 20 ps of the 100 ps skew limit. The planned latencies above are targets; the measured ones are given before them.
+The budget is 300 ps from the die pin to a channel pin and 250 ps inside the channel, 550 ps in all, against the cap of 595 ps. SRAM clock pins are placed 40 ps ahead of the flops of their channel to cover the macro hold time and to help the read path. The planned latencies above are targets; the measured ones are given before them.
+
+The 100 ps skew counts every flop and SRAM clock pin of the die at once, so it is shared between the two levels. The channel's own window, from its earliest SRAM pin to its latest flop after its clock pin, is the same in all eight copies and adds to the spread of the eight channel pins:
+
+================================== ========== =====================================================
+share                              target     measured, slow corner
+================================== ========== =====================================================
+channel window after its pin       60 ps      218.8 to 379.9 ps, 161.1 ps (SRAM pins to the gated leaves)
+spread of the eight channel pins   15 ps      in runs/top_clock.rst and the flat figures
+top registers inside the die span  25 ps      top flops 498.0 to 569.8 ps in the first pass
+die window                         100 ps     211.3 ps flat (signoff/pending, clock_insertion)
+================================== ========== =====================================================
+
+With the channel pins at 275 ps the die window of 100 ps runs from 495 to 595 ps, and the channel's 60 ps window then lies between 220 and 280 ps after its pin. The measured channel window (base revision after the ECO rounds, run record "Post-route ECO rounds") is 2.7 times its share. Its late end is the gated leaves of the forward registers of bank 3 and of the match unit's L3 stage, and its early end the SRAM pins 40 ps ahead of the flops. The channel's tree has not been built to this window, which is open.
 
 Every SRAM clock pin is driven by a clock gate of its own. The early target is therefore set at the gate's CLK pin, ahead of the SRAM pin by the gate's delay. That delay is about 40 ps at the slow corner for an ICGx4 (the size that the clock-tree stage gives every gate) driving one macro pin. The gates are clocked about 80 ps ahead of the flops, so their enables have that much less of the cycle than a path between flops. The deepest of these enables is the banks' write enable, which is the output of the I2 free-bank choice.
 

@@ -113,14 +113,36 @@ read_verilog $channel_netlist
 read_verilog $top_netlist
 link_design scb_top
 
+# OpenSTA keeps one parasitic network per flat net, so a net across a channel pin must come
+# as one D_NET that holds the wire of both levels, or one level's part is lost
+if {$routed} {
+    file mkdir $out/parasitics
+    set pin_list $out/parasitics/channel_pins.txt
+    set handle [open $pin_list w]
+    for {set index 0} {$index < $channels} {incr index} {
+        foreach pin [get_pins -of_objects [get_cells u_channel_$index]] {
+            set net [$pin net]
+            puts $handle "u_channel_$index [$pin port_name] [expr {$net eq "NULL" ? "-" : [get_full_name $net]}]"
+        }
+    }
+    close $handle
+    set flat_spef $out/parasitics/scb_top_$corner.spef
+    if {[catch {exec python3 [file join [file dirname [info script]] flat_spef.py] --top $top_spef \
+            --channel $channel_spef --pins $pin_list --out $flat_spef} message]} {
+        puts "FAIL flat $mode $corner: [lindex [split $message \n] 0]"
+        exit 1
+    }
+    puts $message
+}
+
 proc read_parasitics {} {
     if {!$::routed} {
         return
     }
-    for {set index 0} {$index < $::channels} {incr index} {
-        read_spef -path u_channel_$index $::channel_spef
+    if {[catch {read_spef $::flat_spef} message]} {
+        puts "FAIL flat $::mode $::corner: $message"
+        exit 1
     }
-    read_spef $::top_spef
 }
 
 # the SDC sets loads and takes the mean clock arrival as it is read, so the
@@ -129,8 +151,51 @@ set sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/scb_top_$mo
 read_parasitics
 read_sdc $sdc
 read_parasitics
+
+# every driver with a load must reach all of its loads through the parasitics
 if {$routed} {
-    report_parasitic_annotation
+    sta::redirect_string_begin
+    report_parasitic_annotation -report_unannotated
+    set annotation [sta::redirect_string_end]
+    set handle [open $out/$mode-$corner.annotation w]
+    puts -nonewline $handle $annotation
+    close $handle
+    set section ""
+    set unannotated {}
+    set partial ""
+    foreach line [split $annotation \n] {
+        if {[string match Found* $line]} {
+            puts $line
+            set section [expr {[string match "*partially*" $line] ? "partial" : "none"}]
+            if {$section eq "partial"} {
+                scan $line "Found %d" partial
+            }
+        } elseif {$section eq "none" && [string match " *" $line]} {
+            lappend unannotated [string trim $line]
+        }
+    }
+    set loaded 0
+    foreach name $unannotated {
+        set pin [sta::find_pin $name]
+        if {$pin eq "NULL"} {
+            incr loaded
+            continue
+        }
+        set iterator [$pin connected_pin_iterator]
+        while {[$iterator has_next]} {
+            set other [$iterator next]
+            if {[$other is_load] && ![$other is_hierarchical]} {
+                incr loaded
+                break
+            }
+        }
+        $iterator finish
+    }
+    if {$partial eq ""} {
+        lappend failures "no count of partially annotated drivers"
+    } elseif {$loaded || $partial} {
+        lappend failures "$loaded drivers with loads have no parasitics and $partial reach only part of their loads"
+    }
 }
 
 # the SRAM has only a typical view and carries twice the derate of the kit cells, as in the channel SDC

@@ -19,6 +19,10 @@ if {![info exists ::env(SCAN_ORDER)]} {
     stitch_scan_chains [order_scan_chains 4] $build/scan_chains.txt
 }
 
+# a buffer at every data port, placed at its pin. without it the outside driver took the whole
+# wire across the west channel, 94 ps on obs_valid, and the ECO's port check saw a buffer far away
+buffer_ports -inputs -outputs -buffer_cell BUFx4f_ASAP7_75t_R
+detailed_placement -max_displacement $displacement
 estimate_parasitics -placement
 
 # scan_en and test_mode are held by case analysis in the functional mode, which hides

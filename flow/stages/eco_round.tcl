@@ -1,0 +1,202 @@
+source flow/$::env(LEVEL)/setup.tcl
+set step $::env(STEP)
+set source $::env(SOURCE)
+set target $::env(TARGET)
+read_db $build/$source.odb
+set ::clock_tree_built 1
+read_sdc_checked [expr {$step eq "shift" ? $shift_sdc : $sdc}]
+set_kit_rc
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_kit_dont_use
+
+# later rounds on the routed database, each timed by the last extraction, and only the nets that
+# a round touches are routed again: the first round's full reroute moved the worst slack by 14 ps
+# on the channel. a moved clock buffer keeps its old parasitics until routed, so the clock changes
+# come first and the repairs in a round of their own.
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $build/$source.spef
+}
+report_stage ${target}_start
+
+set block [ord::get_db_block]
+set routed {}
+foreach inst [$block getInsts] {
+    dict set routed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+set fillers {}
+foreach vt $vt_list {
+    lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+remove_fillers
+set_global_routing_layer_adjustment $signal_layers 0.15
+global_route -start_incremental
+
+if {$step eq "clock"} {
+    # useful skew: clock gates whose enable arrives late get their clock one buffer later
+    if {[file exists flow/$design/eco.tcl]} {
+        source flow/$design/eco.tcl
+        foreach pin $eco_late_clock_pins {
+            set load [get_pins $pin]
+            insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $load \
+                -buffer_name late_clock_[string map {. _ / _ [ _ ] _} $pin] -net_name late_clock_[string map {. _ / _ [ _ ] _} $pin]_net
+        }
+    }
+
+    # clock leaves whose buffer stands far from its registers: the tree builder left some leaf
+    # buffers at the branch point of their level, up to 67 um away, and their routed leaves read
+    # twice the slew of the placement estimate. a leaf over 45 ps whose buffer is more than 8 um
+    # from the centre of its registers gets the buffer moved there, so the long wire feeds one
+    # buffer input instead of the registers
+    set moved 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver {}
+        set loads {}
+        set others 0
+        foreach iterm [$net getITerms] {
+            set master [[$iterm getInst] getMaster]
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
+                lappend loads $iterm
+            } else {
+                incr others
+            }
+        }
+        # leaves only: a net that also feeds buffers or gates is a branch
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || ![llength $loads] || $others} continue
+        set worst 0.0
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $loads {
+            set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+            lassign [[$iterm getInst] getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        if {$worst <= 45.0} continue
+        set x [expr {$sum_x / [llength $loads]}]
+        set y [expr {$sum_y / [llength $loads]}]
+        lassign [$driver getLocation] driver_x driver_y
+        set distance [ord::dbu_to_microns [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]
+        if {$distance <= 8.0} {
+            utl::report [format "$target: clock leaf %s at %.1f ps, buffer %.1f um from its registers, left" [$net getName] $worst $distance]
+            continue
+        }
+        $driver setLocation $x $y
+        utl::report [format "$target: clock leaf %s at %.1f ps, buffer moved %.1f um to its %d registers" \
+            [$net getName] $worst $distance [llength $loads]]
+        incr moved
+    }
+    utl::report "$target: $moved clock leaf buffers moved"
+}
+
+# functional mode: slew, setup and hold, with the margins of the first round
+if {$step eq "func"} {
+    repair_design -slew_margin 20 -cap_margin 10
+    repair_timing -setup -setup_margin 10
+    repair_hold -hold_margin 8 -max_buffer_percent 10
+}
+
+# shift mode: hold alone with the delay cells, since setup has the 10 ns shift period. no
+# repair_design here: on the channel it stopped on RSZ-0074 at a net of the previous round
+if {$step eq "shift"} {
+    set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
+    unset_dont_use $delay_cells
+    repair_timing -hold -hold_margin 5 -max_buffer_percent 5
+    set_dont_use $delay_cells
+}
+
+# only new, resized and moved cells are legalized; the rest stay where they were routed
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $routed $name]
+        && [dict get $routed $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement -max_displacement $displacement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $routed $name] || [dict get $routed $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        lappend changed $inst
+    }
+}
+set nets {}
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set nets [$net getName] $net
+        }
+    }
+}
+# nets whose loads a level's own clock changes moved
+if {[info exists eco_touched_nets]} {
+    foreach net $eco_touched_nets {
+        dict set nets [$net getName] $net
+    }
+}
+
+# nets that the first round's route left with a marker are routed again too
+set markers [open $build/reports/${source}_drc.rpt]
+foreach line [split [read $markers] \n] {
+    if {![regexp {^\s*srcs:(.*)} $line -> sources]} continue
+    foreach source $sources {
+        if {[regexp {^net:(.+)} $source -> name] && [set net [$block findNet $name]] ne "NULL" && ![$net isSpecial]} {
+            dict set nets $name $net
+        }
+    }
+}
+close $markers
+utl::report "$target: [llength $changed] cells new, resized or moved; [dict size $nets] nets routed again"
+dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+global_route -end_incremental -congestion_report_file $build/reports/${target}_congestion.rpt
+
+# the router can stop on DRT-1231, a pin without an access point on a net that this round did
+# not touch. that net's wires are destroyed too, and the route is run again
+if {[dict size $nets]} {
+    for {set attempt 0} {1} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch {detailed_route -output_drc $build/reports/${target}_drc.rpt -droute_end_iter 12 -verbose 1} message]
+        set text [utl::teeStringEnd]
+        if {!$failed} break
+        if {$attempt == 3 || ![regexp {Pin (\S+)/(\S+) does not have access point} $text -> inst pin]} {
+            error $message
+        }
+        set net [[[$block findInst $inst] findITerm $pin] getNet]
+        utl::report "$target: no access point at $inst/$pin, net [$net getName] routed again"
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+} else {
+    file copy -force $build/reports/${source}_drc.rpt $build/reports/${target}_drc.rpt
+}
+filler_placement $fillers
+check_placement -verbose
+global_connect
+check_supplies
+
+write_db $build/$target.odb
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build/$target.spef
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $build/$target.spef
+}
+report_clock_tree clk
+report_stage $target
