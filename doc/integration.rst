@@ -15,7 +15,7 @@ Both revisions are built from the synthesized netlists of the RTL freeze at comm
 Status
 ------
 
-Neither revision is signed off. Every level of both revisions is routed, streamed to GDS and judged by a whole sign-off run, and every miss is listed in signoff/pending with its figure. The README gives the verdict of each level and revision and the run of every figure. Figures that rest on the typical-only SRAM view (SRAM timing, SRAM power and with it the IR drop) are estimates.
+Neither revision is signed off as a whole. Every level of both revisions is routed, streamed to GDS and judged by a whole sign-off run. The final revision's channel passes, and every miss of the other levels is listed in signoff/pending with its figure. The README gives the verdict of each level and revision and the run of every figure. Figures that rest on the typical-only SRAM view (SRAM timing, SRAM power and with it the IR drop) are estimates.
 
 Pins
 ----
@@ -49,7 +49,7 @@ clk       100 MHz in shift  the chip's test clock                               
 ring_clk  100 MHz           the chip's register ring, asynchronous to clk            north
 ========= ================= ======================================================== ======
 
-With test_mode high the ring node runs on clk, and ring_clk is not used. The insertion delay from the clk pin to any flop or SRAM clock pin must be at most 595 ps, with skew within 100 ps. The planned latency is 550 ps at the channel flops and 560 to 590 ps at the port registers. Measured flat at the slow corner on the routed base revision, every flop and SRAM clock pin lies between 438.6 and 649.9 ps (skew 211.3 ps), and 283.4 to 447.0 ps at the fast corner (skew 163.6 ps), so neither the cap nor the skew is met. The late end is inside the channels, whose gated leaves beside the macro row reach 380 ps after the channel's clock pin (run record "Channel closure at the second freeze"). The final revision's figures are in the README.
+With test_mode high the ring node runs on clk, and ring_clk is not used. The insertion delay from the clk pin to any flop or SRAM clock pin must be at most 595 ps, with skew within 100 ps. The planned latency is 550 ps at the channel flops and 560 to 590 ps at the port registers. Measured flat at the slow corner on the routed base revision, every flop and SRAM clock pin lies between 458.5 and 664.4 ps (skew 205.8 ps), and 297.8 to 457.6 ps at the fast corner (skew 159.8 ps), so neither the cap nor the skew is met. The late end is inside the channels, whose own window from the earliest SRAM pin to the latest gated leaf is 161 ps (Plan, "Clock tree"). The final revision's figures are in the README.
 
 Neighbour clock latency
 -----------------------
@@ -76,7 +76,7 @@ scan_en, test_mode, scan_in, scan_out       both      400 ps                0
 
 In the functional mode scan_in is given two cycles, because scan_en holds every scan mux on its functional input there. rst_n and ring_rst_n are asynchronous and are only held to 1.0 ns to their first synchronizer stage.
 
-The 595 ps is a slow-corner figure. At the fast corner the neighbours' latency is taken to scale with the block's own. Measured flat on the base revision at the slow corner, the port registers lie at 508.0 to 578.8 ps (observed inputs 515.6 to 567.1 ps, expected inputs 529.1 to 578.8 ps, trace outputs 547.0 to 567.7 ps, status outputs 508.0 to 550.4 ps), below the 595 ps but partly below the planned 560 ps.
+The 595 ps is a slow-corner figure. At the fast corner the neighbours' latency is taken to scale with the block's own. Measured flat on the base revision at the slow corner, the port registers lie at 508.3 to 575.0 ps (observed inputs 520.6 to 569.8 ps, expected inputs 539.3 to 574.3 ps, trace outputs 559.4 to 575.0 ps, status outputs 508.3 to 563.6 ps), below the 595 ps but partly below the planned 560 ps.
 
 Resets
 ------
@@ -91,6 +91,8 @@ ring_rst_n  north  ring (ring_clk)  3 cycles of ring_clk (30 ns)
 Both resets are active low and asynchronous at the pin, and each is synchronized in its own domain. Either can be applied alone while the other domain runs. What each reset does at the ports is given in Interface (Clocks and resets).
 
 A core reset alone clears the channels, the port slices and the trace merge, and the ring keeps working. An access open on the core side when a core reset starts completes on the ring with data 0 and error 1, and so does a request that arrives while the core is in reset or before the ring side has seen the core leave reset (up to five ring_clk cycles after it). Every core reset is seen by the ring side at any spacing, even one of 4 ns between two ring_clk edges, and no access is performed twice. Software must treat an error response as an access whose outcome is unknown. A ring reset alone drops every packet in flight on the ring. An access that the core side has started is performed once and gives no ring response, and the channels and their traffic run on. No port accepts a transfer while the logic behind it is in reset.
+
+At power-up both resets must be applied, and rst_n must be released no earlier than three ring_clk cycles after ring_rst_n is first low. Released earlier, the core side can perform one register access that the ring node presented from its power-up state before its own reset took effect (Interface, Clocks and resets, and design review DR-19, which is open).
 
 Power
 -----

@@ -17,7 +17,7 @@ scb_top      the die                    13,661 synthesized, own logic only      
 
 The synthesized count of the channel is from the bank comparison and the placed count from the placement on the latest RTL (run records "Channel cell count against NUM_BANKS" and "Channel placement timing"). The top's count is from its synthesis with the channel as a black box (run record "Top placement and the strip fences").
 
-Two revisions of the layout are built from the same RTL and the same synthesized netlists. The base revision is the first outline. The final revision gives up a 12 um strip along the full east edge to the grown trace-memory controller. Both revisions are judged against the same limits (signoff/scb_channel.limits.toml and signoff/scb_top.limits.toml). The sign-off configurations of the final revision have not been written yet.
+Two revisions of the layout are built from the same RTL and the same synthesized netlists. The base revision is the first outline. The final revision gives up a 12 um strip along the full east edge to the grown trace-memory controller. Both revisions are judged against the same limits (signoff/scb_channel.limits.toml and signoff/scb_top.limits.toml). The final revision has sign-off configurations of its own (signoff/scb_channel_final.toml, signoff/scb_top_final.toml).
 
 The number of hash banks is the parameter ``NUM_BANKS`` (3 to 6). A channel holds 2 x NUM_BANKS + 2 macros. The channel was synthesized at every value:
 
@@ -406,7 +406,7 @@ targets                        5 of 9 met, channel spacing 14.99 to 15.04 um aga
 
 The placement figures are from the run records "Channel placement timing" and "Top placement and the strip fences". The targets check has no placement tolerance, and the snapped east column leaves a gap of 15.04 um. Its IR targets were not run, and its decision-bound target read an older bench run.
 
-The first full pass took both levels to GDS and a whole sign-off run in both modes (run records "Channel global and detailed routing" and "Top route and the first whole sign-off"). Routing, LVS and equivalence pass at both levels and DRC at the channel. Setup, hold, IR drop, the top grid's via stacks and the flat-timing figures miss and are listed with their figures in signoff/pending. The final revision has not been built.
+The first full pass took both levels to GDS and a whole sign-off run in both modes (run records "Channel global and detailed routing" and "Top route and the first whole sign-off"). Both revisions have since been built from the second freeze and closed with a post-route ECO and three incremental ECO rounds (run record "Post-route ECO rounds"). The README gives the verdict of every level and revision, and signoff/pending lists each remaining miss with its figure.
 
 RTL freeze
 ----------

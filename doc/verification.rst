@@ -47,7 +47,7 @@ The testbench applies both resets together and sends no traffic, so a reset of o
 Flat timing and clock tree
 --------------------------
 
-One OpenSTA session is run for each mode (func, shift) and corner (slow with the SS Liberty, fast with the FF Liberty). The session reads the kit's Liberty of all three flavours and the SRAM's single view, the channel's and the top's netlists, and links scb_top with the eight channels as hierarchical instances. It reads the channel's SPEF once for each instance (read_spef -path u_channel_p) and the top's SPEF, then the top's SDC of the mode, and then the SPEFs again, because the SDC sets the port loads after them. The SRAM is derated by 10%, as in the channel SDC, because it has only a typical view. The kit has one set of extraction rules, so one SPEF per level serves both corners.
+One OpenSTA session is run for each mode (func, shift) and corner (slow with the SS Liberty, fast with the FF Liberty). The session reads the kit's Liberty of all three flavours and the SRAM's single view, the channel's and the top's netlists, and links scb_top with the eight channels as hierarchical instances. OpenSTA keeps one parasitic network for each flat net, under its highest net, so a net that crosses a channel pin must come as one network that holds the wire of both levels. scripts/flat_spef.py therefore writes one SPEF for the die: the channel's nets under each instance path, and each top net that reaches a channel pin joined at that pin to the channel's net behind it, with the channel's coupling capacitors on joined nets taken to ground. The session reads that SPEF, then the top's SDC of the mode, and then the SPEF again, because the SDC sets the port loads after it. It fails if any driver with a load has no parasitics or reaches only part of its loads. The SRAM is derated by 10%, as in the channel SDC, because it has only a typical view. The kit has one set of extraction rules, so one SPEF per level serves both corners.
 
 The session reports WNS and TNS for setup and hold, and the worst setup and hold paths through an input pin of a channel and through an output pin of a channel. A session fails on negative slack. Until both levels have a current 6_final.v and 6_final.spef, it runs on the latest databases without parasitics, prints which stages it read, and fails. Clocks are ideal until both levels have a clock tree.
 
@@ -142,7 +142,7 @@ targets         a copy of the top's 3_place database with u_channel_1 moved 5 um
 Latest results
 --------------
 
-make own-checks ran on the routed databases of both revisions at the second RTL freeze (base in build/checks, final in build/checks/final).
+make own-checks ran on the routed databases of both revisions after the ECO rounds (base in build/checks, final in build/checks/final).
 
 ============== =========================================================================== ======= =======
 check          result                                                                      base    final
@@ -152,13 +152,12 @@ scan_shift     channel: 8 chains of 591 to 592 flops, every pattern seen after e
 scan_shift     top: 4 chains of 1,500 flops and the 64 channel chains, no flop off a chain PASS    PASS
 reset_xcheck   RTL and final netlists: 72 control outputs over 361 core cycles, no         PASS    PASS
                unknown sample
-flat_timing    func slow: setup -59.6 / -9.3 ps, hold -56.3 / -51.8 ps, insertion 438.6    FAIL    FAIL
-               to 649.9 / 474.4 to 632.8 ps; the session is not fully annotated
-targets        9 of 9 met at each revision, read again after the tops' recorded sign-off   PASS    PASS
-               runs
+flat_timing    func slow: setup -70.6 / -36.3 ps, hold -6.8 / -9.0 ps, insertion 458.5     FAIL    FAIL
+               to 664.4 / 477.6 to 626.7 ps, skew 205.8 / 149.1 ps; fully annotated
+targets        9 of 9 met at each revision, read after the recorded sign-off runs          PASS    PASS
 ============== =========================================================================== ======= =======
 
-The flat session joins the two levels' SPEF by instance path. OpenSTA keys parasitics by a net's driver, so for the 3,873 nets that cross a channel pin the top's part of the wire is not applied (run record "Top at the second freeze"). Its hold figures on those nets are pessimistic and its setup figures optimistic, and it stays FAIL until the networks are joined.
+Before the merged SPEF the session read each level's SPEF by instance path, and the 3,873 nets that cross a channel pin lost the top's part of the wire (run record "Top at the second freeze"). On the same databases the merge left no partially annotated driver, took the worst flat hold from -56.3 to -7.2 ps at the slow corner, and the trace path that had read 0.0 ps of top wire then read 39.4 ps over 18.9 fF. The 3,162 drivers still without parasitics drive no load: the tree builder's dummy clock loads, the SRAMs' unconnected read-data bits and the reserved header inputs. The check of the annotation was seen to fail on a channel SPEF cut short and on one with a net renamed.
 
 scripts/final_targets.py passes 8 of 8 on the final revision.
 

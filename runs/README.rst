@@ -303,6 +303,42 @@ Every run below is timed at the slow corner (SS, 0.63 V, 100 C) in the functiona
      - 0
      - 0
      - 104,071
+   * - Base channel, ECO rounds
+     - scb_channel
+     - sign-off
+     - 4.5
+     - 0
+     - 7.7
+     - 0
+     - 0
+     - 7,106
+   * - Final channel, ECO rounds
+     - scb_channel
+     - sign-off (PASS)
+     - 6.1
+     - 0
+     - 2.3
+     - 0
+     - 0
+     - 7,069
+   * - Base top, ECO rounds
+     - scb_top
+     - sign-off
+     - -85.1
+     - -0.48
+     - 3.2
+     - 0
+     - 0
+     - 104,193
+   * - Final top, ECO rounds
+     - scb_top
+     - sign-off
+     - -55.5
+     - -0.17
+     - 6.0
+     - 0
+     - 0
+     - 104,169
 
 Records
 -------
@@ -320,6 +356,7 @@ Records
 - channel_closure.rst: the channel at the second freeze, the SRAM clock gates' placement and the clock leaves.
 - top_closure.rst: the top at the second freeze, the scan inputs in the functional mode, the ECO and the flat session's annotation.
 - final_revision.rst: the final revision's outline, chain order and runs.
+- eco_rounds.rst: the incremental post-route ECO rounds, the channels' sign-off after them and both tops laid out again.
 
 Pictures
 --------
