@@ -13,7 +13,7 @@ shift   hold repair in the shift mode with the delay cells, with no repair_desig
 
 The clock changes come in a round of their own, because a moved clock buffer keeps the parasitics of its old position until it is routed. In a first trial that moved the leaves and repaired in one session, hold read +8.0 ps before the route and -21.1 ps after it, on the trace-log registers whose leaf had moved.
 
-Each round routes with detailed_route on the touched nets and on the nets that the previous round's route left with a marker. The router can stop on DRT-1231 (a pin with no access point, on a net that the round did not touch); the round then destroys that net's wires as well and routes again. On the top this happened once in a trial, at u_trace_merge.g_slice[0].main_record[1]_reg/SI, and the second attempt went on. The shift round calls repair_timing -hold directly: through the flow's repair_hold, whose repair_design runs between two hold passes, it stopped on RSZ-0074 at a net of the previous round.
+Each round routes with detailed_route on the touched nets and on the nets that the previous round's route left with a marker. The router can stop on DRT-1231 (a pin with no access point, on a net that the round did not touch); the round then destroys that net's wires as well and routes again. In a trial round on the previous top this happened once, at u_trace_merge.g_slice[0].main_record[1]_reg/SI, and the round started the route again with that net's wires destroyed; the trial was stopped before that route ended, and none of the recorded rounds met the error. The shift round calls repair_timing -hold directly: through the flow's repair_hold, whose repair_design runs between two hold passes, it stopped on RSZ-0074 at a net of the previous round.
 
 Channel
 -------
