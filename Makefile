@@ -66,8 +66,9 @@ openroad = env BUILD=$(@D) openroad -no_init -exit $(1)
 openroad_corners = env BUILD=$(@D) LEVEL=$(notdir $(@D)) CORNERS="slow fast" openroad -no_init -exit $(1)
 
 # later ECO rounds on the routed database, each routing only what it touched: clock changes,
-# then functional repair timed by their extraction, then hold in the shift mode
-ECO_STEPS := clock:5_2_eco:5_3_eco func:5_3_eco:5_4_eco shift:5_4_eco:5_5_eco
+# then functional repair timed by their extraction, hold in the shift mode, and slew on the
+# extraction of every net
+ECO_STEPS := clock:5_2_eco:5_3_eco func:5_3_eco:5_4_eco shift:5_4_eco:5_5_eco slew:5_5_eco:5_6_eco
 define eco_round
 $(1)/$(3).spef: $(1)/$(3).odb
 	@test -f $$@
@@ -120,7 +121,7 @@ $(CHANNEL)/5_2_eco.odb: $(CHANNEL)/eco.digest
 
 $(eval $(call eco_rounds,$(CHANNEL),scb_channel,))
 
-$(CHANNEL)/final.digest: $(CHANNEL)/5_5_eco.odb flow/stages/final.tcl
+$(CHANNEL)/final.digest: $(CHANNEL)/5_6_eco.odb flow/stages/final.tcl
 $(CHANNEL)/6_final.odb: $(CHANNEL)/final.digest
 	$(call run,$(call openroad_corners,flow/stages/final.tcl))
 $(CHANNEL)/6_final.def $(CHANNEL)/6_final.v $(CHANNEL)/6_final.spef $(CHANNEL)/clock_tree.txt: $(CHANNEL)/6_final.odb
@@ -148,7 +149,7 @@ scb_channel-cts: $(CHANNEL)/4_cts.odb
 scb_channel-grt: $(CHANNEL)/5_1_grt.odb
 scb_channel-route: $(CHANNEL)/5_route.odb
 scb_channel-eco: $(CHANNEL)/5_2_eco.odb
-scb_channel-eco-rounds: $(CHANNEL)/5_5_eco.odb
+scb_channel-eco-rounds: $(CHANNEL)/5_6_eco.odb
 scb_channel-final: $(CHANNEL)/6_final.odb
 scb_channel-gds: $(CHANNEL)/6_final.gds
 
@@ -202,7 +203,7 @@ $(TOP)/5_2_eco.odb: $(TOP)/eco.digest
 
 $(eval $(call eco_rounds,$(TOP),scb_top,))
 
-$(TOP)/final.digest: $(TOP)/5_5_eco.odb flow/stages/final.tcl
+$(TOP)/final.digest: $(TOP)/5_6_eco.odb flow/stages/final.tcl
 $(TOP)/6_final.odb: $(TOP)/final.digest
 	$(call run,$(call openroad_corners,flow/stages/final.tcl))
 $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef: $(TOP)/6_final.odb
@@ -226,7 +227,7 @@ scb_top-cts: $(TOP)/4_cts.odb
 scb_top-grt: $(TOP)/5_1_grt.odb
 scb_top-route: $(TOP)/5_route.odb
 scb_top-eco: $(TOP)/5_2_eco.odb
-scb_top-eco-rounds: $(TOP)/5_5_eco.odb
+scb_top-eco-rounds: $(TOP)/5_6_eco.odb
 scb_top-final: $(TOP)/6_final.odb
 scb_top-gds: $(TOP)/6_final.gds
 

@@ -59,8 +59,18 @@ if {![dict size $clock_pins]} {
 set mean [expr {[tcl::mathop::+ {*}[dict values $clock_pins]] / [dict size $clock_pins]}]
 utl::report [format "eco: %d port registers, mean clock arrival %.1f ps" [dict size $clock_pins] $mean]
 
+# port registers clocked far before the mean get one buffer ahead of their clock pin. the skew to
+# the mean grows from the slow to the fast corner: 48.3 ps at the slow corner read 54.5 ps at the
+# fast one on the early status registers (runs/eco_rounds.rst)
 dict for {name arrival} $clock_pins {
-    if {$arrival <= $mean + 45.0} continue
+    if {$arrival >= $mean - 40.0} continue
+    set label early_clock_[string map {. _ / _ [ _ ] _ \\ {}} $name]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins $name] -buffer_name $label -net_name ${label}_net
+    utl::report [format "eco: %s at %.1f ps, one buffer ahead of its clock pin" $name $arrival]
+}
+
+dict for {name arrival} $clock_pins {
+    if {$arrival <= $mean + 40.0} continue
     set iterm [sta::sta_to_db_pin [get_pins $name]]
     lassign [[$iterm getInst] getLocation] x y
     set net [$iterm getNet]

@@ -47,6 +47,14 @@ if {$step eq "clock"} {
     # twice the slew of the placement estimate. a leaf over 45 ps whose buffer is more than 8 um
     # from the centre of its registers gets the buffer moved there, so the long wire feeds one
     # buffer input instead of the registers
+    proc drives_net {inst} {
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                return 1
+            }
+        }
+        return 0
+    }
     set moved 0
     foreach net [$block getNets] {
         if {[$net getSigType] ne "CLOCK"} continue
@@ -59,6 +67,9 @@ if {$step eq "clock"} {
                 set driver [$iterm getInst]
             } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
                 lappend loads $iterm
+            } elseif {![drives_net [$iterm getInst]]} {
+                # a dummy load of the tree builder stays where it is
+                continue
             } else {
                 incr others
             }
@@ -106,6 +117,13 @@ if {$step eq "shift"} {
     unset_dont_use $delay_cells
     repair_timing -hold -hold_margin 5 -max_buffer_percent 5
     set_dont_use $delay_cells
+}
+
+# slew once more, on the extraction of every net: the func round times its new buffers by the
+# placement estimate, and one of them drove a 99 um wire at 345 ps once routed (runs/eco_rounds.rst)
+if {$step eq "slew"} {
+    repair_design -slew_margin 20 -cap_margin 10
+    repair_hold -hold_margin 8 -max_buffer_percent 2
 }
 
 # only new, resized and moved cells are legalized; the rest stay where they were routed
