@@ -99,7 +99,7 @@ A second reading of the corrected plan gave six more cases.
    * - DR-15
      - No latency target is set for the port registers. Clocked early, they change outputs before the neighbours capture at 595 ps.
      - serious
-     - Core ports are timed against the neighbours' clock latency of 595 ps for setup and hold, and the port registers are balanced close below it (planned 560 to 590 ps). Open: flat timing puts the port registers at 508.3 to 575.0 ps in the base and 522.7 to 560.4 ps in the final revision, below 595 ps but partly below the planned 560 ps.
+     - Core ports are timed against the neighbours' clock latency of 595 ps for setup and hold, and the port registers are balanced close below it (planned 560 to 590 ps). Open: flat timing puts the port registers at 516.5 to 580.9 ps in the base and 520.7 to 576.7 ps in the final revision (run record "Port registers at their pins"), below 595 ps but partly below the planned 560 ps.
      - scripts/flat_timing.tcl on both revisions (signoff/pending, port_latency), open
    * - DR-16
      - The drop along a channel's M5 straps between the top's via stacks is counted at neither level. The top treats the channel as fed at its pins, and the channel treats itself as fed along every strap.

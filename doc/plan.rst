@@ -205,7 +205,7 @@ north         expected slices, ring node, timestamp          10 um  12 um
 south         clock entry, reset synchronizers, scan         8 um   10 um
 ============= ============================================== ====== ======
 
-The top's registers are not fenced into the strips. With fences, legalization left 127 to 710 cells unplaced, while the same netlist without fences placed legally in about a minute. The placer puts each register next to what it connects to, so the registers of the west column stay in the strips and those of the east column sit in the 15 um gap beside their channel's pins (run record "Top placement and the strip fences"):
+The top's registers are not fenced into the strips. With fences, legalization left 127 to 710 cells unplaced, while the same netlist without fences placed legally in about a minute. The placer puts each register next to what it connects to, so the registers of the west column stay in the strips and those of the east column sit in the 15 um gap beside their channel's pins (run record "Top placement and the strip fences"). The observed port registers are the exception. Placed freely, the east column's slices sat 200 um from their pins, and the input took the whole wire (run record "Post-route ECO rounds"). The place stage therefore puts each observed register on a legal site in the west strip, in the row nearest its pin, with each slice's clock gate and valid register at the middle of its registers, and holds them there through global placement (run record "Port registers at their pins"). Counts of the placement before that change:
 
 ========================================= ============= =======
 unit                                      in its strip  in gaps
@@ -215,6 +215,8 @@ u_exp_ports                               829 (north)   729
 u_trace_merge                             810 (east)    1,363
 u_ring_node, u_reg_master, u_timestamp    0 (north)     377
 ========================================= ============= =======
+
+With the change, the 1,480 observed registers, the 8 valid registers and the 8 clock gates all stand in the west strip.
 
 No cell lies over a channel or within 1 um of one. The channels route on M1 to M5. The top routes over them on M6 and M7 and places its repeaters in the spacings and strips. The east 12 um of the base die holds no pin and no fixed cell, so the final revision can give it up. In the final revision the east pins keep their order and vertical positions and move 12 um west with the edge, and the west, north and south pins stay where they are. The frozen netlists are placed, scan-stitched in the same chain order, clocked and routed again.
 
@@ -244,13 +246,13 @@ The 100 ps skew counts every flop and SRAM clock pin of the die at once, so it i
 ================================== ========== =====================================================
 share                              target     measured, slow corner
 ================================== ========== =====================================================
-channel window after its pin       60 ps      218.8 to 379.9 ps, 161.1 ps (SRAM pins to the gated leaves)
+channel window after its pin       60 ps      218.9 to 388.7 ps, 169.8 ps (SRAM pins to the gated leaves)
 spread of the eight channel pins   15 ps      in runs/top_clock.rst and the flat figures
 top registers inside the die span  25 ps      top flops 498.0 to 569.8 ps in the first pass
-die window                         100 ps     211.3 ps flat (signoff/pending, clock_insertion)
+die window                         100 ps     223.7 ps flat (signoff/pending, clock_insertion)
 ================================== ========== =====================================================
 
-With the channel pins at 275 ps the die window of 100 ps runs from 495 to 595 ps, and the channel's 60 ps window then lies between 220 and 280 ps after its pin. The measured channel window (base revision after the ECO rounds, run record "Post-route ECO rounds") is 2.7 times its share. Its late end is the gated leaves of the forward registers of bank 3 and of the match unit's L3 stage, and its early end the SRAM pins 40 ps ahead of the flops. The channel's tree has not been built to this window, which is open.
+With the channel pins at 275 ps the die window of 100 ps runs from 495 to 595 ps, and the channel's 60 ps window then lies between 220 and 280 ps after its pin. The measured channel window (base revision after the ECO rounds, run record "Port registers at their pins") is 2.8 times its share. Its late end is the gated leaves of the forward registers of bank 3 and of the match unit's L3 stage, and its early end the SRAM pins 40 ps ahead of the flops. The channel's tree has not been built to this window, which is open.
 
 Every SRAM clock pin is driven by a clock gate of its own. The early target is therefore set at the gate's CLK pin, ahead of the SRAM pin by the gate's delay. That delay is about 40 ps at the slow corner for an ICGx4 (the size that the clock-tree stage gives every gate) driving one macro pin. The gates are clocked about 80 ps ahead of the flops, so their enables have that much less of the cycle than a path between flops. The deepest of these enables is the banks' write enable, which is the output of the I2 free-bank choice.
 

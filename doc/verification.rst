@@ -142,7 +142,7 @@ targets         a copy of the top's 3_place database with u_channel_1 moved 5 um
 Latest results
 --------------
 
-make own-checks ran on the routed databases of both revisions after the ECO rounds (base in build/checks, final in build/checks/final).
+make own-checks ran on the routed databases of both revisions after the four ECO rounds, flow commit cd167a9 (base in build/checks, final in build/checks/final).
 
 ============== =========================================================================== ======= =======
 check          result                                                                      base    final
@@ -152,12 +152,12 @@ scan_shift     channel: 8 chains of 591 to 592 flops, every pattern seen after e
 scan_shift     top: 4 chains of 1,500 flops and the 64 channel chains, no flop off a chain PASS    PASS
 reset_xcheck   RTL and final netlists: 72 control outputs over 361 core cycles, no         PASS    PASS
                unknown sample
-flat_timing    func slow: setup -70.6 / -36.3 ps, hold -6.8 / -9.0 ps, insertion 458.5     FAIL    FAIL
-               to 664.4 / 477.6 to 626.7 ps, skew 205.8 / 149.1 ps; fully annotated
+flat_timing    func slow: setup -234.1 / +6.1 ps, hold -4.1 / +6.2 ps, insertion 456.9    FAIL    FAIL
+               to 680.6 / 486.6 to 641.0 ps, skew 223.7 / 154.4 ps; fully annotated
 targets        9 of 9 met at each revision, read after the recorded sign-off runs          PASS    PASS
 ============== =========================================================================== ======= =======
 
-Before the merged SPEF the session read each level's SPEF by instance path, and the 3,873 nets that cross a channel pin lost the top's part of the wire (run record "Top at the second freeze"). On the same databases the merge left no partially annotated driver, took the worst flat hold from -56.3 to -7.2 ps at the slow corner, and the trace path that had read 0.0 ps of top wire then read 39.4 ps over 18.9 fF. The 3,162 drivers still without parasitics drive no load: the tree builder's dummy clock loads, the SRAMs' unconnected read-data bits and the reserved header inputs. The check of the annotation was seen to fail on a channel SPEF cut short and on one with a net renamed.
+Before the merged SPEF the session read each level's SPEF by instance path, and the 3,873 nets that cross a channel pin lost the top's part of the wire (run record "Top at the second freeze"). On the same databases the merge left no partially annotated driver, took the worst flat hold from -56.3 to -7.2 ps at the slow corner, and the trace path that had read 0.0 ps of top wire then read 39.4 ps over 18.9 fF. The 3,155 drivers still without parasitics (3,162 before the port registers moved) drive no load: the tree builder's dummy clock loads, the SRAMs' unconnected read-data bits and the reserved header inputs. The check of the annotation was seen to fail on a channel SPEF cut short and on one with a net renamed.
 
 scripts/final_targets.py passes 8 of 8 on the final revision.
 

@@ -339,6 +339,60 @@ Every run below is timed at the slow corner (SS, 0.63 V, 100 C) in the functiona
      - 0
      - 0
      - 104,169
+   * - Base top, registers moved after placement
+     - scb_top
+     - clock tree
+     - -174.6
+     - -0.78
+     - 10.0
+     - not routed
+     - not run
+     - 104,282
+   * - Base top, registers stacked at one x
+     - scb_top
+     - placement (GPL-0305)
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - not placed
+   * - Base channel, slew round
+     - scb_channel
+     - sign-off (PASS)
+     - 3.3
+     - 0
+     - 8.0
+     - 0
+     - 0
+     - 7,112
+   * - Final channel, slew round
+     - scb_channel
+     - sign-off (PASS)
+     - 2.3
+     - 0
+     - 2.1
+     - 0
+     - 0
+     - 7,069
+   * - Base top, port registers at the pins
+     - scb_top
+     - sign-off
+     - -23.4
+     - -1.26
+     - 5.3
+     - 0
+     - 0
+     - 104,363
+   * - Final top, port registers at the pins
+     - scb_top
+     - sign-off
+     - -7.2
+     - -0.05
+     - 5.7
+     - 0
+     - 0
+     - 104,203
 
 Records
 -------
@@ -357,8 +411,9 @@ Records
 - top_closure.rst: the top at the second freeze, the scan inputs in the functional mode, the ECO and the flat session's annotation.
 - final_revision.rst: the final revision's outline, chain order and runs.
 - eco_rounds.rst: the incremental post-route ECO rounds, the channels' sign-off after them and both tops laid out again.
+- port_strip.rst: the observed port registers held at their pins, the synchronizers, the early port registers, the slew round, and the port budgets' reference register.
 
 Pictures
 --------
 
-``scb_channel_3_place.png`` shows the placed channel, with the ten macros along the south edge. ``scb_top_3_place.png`` shows the top with its eight channels, and ``scb_top_3_place_detail.png`` its north-west corner, where the port registers fill the west and north strips. ``scb_top.png`` and ``scb_channel.png`` show the routed top and channel of the base revision at the second freeze, ``scb_top_final.png`` and ``scb_channel_final.png`` those of the final revision, and ``scb_top_base_final.png`` the two tops side by side, base on the left (``make images``).
+``scb_channel_3_place.png`` shows the placed channel, with the ten macros along the south edge. ``scb_top_3_place.png`` shows the top with its eight channels, and ``scb_top_3_place_detail.png`` its north-west corner, where the port registers fill the west and north strips. ``scb_top.png`` and ``scb_channel.png`` show the routed top and channel of the base revision with the port registers at their pins and the four ECO rounds (run record "Port registers at their pins"), ``scb_top_final.png`` and ``scb_channel_final.png`` those of the final revision, and ``scb_top_base_final.png`` the two tops side by side, base on the left (``make images``).

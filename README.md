@@ -8,41 +8,47 @@ The routed top level (403 x 335 um) with its eight channels, the trunk up the sp
 
 ## Status
 
-**Not signed off.** Both revisions are built from the RTL frozen at commit `f95075b` (doc/plan.rst, "RTL freeze"): every level is placed, scan-stitched, clocked, routed, repaired by a post-route ECO and three incremental ECO rounds (run record "Post-route ECO rounds"), streamed to GDS and judged by a whole `signoff run`, and its hand-off views are built (`make views`, `make final-views`). The final revision's channel ends SIGNOFF PASS. The other levels are OPEN, every miss listed in `signoff/pending` with its figure and the run record that gives its cause.
+**Not signed off.** Both revisions are built from the RTL frozen at commit `f95075b` (doc/plan.rst, "RTL freeze"): every level is placed, scan-stitched, clocked, routed, repaired by a post-route ECO and four incremental ECO rounds (run records "Post-route ECO rounds" and "Port registers at their pins"), streamed to GDS and judged by a whole `signoff run`, and its hand-off views are built (`make views`, `make final-views`). Both channels end SIGNOFF PASS. Both tops are OPEN, every miss listed in `signoff/pending` with its figure and the run record that gives its cause.
 
 | revision | level | verdict | open |
 |---|---|---|---|
-| base | scb_channel | OPEN | clock-pin slew 67.8 ps against 60 ps on 8 of 4,730 pins (one gated L3 leaf) |
-| base | scb_top | OPEN | setup -85.1 ps on observed inputs into the east-column port slices (15 endpoints), port-register skew 50.8 ps (typical) and 54.5 ps (fast) on early status registers, one data slew of 327.2 ps, gate-level simulation of the synthesized netlist from one random start state (8 runs, DR-19); the channel below it is OPEN |
+| base | scb_channel | PASS | \- |
+| base | scb_top | OPEN | setup -23.4 ps on 95 expected and observed input endpoints (the flow times the port budgets from another reference register than sign-off), port-register skew 53.1 ps at the fast corner (172 observed registers early), gate-level simulation of the synthesized netlist from one random start state (8 runs, DR-19) |
 | final | scb_channel | PASS | \- |
-| final | scb_top | OPEN | setup -55.5 ps on observed inputs into the east-column port slices (8 endpoints), one data slew of 326.8 ps, the same gate-level runs of the shared synthesized netlist as the base (DR-19) |
+| final | scb_top | OPEN | setup -7.2 ps on 17 input endpoints (the same cause), port-register skew 52.2 ps at the fast corner (2 registers), the same gate-level runs of the shared synthesized netlist as the base (DR-19) |
 
-Closed since the last recorded runs: the base channel's setup (-17.0 to +4.5 ps), hold (-1.8 to +7.7 ps) and data slew, most of its clock-pin slew (39 pins at up to 117.6 ps to 8 at 67.8 ps), the final channel's short and slews, the tops' hold in every mode (base shift hold -13.1 ps and output hold -1.2 ps before), the late port register of the trace merge (63.0 ps), the final top's clocks, and the flat session's annotation (every net across a channel pin now carries the wire of both levels). Closed before: the trace merge's setup, the top grid's via-stack DRC, IR drop at every level, review finding DR-11 and the SRAM clock gating. Open across the levels: the observed inputs into the east-column port slices at the top, the clock window (flat insertion and skew over 595 and 100 ps, because the channel's own window is 161 ps), and the power-up access of review finding DR-19 behind the top's gate-level miss.
+Closed since the last recorded runs: the base channel's clock-pin slew (67.8 ps on 8 pins), both tops' setup misses on the observed ports of the east column (-85.1 and -55.5 ps), both tops' data slews (327 ps), the base top's early status registers at the typical corner, and the base top's levels check. The observed port registers now stand at their pins in the west strip, the channels' clock round takes the last leaf, and a fourth ECO round repairs slew on the extraction of every net. Closed before: the trace merge's setup, the top grid's via-stack DRC, IR drop at every level, review finding DR-11 and the SRAM clock gating.
 
-Figures below are from the sign-off runs recorded in `runs/signoff.csv`, all four on databases built from the RTL of `f95075b` with the flow of commit `c8419eb`, and from the own checks of the same databases (`build/checks`, `build/checks/final`). SRAM timing and power rest on the kit's typical-only SRAM view (10% derate) and are estimates.
+Open across the levels, with their causes found and not yet fixed:
+- The flow reads the constraints before the parasitics at every stage, so the port budgets' reference register (`at_mean_arrival`) is chosen on unloaded clock arrivals, and the flow times every port budget 15 to 30 ps more kindly than sign-off. Reading the same database with the parasitics first gives sign-off's reference and its figure exactly (run record "Port registers at their pins").
+- The channel's timing views bound no input slew, so the top does not repair the wire into a channel pin. Flat timing reads setup -234.1 ps on the expected stream into channel 6, where a hold buffer inside the channel takes 644.6 ps on that wire's slew.
+- The clock window: flat insertion and skew over 595 and 100 ps, because the channel's own window is 169.8 ps against its 60 ps share (base, flow figure of the slew round).
+- The power-up access of review finding DR-19 behind the top's gate-level miss.
 
-Release 1.0 is not recorded: `make signoff` from a clean checkout has not been run on a release commit, and three of the four configurations are not signed off.
+Figures below are from the sign-off runs recorded in `runs/signoff.csv`, all four on databases built from the RTL of `f95075b` with the flow of commit `cd167a9`, and from the own checks of the same databases (`build/checks`, `build/checks/final`). SRAM timing and power rest on the kit's typical-only SRAM view (10% derate) and are estimates.
+
+Release 1.0 is not recorded: `make signoff` from a clean checkout has not been run on a release commit, and neither top is signed off.
 
 ## Targets and results
 
 | target | specification | base | final | source |
 |---|---|---|---|---|
-| clock, slow corner | 1.0 GHz, setup uncertainty 30 ps, hold 8 ps, 5% OCV | channel setup +4.5 ps, hold +7.7 ps; top setup -85.1 ps, hold +3.2 ps; flat setup -70.6 ps, hold -6.8 ps | channel setup +6.1 ps, hold +2.3 ps; top setup -55.5 ps, hold +6.0 ps; flat setup -36.3 ps, hold -9.0 ps | `signoff run`, `make flat-timing` |
-| insertion delay, skew | at most 595 ps, 100 ps, SRAM pins included | flat 458.5 to 664.4 ps, skew 205.8 ps (slow); channel window 161.1 ps against its 60 ps share | flat 477.6 to 626.7 ps, skew 149.1 ps (slow) | `make flat-timing` |
-| port registers | under the neighbours' 595 ps (plan 560 to 590 ps) | flat 508.3 to 575.0 ps; sign-off port skew met at slow, 50.8 ps (typical) and 54.5 ps (fast) against 50 | flat 522.7 to 560.4 ps; sign-off port skew met | `make flat-timing`, `signoff run` |
+| clock, slow corner | 1.0 GHz, setup uncertainty 30 ps, hold 8 ps, 5% OCV | channel setup +3.3 ps, hold +8.0 ps; top setup -23.4 ps, hold +5.3 ps; flat setup -234.1 ps, hold -4.1 ps | channel setup +2.3 ps, hold +2.1 ps; top setup -7.2 ps, hold +5.7 ps; flat setup +6.1 ps, hold +6.2 ps | `signoff run`, `make flat-timing` |
+| insertion delay, skew | at most 595 ps, 100 ps, SRAM pins included | flat 456.9 to 680.6 ps, skew 223.7 ps (slow); channel window 169.8 ps against its 60 ps share | flat 486.6 to 641.0 ps, skew 154.4 ps (slow) | `make flat-timing` |
+| port registers | under the neighbours' 595 ps (plan 560 to 590 ps) | flat 516.5 to 580.9 ps; sign-off port skew met at slow and typical, 53.1 ps (fast) against 50 | flat 520.7 to 576.7 ps; sign-off port skew met at slow and typical, 52.2 ps (fast) | `make flat-timing`, `signoff run` |
 | partition utilization | 54% | channel 53.5% at the floorplan, 59.4% after routing | channel 53.3% at the floorplan, 58.9% after routing | `scripts/targets.py` |
 | channel spacing | at most 15 um (base), 11 um (final) | 14.99 um | 10.98 um | `scripts/targets.py`, `scripts/final_targets.py` |
 | final outline | 391 um wide, east pins 12 um west, others unchanged, channel area equal | \- | 391.0 x 335.0 um; 170 east pins at x - 12 um with the same y, layer and order; 2,568 other pins unchanged; 176.8 x 70.0 um = 12,376 um2; chains in the base's order | `scripts/final_targets.py` |
-| SLVT share | at most 32% of cells | channel 0.7%, top 1.3% | channel 0.8%, top 1.3% | `scripts/targets.py` |
+| SLVT share | at most 32% of cells | channel 0.7%, top 1.2% | channel 0.8%, top 1.1% | `scripts/targets.py` |
 | layers | partitions M1-M5, top to M7, power M8-M9 | held | held | `signoff run` |
-| static IR drop | 1.0% channel, 1.5% top | channel 0.55% (VDD), 0.57% (VSS); top 0.64%, 0.80% | channel 0.34%, 0.31%; top 0.75%, 1.00% | `signoff run` |
-| power | (estimate) | channel 48.96 mW, top 397.6 mW | channel 48.83 mW, top 396.2 mW | `signoff run` |
+| static IR drop | 1.0% channel, 1.5% top | channel 0.56% (VDD), 0.58% (VSS); top 0.64%, 0.86% | channel 0.34%, 0.31%; top 0.75%, 0.96% | `signoff run` |
+| power | (estimate) | channel 48.97 mW, top 397.5 mW | channel 48.83 mW, top 396.2 mW | `signoff run` |
 | scan | 8 chains per channel, 4 at the top, within 10% | 8 x 591-592, 4 x 1,500; shift simulation of all 68 chains passes | 8 x 591-592, 4 x 1,500, in the base's order; shift simulation of all 68 chains passes | `scripts/scan_shift.py` |
 | reset | no control output unknown after reset | 72 outputs, none unknown, RTL and final netlist | 72 outputs, none unknown, RTL and final netlist | `scripts/reset_xcheck.py` |
 | throughput per channel | 1,000 inserts, 500 lookups, 1,000 beats per 1,000 cycles | 1,000, 501, 1,000 | same RTL | bench run `+case=workload` |
-| channel size | about 23,000 cells, 10 SRAMs | 20,704 synthesized, 26,262 after routing and repair | 25,980 after routing and repair | `signoff run` |
-| top size | about 14,000 cells of its own | 14,393 synthesized, 29,167 after routing and repair | 28,829 after routing and repair | `signoff run` |
-| die | 198,000 placed cells, 80 macros | 239,263 placed cells (8 x 26,262 + 29,167), 80 SRAMs, 403 x 335 um | 236,669 placed cells (8 x 25,980 + 28,829), 80 SRAMs, 391 x 335 um | `signoff run` |
+| channel size | about 23,000 cells, 10 SRAMs | 20,704 synthesized, 26,323 after routing and repair | 25,983 after routing and repair | `signoff run` |
+| top size | about 14,000 cells of its own | 14,393 synthesized, 32,231 after routing and repair | 30,969 after routing and repair | `signoff run` |
+| die | 198,000 placed cells, 80 macros | 242,815 placed cells (8 x 26,323 + 32,231), 80 SRAMs, 403 x 335 um | 238,833 placed cells (8 x 25,983 + 30,969), 80 SRAMs, 391 x 335 um | `signoff run` |
 | testbench | passes, coverage 90%, mutants 85% and 70% | every run passes; top lines 99.7%, branches 99.6%, mutants 96.7% and 85%; channel 100%, 100%, 96.7% and 95% | same RTL | `signoff run` |
 | DRC, LVS, antenna | clean | channel and top DRC and LVS clean; the kit has no antenna rules | channel clean; top DRC and LVS clean | `signoff run` |
 
