@@ -76,6 +76,16 @@ $(1)/eco_$(4).digest: $(1)/$(3).odb $(1)/$(3).spef flow/stages/eco_round.tcl $(w
 $(1)/$(5).odb: $(1)/eco_$(4).digest
 	$$(call run,$(6) env STEP=$(4) SOURCE=$(3) TARGET=$(5) $$(call openroad_corners,flow/stages/eco_round.tcl))
 endef
+# at the top the func round runs once more on the slew round's extraction. the first times the wires
+# behind its new channel-input buffers by the placement estimate, and they read up to 126 ps of setup
+# miss once routed (runs/channel_inputs.rst)
+define repair_round
+$(1)/5_6_eco.spef: $(1)/5_6_eco.odb
+	@test -f $$@
+$(1)/eco_repair.digest: $(1)/5_6_eco.odb $(1)/5_6_eco.spef flow/stages/eco_round.tcl $(wildcard flow/scb_top/eco.tcl)
+$(1)/5_7_eco.odb: $(1)/eco_repair.digest
+	$$(call run,$(2) env STEP=func SOURCE=5_6_eco TARGET=5_7_eco $$(call openroad_corners,flow/stages/eco_round.tcl))
+endef
 eco_rounds = $(foreach step,$(ECO_STEPS),$(call eco_round,$(1),$(2),$(word 2,$(subst :, ,$(step))),$(word 1,$(subst :, ,$(step))),$(word 3,$(subst :, ,$(step))),$(3))$(newline))
 define newline
 
@@ -123,7 +133,7 @@ $(eval $(call eco_rounds,$(CHANNEL),scb_channel,))
 
 $(CHANNEL)/final.digest: $(CHANNEL)/5_6_eco.odb flow/stages/final.tcl
 $(CHANNEL)/6_final.odb: $(CHANNEL)/final.digest
-	$(call run,$(call openroad_corners,flow/stages/final.tcl))
+	$(call run,env SOURCE=5_6_eco $(call openroad_corners,flow/stages/final.tcl))
 $(CHANNEL)/6_final.def $(CHANNEL)/6_final.v $(CHANNEL)/6_final.spef $(CHANNEL)/clock_tree.txt: $(CHANNEL)/6_final.odb
 	@test -f $@
 
@@ -202,10 +212,11 @@ $(TOP)/5_2_eco.odb: $(TOP)/eco.digest
 	$(call run,$(call openroad_corners,flow/stages/eco.tcl))
 
 $(eval $(call eco_rounds,$(TOP),scb_top,))
+$(eval $(call repair_round,$(TOP),))
 
-$(TOP)/final.digest: $(TOP)/5_6_eco.odb flow/stages/final.tcl
+$(TOP)/final.digest: $(TOP)/5_7_eco.odb flow/stages/final.tcl
 $(TOP)/6_final.odb: $(TOP)/final.digest
-	$(call run,$(call openroad_corners,flow/stages/final.tcl))
+	$(call run,env SOURCE=5_7_eco $(call openroad_corners,flow/stages/final.tcl))
 $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef: $(TOP)/6_final.odb
 	@test -f $@
 
@@ -227,7 +238,7 @@ scb_top-cts: $(TOP)/4_cts.odb
 scb_top-grt: $(TOP)/5_1_grt.odb
 scb_top-route: $(TOP)/5_route.odb
 scb_top-eco: $(TOP)/5_2_eco.odb
-scb_top-eco-rounds: $(TOP)/5_6_eco.odb
+scb_top-eco-rounds: $(TOP)/5_7_eco.odb
 scb_top-final: $(TOP)/6_final.odb
 scb_top-gds: $(TOP)/6_final.gds
 

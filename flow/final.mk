@@ -68,7 +68,7 @@ $(eval $(call eco_rounds,$(FINAL_CHANNEL),scb_channel,$(final_channel_env)))
 
 $(FINAL_CHANNEL)/final.digest: $(FINAL_CHANNEL)/5_6_eco.odb flow/stages/final.tcl
 $(FINAL_CHANNEL)/6_final.odb: $(FINAL_CHANNEL)/final.digest
-	$(call run,$(final_channel_env) $(call openroad_corners,flow/stages/final.tcl))
+	$(call run,$(final_channel_env) env SOURCE=5_6_eco $(call openroad_corners,flow/stages/final.tcl))
 $(FINAL_CHANNEL)/6_final.def $(FINAL_CHANNEL)/6_final.v $(FINAL_CHANNEL)/6_final.spef $(FINAL_CHANNEL)/clock_tree.txt: $(FINAL_CHANNEL)/6_final.odb
 	@test -f $@
 
@@ -132,10 +132,11 @@ $(FINAL_TOP)/5_2_eco.odb: $(FINAL_TOP)/eco.digest
 	$(call run,$(final_top_env) $(call openroad_corners,flow/stages/eco.tcl))
 
 $(eval $(call eco_rounds,$(FINAL_TOP),scb_top,$(final_top_env)))
+$(eval $(call repair_round,$(FINAL_TOP),$(final_top_env)))
 
-$(FINAL_TOP)/final.digest: $(FINAL_TOP)/5_6_eco.odb flow/stages/final.tcl
+$(FINAL_TOP)/final.digest: $(FINAL_TOP)/5_7_eco.odb flow/stages/final.tcl
 $(FINAL_TOP)/6_final.odb: $(FINAL_TOP)/final.digest
-	$(call run,$(final_top_env) $(call openroad_corners,flow/stages/final.tcl))
+	$(call run,$(final_top_env) env SOURCE=5_7_eco $(call openroad_corners,flow/stages/final.tcl))
 $(FINAL_TOP)/6_final.def $(FINAL_TOP)/6_final.v $(FINAL_TOP)/6_final.spef: $(FINAL_TOP)/6_final.odb
 	@test -f $@
 
@@ -156,7 +157,7 @@ scb_top_final-cts: $(FINAL_TOP)/4_cts.odb
 scb_top_final-grt: $(FINAL_TOP)/5_1_grt.odb
 scb_top_final-route: $(FINAL_TOP)/5_route.odb
 scb_top_final-eco: $(FINAL_TOP)/5_2_eco.odb
-scb_top_final-eco-rounds: $(FINAL_TOP)/5_6_eco.odb
+scb_top_final-eco-rounds: $(FINAL_TOP)/5_7_eco.odb
 scb_top_final-final: $(FINAL_TOP)/6_final.odb
 scb_top_final-gds: $(FINAL_TOP)/6_final.gds
 

@@ -46,27 +46,32 @@ while {[llength $queue]} {
 }
 sta::worst_slack_cmd max
 set clock_pins {}
+set fast_pins {}
 foreach register [dict keys $registers] {
     set pin [get_full_name [get_pins -quiet $register/CLK]]
     # registers on ring_clk have no arrival on clk
     if {$pin ne "" && ![catch {clock_time $pin slow} arrival]} {
         dict set clock_pins $pin $arrival
+        dict set fast_pins $pin [clock_time $pin fast]
     }
 }
 if {![dict size $clock_pins]} {
     utl::error FLW 14 "eco: no port register found"
 }
 set mean [expr {[tcl::mathop::+ {*}[dict values $clock_pins]] / [dict size $clock_pins]}]
-utl::report [format "eco: %d port registers, mean clock arrival %.1f ps" [dict size $clock_pins] $mean]
+set fast_mean [expr {[tcl::mathop::+ {*}[dict values $fast_pins]] / [dict size $fast_pins]}]
+utl::report [format "eco: %d port registers, mean clock arrival %.1f ps slow, %.1f ps fast" \
+    [dict size $clock_pins] $mean $fast_mean]
 
-# port registers clocked far before the mean get one buffer ahead of their clock pin. the skew to
-# the mean grows from the slow to the fast corner: 48.3 ps at the slow corner read 54.5 ps at the
-# fast one on the early status registers (runs/eco_rounds.rst)
+# port registers clocked far before the mean at either corner get one buffer ahead of their clock
+# pin. the skew to the mean grows from the slow to the fast corner: the west strip's observed
+# registers were within 40 ps at the slow corner and 53.1 ps early at the fast one (runs/port_strip.rst)
 dict for {name arrival} $clock_pins {
-    if {$arrival >= $mean - 40.0} continue
+    set fast [dict get $fast_pins $name]
+    if {$arrival >= $mean - 40.0 && $fast >= $fast_mean - 38.0} continue
     set label early_clock_[string map {. _ / _ [ _ ] _ \\ {}} $name]
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins $name] -buffer_name $label -net_name ${label}_net
-    utl::report [format "eco: %s at %.1f ps, one buffer ahead of its clock pin" $name $arrival]
+    utl::report [format "eco: %s at %.1f ps slow, %.1f ps fast, one buffer ahead of its clock pin" $name $arrival $fast]
 }
 
 dict for {name arrival} $clock_pins {

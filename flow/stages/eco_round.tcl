@@ -4,7 +4,6 @@ set source $::env(SOURCE)
 set target $::env(TARGET)
 read_db $build/$source.odb
 set ::clock_tree_built 1
-read_sdc_checked [expr {$step eq "shift" ? $shift_sdc : $sdc}]
 set_kit_rc
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_kit_dont_use
@@ -16,6 +15,11 @@ set_kit_dont_use
 foreach corner $::env(CORNERS) {
     read_spef -corner $corner $build/$source.spef
 }
+
+# the port budgets count from the register nearest the mean clock arrival, which the constraints
+# pick when they are read. read before the extraction, they picked it from arrivals without wires,
+# and the top read +5.5 ps where sign-off read -23.4 ps (runs/port_strip.rst)
+read_sdc_checked [expr {$step eq "shift" ? $shift_sdc : $sdc}]
 report_stage ${target}_start
 
 set block [ord::get_db_block]
@@ -103,8 +107,31 @@ if {$step eq "clock"} {
     utl::report "$target: $moved clock leaf buffers moved"
 }
 
+# the channel's timing views hold its setup and hold at a sharp input edge and bound no input
+# slew, so the top's repair never sees a slow edge at a channel pin. in flat timing one such edge
+# put a hold buffer inside channel 6 at 644.6 ps (runs/port_strip.rst). every channel input whose
+# edge is over 60 ps gets, at the pin, the BUFx4 that the channel's own constraints assume there
+proc buffer_channel_inputs {limit} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne "scb_channel"} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} continue
+            set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+            if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) <= $limit} continue
+            lassign [$iterm getAvgXY] found x y
+            set label channel_input_[string map {. _ / _ [ _ ] _} [get_full_name $pin]]
+            insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $pin -buffer_name $label -net_name ${label}_net \
+                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+            incr count
+        }
+    }
+    utl::report "$::target: $count channel inputs over $limit ps buffered at the pin"
+}
+
 # functional mode: slew, setup and hold, with the margins of the first round
 if {$step eq "func"} {
+    buffer_channel_inputs 60.0
     repair_design -slew_margin 20 -cap_margin 10
     repair_timing -setup -setup_margin 10
     repair_hold -hold_margin 8 -max_buffer_percent 10
@@ -122,6 +149,7 @@ if {$step eq "shift"} {
 # slew once more, on the extraction of every net: the func round times its new buffers by the
 # placement estimate, and one of them drove a 99 um wire at 345 ps once routed (runs/eco_rounds.rst)
 if {$step eq "slew"} {
+    buffer_channel_inputs 60.0
     repair_design -slew_margin 20 -cap_margin 10
     repair_hold -hold_margin 8 -max_buffer_percent 2
 }

@@ -1,5 +1,5 @@
 source flow/$::env(LEVEL)/setup.tcl
-read_db $build/5_6_eco.odb
+read_db $build/$::env(SOURCE).odb
 set ::clock_tree_built 1
 read_sdc_checked $sdc
 set_kit_rc
