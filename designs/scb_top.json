@@ -74,7 +74,8 @@
       "+case=trace_stall",
       "+case=one_beat",
       "+case=resets",
-      "+case=timeout_cap"
+      "+case=timeout_cap",
+      "+case=powerup +verilator+rand+reset+2 +verilator+seed+15"
     ]
   },
   "spec": "doc/interface.rst",

@@ -71,6 +71,7 @@ module scb_top (
   logic [5:0]    request_index;
   logic [31:0]   request_data;
   logic          ring_reset_pending;
+  logic          ring_reset_shown;
   logic          core_reset_echo;
   logic          acknowledge;
   logic [31:0]   response_data;
@@ -99,6 +100,10 @@ module scb_top (
 
   // in test mode the ring node runs on clk and takes the core reset with it
   assign ring_node_rst_n = test_mode ? core_rst_n : ring_sync_rst_n;
+
+  // the core side takes the ring side as in reset from the moment ring_rst_n falls, because the
+  // ring node runs two ring_clk edges on its power-up state before its synchronizer asserts
+  assign ring_reset_shown = ring_reset_pending | (~test_mode & ~(ring_rst_n & ring_sync_rst_n));
 
   // west edge
   scb_obs_ports u_obs_ports (
@@ -164,7 +169,7 @@ module scb_top (
     .request_target     (request_target),
     .request_index      (request_index),
     .request_data       (request_data),
-    .ring_reset_pending (ring_reset_pending),
+    .ring_reset_pending (ring_reset_shown),
     .core_reset_echo    (core_reset_echo),
     .acknowledge        (acknowledge),
     .response_data      (response_data),

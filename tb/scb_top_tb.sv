@@ -66,6 +66,8 @@ module scb_top_tb;
   localparam int ROUND_ROBIN_BOUND = 7;
   localparam int TRAIN_MAX = 8;
   localparam int PULSE_MAX = 1024;
+  // a case may hold ring_rst_n high at power-up until rst_n is released, instead of low from the start
+  localparam int POWERUP_RING_AT_RELEASE = 1;
 
   // design ports
 
@@ -334,7 +336,9 @@ module scb_top_tb;
   real          ring_request_time;
   real          ring_arrival_time;
   real          core_ready_time;
+  real          ring_fall_time;
   int           ring_hold;
+  int           powerup;
 
   // core reset trains started from the ring master, and every core reset seen at rst_n
   int           train_count;
@@ -1449,7 +1453,9 @@ module scb_top_tb;
         fail($sformatf("ring request %04h %04h got no response", sent[15:0], sent[31:16]));
       end
       if (ring_aborted && (kind == 0 || kind == 1) && hops == 0 && target <= 8) begin
-        if (ring_word >= 4) begin
+        // the core side takes no request once it sees ring_rst_n low, so a request that the ring node
+        // raises two clk periods or more after the pin falls is never performed
+        if (ring_word >= 4 && ring_fall_time > ring_arrival_time + RING_PERIOD_NS - 2.0 * period_ns) begin
           int earlier;
           earlier = world_count;
           worlds_fork();
@@ -1726,6 +1732,10 @@ module scb_top_tb;
       // within a train every release clears what was performed before it
       if (train_running) worlds_reset();
     end
+  end
+
+  always @(negedge ring_rst_n) begin
+    ring_fall_time = $realtime;
   end
 
   always @(negedge rst_n) begin
@@ -2334,7 +2344,8 @@ module scb_top_tb;
     trace_held = 0;
     core_fall_edge = 0;
     core_release_edge = 0;
-    ring_release_edge = 0;
+    // nothing from ring_out counts before the first ring reset has ended
+    ring_release_edge = 1 << 30;
     ring_ready_edge = 1 << 30;
     checking_outputs = 0;
     waiting_edges = 0;
@@ -2376,6 +2387,7 @@ module scb_top_tb;
     reset_answers = 0;
     trains = 0;
     core_ready_time = 0;
+    ring_fall_time = 0;
     end_deadline = 0;
     worlds_reset();
     for (int channel = 0; channel < 8; channel++) begin
@@ -2410,9 +2422,10 @@ module scb_top_tb;
       end
     end
     load_case();
+    powerup = int'(events[0][39:32]);
 
     rst_n = 0;
-    ring_rst_n = 0;
+    ring_rst_n = powerup == POWERUP_RING_AT_RELEASE;
     scan_en = 0;
     test_mode = 0;
     scan_in = '0;
@@ -2424,6 +2437,7 @@ module scb_top_tb;
       begin
         #(8.3 * period_ns);
         rst_n = 1;
+        ring_rst_n = 0;
       end
       // the ring side leaves reset more than five ring_clk cycles after the core, so that the
       // first request is never answered with the error flag

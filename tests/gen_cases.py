@@ -7,7 +7,7 @@ import sys
 
 from case_writer import (
     PROBE_REFILL, PROBE_TRIPLE, PROBE_ROUND_ROBIN, PROBE_STALL, READY_HIGH, READY_TOGGLE, Scenario, finish, simulate,
-    CaseError, reset_fall, reset_release,
+    CaseError, reset_fall, reset_release, POWERUP_RING_AT_RELEASE,
     VARIANTS,
     CHECK_FORWARD, CHECK_ACCESSES, CHECK_SCRATCH, CHECK_BEAT_DROPS, CHECK_RECORD_DROPS, CHECK_NO_RESPONSE,
 )
@@ -1316,6 +1316,60 @@ def reset_hook(segment, fall):
     return hook
 
 
+def powerup(seed):
+    # ring_rst_n falls only as rst_n is released, so the ring node runs on its power-up state while the
+    # core side leaves reset
+    case = Builder("powerup", seed)
+    case.powerup = POWERUP_RING_AT_RELEASE
+
+    # no access is performed before the first request
+    case.read(2, TOP_TARGET, ACCESSES, check=CHECK_ACCESSES)
+    case.read(2, TOP_TARGET, SCRATCH, check=CHECK_SCRATCH)
+    case.write(2, TOP_TARGET, SCRATCH, 0x0F1E_2D3C)
+    case.read(2, TOP_TARGET, SCRATCH, check=CHECK_SCRATCH)
+    case.read(2, TOP_TARGET, ACCESSES, check=CHECK_ACCESSES)
+    case.setup()
+    traffic(case, 10)
+    case.barrier(300, extra=10, trace_quiet=40)
+    case.read(2, TOP_TARGET, ACCESSES, check=CHECK_ACCESSES)
+    case.barrier(2, extra=10)
+
+    # both resets at once in operation, released core first, ring first and together
+    for attempt, (core_width, ring_width) in enumerate(POWERUP_ORDERS):
+        case.core_reset(2, delay_ps=300, width_ps=core_width, ring_width_ps=ring_width, wait=False)
+        case.core_reset_wait(2)
+        case.read(2, TOP_TARGET, ACCESSES, check=CHECK_ACCESSES, may_error=True)
+        case.read(2, TOP_TARGET, SCRATCH, check=CHECK_SCRATCH, may_error=True)
+        case.write(2, TOP_TARGET, SCRATCH, 0x5E00_0000 + attempt, may_error=True)
+        case.read(2, TOP_TARGET, SCRATCH, check=CHECK_SCRATCH)
+        case.read(2, TOP_TARGET, ACCESSES, check=CHECK_ACCESSES)
+        case.setup()
+        traffic(case, 10)
+        case.barrier(300, extra=10, trace_quiet=40)
+
+    # ring_rst_n falls 3 ns after word 3 of a write is sampled, before the ring node raises the request:
+    # the write is not performed
+    case.write(20, TOP_TARGET, SCRATCH, 0x7700_00FF, check=CHECK_NO_RESPONSE,
+               trigger={"kind": 2, "word": 2, "ring_cycles": 0, "phase_ps": 3000, "width_ps": 35000})
+    case.read(20, TOP_TARGET, SCRATCH, check=CHECK_SCRATCH)
+    case.read(20, TOP_TARGET, ACCESSES, check=CHECK_ACCESSES)
+    case.closing(40)
+    return case
+
+
+def traffic(case, start, count=6):
+    for channel in range(8):
+        entries = [(case.fresh_key(), case.transaction()) for _ in range(count)]
+        for position, (k, item) in enumerate(entries):
+            case.expect(start + 4 * position, channel, k, item)
+            wrong = position == 2
+            case.observe(start + 40 + 4 * position, channel, k, item, beats=case.beats(2) if wrong else None)
+
+
+# widths of the core and ring reset pulses in ps, started together
+POWERUP_ORDERS = ((4000, 35000), (60000, 35000), (35000, 35000))
+
+
 def timeout_cap(seed, wrap_start=33300):
     case = Builder("timeout_cap", seed)
     case.setup(timeout=0xFFFF_FFFF)
@@ -1371,6 +1425,7 @@ RUNS = {
     "one_beat": one_beat,
     "resets": resets,
     "timeout_cap": timeout_cap,
+    "powerup": powerup,
 }
 
 
