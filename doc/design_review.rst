@@ -143,5 +143,5 @@ Gate-level simulation from random start states gave one more case.
    * - DR-19
      - At power-up the ring side's reset synchronizer (u_ring_reset) has no reset, so the ring node runs two ring_clk edges on its power-up state before it enters reset. If the core leaves reset in that window, the ring node can echo the core's reset flag from its stale synchronizer and hold a request from its power-up state. The register master then accepts and performs an access that no ring request made, and ACCESSES reads one too high. The testbench releases rst_n at 8.3 ns and ring_rst_n at 62 ns, with both asserted at 0 ns, and the ring node enters reset at 25.3 ns.
      - serious
-     - Not fixed at this freeze. A register in scb_reg_master that is cleared by the core reset and set once the synchronized request has been seen low, ANDed into the accept condition, removes the observed case, but not a ring node that raises a new request from its power-up state in those two edges. A complete fix asserts the ring node's reset without waiting for the synchronizer, or sets a power-up order in which rst_n is released only after the ring side is in reset.
-     - sign-off gatesim of scb_top from seed2 (the synthesized netlist fails 8 of 11 cases), open (signoff/pending)
+     - The ring reset flag that the register master synchronizes (ring_reset_pending) is also raised while ring_rst_n or the ring side's synchronizer output is low, so the ring side's reset reaches the core side with asynchronous assertion and synchronous release. The core side takes no request from edge j + 2 after ring_rst_n falls until the ring node has left its own reset and the flag's acknowledge has cleared it, so no request from the ring node's power-up state is accepted. Only this flag is taken from the pin, the ring node keeps its synchronous reset, and no flop needs an asynchronous reset. The power-up rule is that ring_rst_n is low no later than the first release of rst_n, and the release order is free. A register-master flag that waits for the synchronized request to be seen low was not taken, because it misses a request that the ring node raises in its two power-up edges.
+     - +case=powerup, which starts every register at a random value with ring_rst_n low only from the release of rst_n, PASSED on the RTL. It fails on the RTL of f95075b, with ACCESSES 00000001 at the first request and, from any start state, with a SCRATCH write performed although ring_rst_n fell before the ring node raised its request. Sign-off gatesim of the synthesized scb_top passes all 12 runs from seed1, seed2, seed3 and ones, where the netlist of f95075b fails 9 of 12 (eight runs from seed2, and +case=powerup from every start state). Closed for the synthesized netlist. The final netlists are still those of f95075b (signoff/pending)

@@ -396,9 +396,9 @@ Each reset is asynchronous at its pin and passes a two-stage synchronizer in its
 
 Core reset. exp_ready is low, observed beats are ignored, trace_valid is low, every channel returns to its reset state (no entry live, default polynomial, table whole), and the event queue, log and counters are cleared. The ring side keeps working. An access that the ring node holds when the core reset starts completes on the ring with data 0 and error 1, unless the core side had already completed it, in which case it may also be answered normally. A request that arrives while the core is in reset, or before the ring side has seen the core leave reset (up to five ring_clk cycles after edge k + 2), gets the same error response. Software must read an error response as an access whose outcome is unknown, because a write performed just before a core reset is cleared by it. Every core reset that reaches the core logic is seen by the ring side, whatever its width and however soon it follows the previous one, so no access is lost, left hanging, performed twice or answered twice. This includes a reset of three clk cycles that ends between two ring_clk edges and a reset that starts while the ring side is still answering the previous one. The reset synchronizer may ignore a pulse shorter than three clk cycles. When it passes one, the core logic is reset for at least one cycle, and the ring side sees that reset like any other.
 
-Ring reset. The ring node drops every packet in flight, half-received and half-sent ones included, and ring_out_valid is low. An access that the core side has started is performed once and gives no ring response. The core side ignores requests while the ring side is in reset. The core side, the channels and their traffic are not affected.
+Ring reset. The ring node drops every packet in flight, half-received and half-sent ones included, and ring_out_valid is low. An access that the core side has started is performed once and gives no ring response. With edge j the first clk edge at which ring_rst_n is seen low, the core side takes no new request from edge j + 2 until the ring side has left reset and the core side has acknowledged that reset. A request that the ring node raises in the two ring_clk edges before its own reset takes effect is therefore not performed. The core side, the channels and their traffic are not affected.
 
-Power-up. Every register powers up at an unknown value, and each side is in reset only two edges of its own clock after its reset pin is seen low. Until then the ring node runs on its power-up state. If the core side has already left reset, the ring node can answer the core's reset flag from its stale synchronizer and present a request from its power-up state, and the core side then performs one access that no ring request made (ACCESSES counts it). This is open (design review DR-19). Until it is fixed, rst_n must be released no earlier than three ring_clk cycles after ring_rst_n is first low at power-up.
+Power-up. Every register powers up at an unknown value. ring_rst_n must be low no later than the first release of rst_n, and both are normally held low from power-on. Each reset is then held for its minimum width with its clock running, and the two can be released in either order and at any spacing. Each side is in reset two edges of its own clock after its reset pin is seen low, and until then the ring node runs on its power-up state and ring_out can carry words that belong to no packet. The ring must therefore ignore ring_out until ring_rst_n has been released. Because the core side takes the ring side as in reset from ring_rst_n itself, as stated under ring reset, it never performs an access that no ring request made, and ACCESSES is 0 when the first request after power-up reads it (design review DR-19).
 
 Test mode. With test_mode high the ring node runs on clk, so scan uses one clock. scan_en selects the scan path of every flop.
 

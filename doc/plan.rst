@@ -57,6 +57,8 @@ Every flop has a synchronous reset, because no ASAP7 scan flop has an asynchrono
 
 The core reset crosses to the ring side as an event flag and its echo. The register master loads the flag with the inverse of the synchronized echo in every cycle of a core reset and for three clk cycles after it, and takes a request only once that window is over and the echo matches the flag again. The flag has no reset value, because an old echo must never count as the answer. The ring node copies the synchronized flag into its echo whenever no request is up, and while flag and echo differ it answers every request that is up, held or just received with data 0 and error 1. A new reset always makes the flag differ from the echo that the ring side holds, so resets at any spacing are each seen once, even one of 4 ns between two ring_clk edges, and no request is performed twice. The ring side is ready again four ring_clk edges after edge k + 2 (20.0 ns measured at worst). A ring reset is latched and acknowledged through a flag in the other direction, with the outcome that Interface states.
 
+The ring node's own reset takes effect two ring_clk edges after ring_rst_n is seen low, and until then the node runs on whatever state it holds, which at power-up is unknown. The latched flag as the register master sees it is therefore also raised while ring_rst_n or the ring-side synchronizer is low (asynchronous assertion, synchronous release). The core side then refuses requests from the second clk edge after it sees ring_rst_n low, and the flag stays raised without a gap until the ring node has left its reset and the acknowledge has cleared it. A request that the ring node holds from its power-up state is never accepted. Only this one signal is asserted from the pin, so the ring node keeps its synchronous reset and no flop needs an asynchronous reset. The combined term enters an existing two-stage synchronizer of the core side, and in test mode it is held off, because the ring node is then reset with the core (design review DR-19).
+
 Channel
 -------
 
@@ -374,6 +376,7 @@ run                stimulus
 +case=one_beat     one-beat responses every cycle, legal one-beat lookups every other cycle while entries time out, truncations, framing beats, lookups and timeouts crowding the event queue, the queue's priority within one edge
 +case=resets       a core reset in mid-traffic and mid-response, the first cycles after it, 4 ns core resets between two ring_clk edges while a write is open, pairs of core resets of 4 ns and of 1, 2, 5, 10 and 20 cycles spaced by 1 to 20 cycles and runs of eight, with a SCRATCH write arriving before, during, between and after the pulses, a ring reset ending inside a core reset with a request waiting and a second core reset, ring resets during accesses with traffic on every channel
 +case=timeout_cap  TIMEOUT written above the clamp, two channels with every slot full expiring together across the timestamp wrap, an older same-key entry still oldest just before it expires, a new entry of a key after the whole table expired
++case=powerup      every register at a random power-up value (the run adds +verilator+rand+reset+2 +verilator+seed+15), ring_rst_n high until rst_n is released, ACCESSES and SCRATCH from the first request on, traffic on every channel, then both resets falling together in operation and released core first, ring first and together, and a ring reset falling between the sampling of a write's word 3 and its request
 ================== ==============================================================================
 
 The workload run prints three figures, each the least over the eight channels. Each is 1,000 times the count divided by the cycles from the first event to the cycle after the last, so a burst with no bubble gives exactly the bound.
@@ -393,9 +396,9 @@ Results so far:
 ============================== ====================================================================== =======
 check                          result                                                                 verdict
 ============================== ====================================================================== =======
-testbench, RTL                 11 of 11 runs                                                          pass
+testbench, RTL                 12 of 12 runs                                                          pass
 coverage                       99.7% of lines, 99.6% of branches                                      pass
-mutants                        29 of 30 (all), 17 of 20 (control)                                     pass
+mutants                        30 of 30 (all), 17 of 20 (control)                                     pass
 ordering models                messages 87,584 states, pipeline 314,128 states, no error              pass
 channel placement              WNS +3.2 ps, no failing endpoint (ideal clocks)                        pass
 top placement                  WNS +1.4 ps, no failing endpoint (ideal clocks, placed channel views)  pass
@@ -424,3 +427,13 @@ f95075b trace merge pipelined by column, output skid  top setup -284.4 ps: trace
 ======= ============================================= ====================================================================================================
 
 The bench, coverage and mutants were run again on the changed RTL. Both revisions are built from the synthesized netlists of this freeze. A data-enable change to the trace merge (commit 3b3786b) was tried in the first pass and reverted in commit 58aeaf3, because it raised the top's failing endpoints at the clock tree stage from 257 to 2,391.
+
+One change to scb_top follows this freeze, for a finding of sign-off's gate-level simulation:
+
+======= ============================================= ====================================================================================================
+commit  change                                        reason
+======= ============================================= ====================================================================================================
+71eef1e ring reset flag raised from ring_rst_n        review finding DR-19: at power-up the core side performed an access that no ring request made, and sign-off's gatesim of the synthesized top failed 8 of 11 runs from seed2 with ACCESSES one too high
+======= ============================================= ====================================================================================================
+
+The change adds one gate term in scb_top and no flop, and the channel's RTL and netlist are unchanged. The synthesized top has 14,398 cells of its own against 14,393 at f95075b, with 2,424.3 against 2,423.6 um2 of cell area, and its sequential area is the same. The bench (now 12 runs), coverage and mutants were run on the changed RTL, and sign-off's gatesim passes every run on the synthesized top netlist from all four start states. The layouts of both revisions are still those of f95075b, so their final netlists and every layout figure in the run records predate the change. The crossings and equivalence checks read the final netlist and have not been run on the change.
