@@ -3,34 +3,34 @@ scb_channel,bench_beat_per_kcycle,1000
 scb_channel,bench_cycles,10281
 scb_channel,bench_insert_per_kcycle,1000
 scb_channel,bench_lookup_per_kcycle,501
-scb_channel,cell_area_um2,4199.48
+scb_channel,cell_area_um2,4199.49
 scb_channel,core_area_um2,11798
 scb_channel,die_area_um2,12376
 scb_channel,excepted_endpoints,0
 scb_channel,exceptions,3
-scb_channel,hold_slack_ns,0.007982
+scb_channel,hold_slack_ns,0.008012
 scb_channel,period_ns,1
 scb_channel,power_mw,48.9687
-scb_channel,setup_slack_ns,0.00333
+scb_channel,setup_slack_ns,0.006822
 scb_channel,synth_cells,20704
 scb_channel,timed_endpoints,25557
-scb_channel,wire_length_um,254300
+scb_channel,wire_length_um,254301
 scb_channel_final,bench_beat_per_kcycle,1000
 scb_channel_final,bench_cycles,10281
 scb_channel_final,bench_insert_per_kcycle,1000
 scb_channel_final,bench_lookup_per_kcycle,501
-scb_channel_final,cell_area_um2,4159.35
+scb_channel_final,cell_area_um2,4159.29
 scb_channel_final,core_area_um2,11835.1
 scb_channel_final,die_area_um2,12376
 scb_channel_final,excepted_endpoints,0
 scb_channel_final,exceptions,3
-scb_channel_final,hold_slack_ns,0.00206
+scb_channel_final,hold_slack_ns,0.008052
 scb_channel_final,period_ns,1
-scb_channel_final,power_mw,48.8283
-scb_channel_final,setup_slack_ns,0.002294
+scb_channel_final,power_mw,48.828
+scb_channel_final,setup_slack_ns,0.004967
 scb_channel_final,synth_cells,20704
 scb_channel_final,timed_endpoints,25557
-scb_channel_final,wire_length_um,243457
+scb_channel_final,wire_length_um,243463
 scb_top,bench_beat_per_kcycle,1000
 scb_top,bench_cycles,10281
 scb_top,bench_insert_per_kcycle,1000

@@ -73,6 +73,12 @@ reason = "request, acknowledge and ring reset flags of the ring crossing, each i
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["u_ring_node.ring_reset_pending_reg"]
+gated_by = ["u_ring_reset.u_sync.q_reg"]
+reason = "the ring reset flag is also raised while ring_rst_n or the ring side's reset synchronizer is low, so the core side sees the ring side in reset before the ring node's own reset takes effect (design review DR-19)"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["u_reg_master.core_reset_event_reg", "u_ring_node.core_reset_echo_reg"]
 reason = "core reset event flag and the ring node's echo of it, levels that change at most once per round trip, each into a two-stage synchronizer"
 
