@@ -99,7 +99,7 @@ A second reading of the corrected plan gave six more cases.
    * - DR-15
      - No latency target is set for the port registers. Clocked early, they change outputs before the neighbours capture at 595 ps.
      - serious
-     - Core ports are timed against the neighbours' clock latency of 595 ps for setup and hold, and the port registers are balanced close below it (planned 560 to 590 ps). Open: flat timing puts the port registers at 516.5 to 580.9 ps in the base and 520.7 to 576.7 ps in the final revision (run record "Port registers at their pins"), below 595 ps but partly below the planned 560 ps.
+     - Core ports are timed against the neighbours' clock latency of 595 ps for setup and hold, and the port registers are balanced close below it (planned 560 to 590 ps). Open: flat timing puts the port registers at 524.5 to 578.6 ps in the base (run record "Channel inputs and the timing read after extraction") and 520.7 to 576.7 ps in the final revision's previous layout (run record "Port registers at their pins"), below 595 ps but partly below the planned 560 ps.
      - scripts/flat_timing.tcl on both revisions (signoff/pending, port_latency), open
    * - DR-16
      - The drop along a channel's M5 straps between the top's via stacks is counted at neither level. The top treats the channel as fed at its pins, and the channel treats itself as fed along every strap.
@@ -144,4 +144,4 @@ Gate-level simulation from random start states gave one more case.
      - At power-up the ring side's reset synchronizer (u_ring_reset) has no reset, so the ring node runs two ring_clk edges on its power-up state before it enters reset. If the core leaves reset in that window, the ring node can echo the core's reset flag from its stale synchronizer and hold a request from its power-up state. The register master then accepts and performs an access that no ring request made, and ACCESSES reads one too high. The testbench releases rst_n at 8.3 ns and ring_rst_n at 62 ns, with both asserted at 0 ns, and the ring node enters reset at 25.3 ns.
      - serious
      - The ring reset flag that the register master synchronizes (ring_reset_pending) is also raised while ring_rst_n or the ring side's synchronizer output is low, so the ring side's reset reaches the core side with asynchronous assertion and synchronous release. The core side takes no request from edge j + 2 after ring_rst_n falls until the ring node has left its own reset and the flag's acknowledge has cleared it, so no request from the ring node's power-up state is accepted. Only this flag is taken from the pin, the ring node keeps its synchronous reset, and no flop needs an asynchronous reset. The power-up rule is that ring_rst_n is low no later than the first release of rst_n, and the release order is free. A register-master flag that waits for the synchronized request to be seen low was not taken, because it misses a request that the ring node raises in its two power-up edges.
-     - +case=powerup, which starts every register at a random value with ring_rst_n low only from the release of rst_n, PASSED on the RTL. It fails on the RTL of f95075b, with ACCESSES 00000001 at the first request and, from any start state, with a SCRATCH write performed although ring_rst_n fell before the ring node raised its request. Sign-off gatesim of the synthesized scb_top passes all 12 runs from seed1, seed2, seed3 and ones, where the netlist of f95075b fails 9 of 12 (eight runs from seed2, and +case=powerup from every start state). Closed for the synthesized netlist. The final netlists are still those of f95075b (signoff/pending)
+     - +case=powerup, which starts every register at a random value with ring_rst_n low only from the release of rst_n, PASSED on the RTL. It fails on the RTL of f95075b, with ACCESSES 00000001 at the first request and, from any start state, with a SCRATCH write performed although ring_rst_n fell before the ring node raised its request. Sign-off gatesim of the synthesized scb_top passes all 12 runs from seed1, seed2, seed3 and ones, where the netlist of f95075b fails 9 of 12 (eight runs from seed2, and +case=powerup from every start state). Sign-off gatesim of the base top laid out from 71eef1e passes all 24 runs of the synthesized and final netlists (run record "Channel inputs and the timing read after extraction"), closed for the base revision. The final top's recorded layout is still that of f95075b (signoff/pending)

@@ -416,7 +416,7 @@ The first full pass took both levels to GDS and a whole sign-off run in both mod
 RTL freeze
 ----------
 
-The RTL is frozen again at commit f95075b ("Pipeline the trace merge over the die"). The first freeze (commit daa3df6) carried the first full pass. Three changes followed it, each for a finding of that pass:
+The RTL was frozen again at commit f95075b ("Pipeline the trace merge over the die"). The first freeze (commit daa3df6) carried the first full pass. Three changes followed it, each for a finding of that pass:
 
 ======= ============================================= ====================================================================================================
 commit  change                                        reason
@@ -436,4 +436,4 @@ commit  change                                        reason
 71eef1e ring reset flag raised from ring_rst_n        review finding DR-19: at power-up the core side performed an access that no ring request made, and sign-off's gatesim of the synthesized top failed 8 of 11 runs from seed2 with ACCESSES one too high
 ======= ============================================= ====================================================================================================
 
-The change adds one gate term in scb_top and no flop, and the channel's RTL and netlist are unchanged. The synthesized top has 14,398 cells of its own against 14,393 at f95075b, with 2,424.3 against 2,423.6 um2 of cell area, and its sequential area is the same. The bench (now 12 runs), coverage and mutants were run on the changed RTL, and sign-off's gatesim passes every run on the synthesized top netlist from all four start states. The layouts of both revisions are still those of f95075b, so their final netlists and every layout figure in the run records predate the change. The crossings and equivalence checks read the final netlist and have not been run on the change.
+The RTL freeze now stands at 71eef1e. The change adds one gate term in scb_top and no flop, and the channel's RTL and netlist are unchanged. The synthesized top has 14,398 cells of its own against 14,393 at f95075b, with 2,424.3 against 2,423.6 um2 of cell area, and its sequential area is the same. The bench (now 12 runs), coverage and mutants were run on the changed RTL, and sign-off's gatesim passes every run on the synthesized top netlist from all four start states. The base revision was laid out again from the synthesized netlist of 71eef1e, and its sign-off's equivalence, crossings and gatesim checks ran on its final netlist (run record "Channel inputs and the timing read after extraction"). The final top's recorded layout is still that of f95075b.

@@ -147,20 +147,36 @@ targets         a copy of the top's 3_place database with u_channel_1 moved 5 um
 Latest results
 --------------
 
-make own-checks ran on the routed databases of both revisions after the four ECO rounds, flow commit cd167a9 (base in build/checks, final in build/checks/final).
+The base's checks ran on the routed databases built from RTL 71eef1e with flow commit b306b8c (build/checks); make own-checks of the final revision last ran on its layout of RTL f95075b, flow commit cd167a9 (build/checks/final), which was not built again.
 
-============== =========================================================================== ======= =======
-check          result                                                                      base    final
-============== =========================================================================== ======= =======
-scan_shift     channel: 8 chains of 591 to 592 flops, every pattern seen after exactly     PASS    PASS
-               the chain's length with the predicted polarity, on 6_final.v
-scan_shift     top: 4 chains of 1,500 flops and the 64 channel chains, no flop off a chain PASS    PASS
-reset_xcheck   RTL and final netlists: 72 control outputs over 361 core cycles, no         PASS    PASS
-               unknown sample
-flat_timing    func slow: setup -234.1 / +6.1 ps, hold -4.1 / +6.2 ps, insertion 456.9    FAIL    FAIL
-               to 680.6 / 486.6 to 641.0 ps, skew 223.7 / 154.4 ps; fully annotated
-targets        9 of 9 met at each revision, read after the recorded sign-off runs          PASS    PASS
-============== =========================================================================== ======= =======
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 15 15
+
+   * - check
+     - result
+     - base
+     - final
+   * - scan_shift
+     - channel: 8 chains of 591 to 592 flops, every pattern seen after exactly the chain's length with the predicted polarity, on 6_final.v
+     - PASS
+     - PASS
+   * - scan_shift
+     - top: 4 chains of 1,500 flops and the 64 channel chains, no flop off a chain
+     - PASS
+     - PASS
+   * - reset_xcheck
+     - RTL and final netlists: 72 control outputs over 361 core cycles, no unknown sample
+     - PASS
+     - PASS
+   * - flat_timing
+     - func slow: setup -8.9 / +6.1 ps, hold -0.0 / +6.2 ps, insertion 449.7 to 671.8 / 486.6 to 641.0 ps, skew 222.0 / 154.4 ps; fully annotated. The base's other three sessions had not ended when these figures were taken
+     - FAIL
+     - FAIL
+   * - targets
+     - 9 of 9 met at each revision, read after the recorded sign-off runs (base: the runs of flow cd167a9, not run again)
+     - PASS
+     - PASS
 
 Before the merged SPEF the session read each level's SPEF by instance path, and the 3,873 nets that cross a channel pin lost the top's part of the wire (run record "Top at the second freeze"). On the same databases the merge left no partially annotated driver, took the worst flat hold from -56.3 to -7.2 ps at the slow corner, and the trace path that had read 0.0 ps of top wire then read 39.4 ps over 18.9 fF. The 3,155 drivers still without parasitics (3,162 before the port registers moved) drive no load: the tree builder's dummy clock loads, the SRAMs' unconnected read-data bits and the reserved header inputs. The check of the annotation was seen to fail on a channel SPEF cut short and on one with a net renamed.
 

@@ -394,6 +394,43 @@ Every run below is timed at the slow corner (SS, 0.63 V, 100 C) in the functiona
      - 0
      - 104,203
 
+   * - Base channel, constraints after extraction
+     - scb_channel
+     - sign-off (PASS)
+     - 6.8
+     - 0
+     - 8.0
+     - 0
+     - 0
+     - 7,112
+   * - Final channel, constraints after extraction
+     - scb_channel
+     - sign-off (PASS)
+     - 5.0
+     - 0
+     - 8.1
+     - 0
+     - 0
+     - 7,069
+   * - Base top, channel inputs buffered (71eef1e)
+     - scb_top
+     - sign-off (FAIL, slew)
+     - 7.6
+     - 0
+     - 6.8
+     - 0
+     - 0
+     - 104,495
+   * - Final top, channel inputs buffered (71eef1e)
+     - scb_top
+     - clock round (stopped)
+     - 10.6
+     - 0
+     - 0.7
+     - 0
+     - not run
+     - 104,112
+
 Records
 -------
 
@@ -412,8 +449,9 @@ Records
 - final_revision.rst: the final revision's outline, chain order and runs.
 - eco_rounds.rst: the incremental post-route ECO rounds, the channels' sign-off after them and both tops laid out again.
 - port_strip.rst: the observed port registers held at their pins, the synchronizers, the early port registers, the slew round, and the port budgets' reference register.
+- channel_inputs.rst: the constraints read after the extraction, the channel inputs buffered at their pins, the fast corner's early port registers and the top's repair round, with all four configurations built from an empty build folder.
 
 Pictures
 --------
 
-``scb_channel_3_place.png`` shows the placed channel, with the ten macros along the south edge. ``scb_top_3_place.png`` shows the top with its eight channels, and ``scb_top_3_place_detail.png`` its north-west corner, where the port registers fill the west and north strips. ``scb_top.png`` and ``scb_channel.png`` show the routed top and channel of the base revision with the port registers at their pins and the four ECO rounds (run record "Port registers at their pins"), ``scb_top_final.png`` and ``scb_channel_final.png`` those of the final revision, and ``scb_top_base_final.png`` the two tops side by side, base on the left (``make images``).
+``scb_channel_3_place.png`` shows the placed channel, with the ten macros along the south edge. ``scb_top_3_place.png`` shows the top with its eight channels, and ``scb_top_3_place_detail.png`` its north-west corner, where the port registers fill the west and north strips. ``scb_top.png``, ``scb_channel.png`` and ``scb_channel_final.png`` show the routed base top and both channels built with the channel-input buffers and the top's repair round (run record "Channel inputs and the timing read after extraction"), each drawn by flow/common/images.tcl as ``make images`` does. ``scb_top_final.png`` and ``scb_top_base_final.png`` (the two tops side by side, base on the left) are still those of the previous layouts, RTL f95075b (run record "Port registers at their pins"), since the final top was not routed again.

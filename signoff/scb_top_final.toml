@@ -78,6 +78,12 @@ gated_by = ["u_ring_reset.u_sync.q_reg"]
 reason = "the ring reset flag is also raised while ring_rst_n or the ring side's reset synchronizer is low, so the core side sees the ring side in reset before the ring node's own reset takes effect (design review DR-19)"
 
 [[crossing]]
+scheme = "reset"
+from = ["u_ring_reset.u_sync.q_reg"]
+modes = ["func"]
+reason = "the ring side's synchronized reset, which raises the ring reset flag toward the core side while it is low (design review DR-19); it reaches only the first stage of the core side's ring reset synchronizer"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_reg_master.core_reset_event_reg", "u_ring_node.core_reset_echo_reg"]
 reason = "core reset event flag and the ring node's echo of it, levels that change at most once per round trip, each into a two-stage synchronizer"

@@ -8,24 +8,24 @@ The routed top level (403 x 335 um) with its eight channels, the trunk up the sp
 
 ## Status
 
-**Not signed off.** Both revisions are built from the RTL frozen at commit `f95075b` (doc/plan.rst, "RTL freeze"): every level is placed, scan-stitched, clocked, routed, repaired by a post-route ECO and four incremental ECO rounds (run records "Post-route ECO rounds" and "Port registers at their pins"), streamed to GDS and judged by a whole `signoff run`, and its hand-off views are built (`make views`, `make final-views`). Both channels end SIGNOFF PASS. Both tops are OPEN, every miss listed in `signoff/pending` with its figure and the run record that gives its cause.
+**Not signed off.** The RTL is frozen at commit `71eef1e` (doc/plan.rst, "RTL freeze"). Every level was built from an empty build folder with the flow of commit `b306b8c`: placed, scan-stitched, clocked, routed, repaired by a post-route ECO and the incremental ECO rounds (run record "Channel inputs and the timing read after extraction"), streamed to GDS and judged by a whole `signoff run`, except the final top, which was stopped in its func round and keeps its recorded sign-off of the layout of `f95075b`.
 
 | revision | level | verdict | open |
 |---|---|---|---|
 | base | scb_channel | PASS | \- |
-| base | scb_top | OPEN | setup -23.4 ps on 95 expected and observed input endpoints (the flow times the port budgets from another reference register than sign-off), port-register skew 53.1 ps at the fast corner (172 observed registers early), gate-level simulation of the synthesized netlist from one random start state (8 runs, DR-19) |
+| base | scb_top | FAIL in the whole run, one miss left | slew over 320 ps on 132 pins at the BUFx4 that the ECO rounds put at the channels' tied reserved header inputs (signoff/pending); the run also failed crossings, for a missing entry of the DR-19 reset flag, since added and passing in `signoff run --only crossings`, and four pending rows that no longer failed, since removed. A whole run with both changes was not made. |
 | final | scb_channel | PASS | \- |
-| final | scb_top | OPEN | setup -7.2 ps on 17 input endpoints (the same cause), port-register skew 52.2 ps at the fast corner (2 registers), the same gate-level runs of the shared synthesized netlist as the base (DR-19) |
+| final | scb_top | OPEN (layout of `f95075b`, flow `cd167a9`) | setup -7.2 ps on 17 input endpoints, port-register skew 52.2 ps at the fast corner, gate-level runs from one random start state (DR-19); not laid out again from `71eef1e` |
 
-Closed since the last recorded runs: the base channel's clock-pin slew (67.8 ps on 8 pins), both tops' setup misses on the observed ports of the east column (-85.1 and -55.5 ps), both tops' data slews (327 ps), the base top's early status registers at the typical corner, and the base top's levels check. The observed port registers now stand at their pins in the west strip, the channels' clock round takes the last leaf, and a fourth ECO round repairs slew on the extraction of every net. Closed before: the trace merge's setup, the top grid's via-stack DRC, IR drop at every level, review finding DR-11 and the SRAM clock gating.
+Closed since the last recorded runs, on the base top: setup (-23.4 ps to +7.6 ps), the fast corner's port-register skew (53.1 ps to 45.6 ps against 50 ps), and the gate-level runs of DR-19 (all 24 runs of the synthesized and final netlists from seed1, seed2, seed3 and ones). Flat setup at the slow corner went from -234.1 to -8.9 ps and flat hold from -4.1 to -0.0 ps. The changes: every ECO round reads the constraints after the parasitics, so the port budgets count from sign-off's reference register; every channel input over 60 ps gets a buffer at its pin; the early port-register rule also holds at the fast corner; and the top repeats its func round on the slew round's extraction.
 
 Open across the levels, with their causes found and not yet fixed:
-- The flow reads the constraints before the parasitics at every stage, so the port budgets' reference register (`at_mean_arrival`) is chosen on unloaded clock arrivals, and the flow times every port budget 15 to 30 ps more kindly than sign-off. Reading the same database with the parasitics first gives sign-off's reference and its figure exactly (run record "Port registers at their pins").
-- The channel's timing views bound no input slew, so the top does not repair the wire into a channel pin. Flat timing reads setup -234.1 ps on the expected stream into channel 6, where a hold buffer inside the channel takes 644.6 ps on that wire's slew.
-- The clock window: flat insertion and skew over 595 and 100 ps, because the channel's own window is 169.8 ps against its 60 ps share (base, flow figure of the slew round).
-- The power-up access of review finding DR-19 behind the top's gate-level miss.
+- The channel-input buffering took the reserved header inputs, which one tie cell holds low across the die (scb_top:electrical above).
+- The clock window: flat insertion 449.7 to 671.8 ps and skew 222.0 ps against 595 and 100 ps, since the channel's own window is wider than its share (Plan, "Clock tree").
+- Flat setup -8.9 ps from the core reset synchronizer into channel 1's reset register.
+- The final top is to be laid out again from `71eef1e` with this flow.
 
-Figures below are from the sign-off runs recorded in `runs/signoff.csv`, all four on databases built from the RTL of `f95075b` with the flow of commit `cd167a9`, and from the own checks of the same databases (`build/checks`, `build/checks/final`). SRAM timing and power rest on the kit's typical-only SRAM view (10% derate) and are estimates.
+Figures below are from the sign-off runs recorded in `runs/signoff.csv` and from the own checks (`build/checks`). Base figures and the final channel's are from flow `b306b8c`, RTL `71eef1e` (channel RTL unchanged since `f95075b`); the final top's are from flow `cd167a9`, RTL `f95075b`. SRAM timing and power rest on the kit's typical-only SRAM view (10% derate) and are estimates.
 
 Release 1.0 is not recorded: `make signoff` from a clean checkout has not been run on a release commit, and neither top is signed off.
 
@@ -33,22 +33,22 @@ Release 1.0 is not recorded: `make signoff` from a clean checkout has not been r
 
 | target | specification | base | final | source |
 |---|---|---|---|---|
-| clock, slow corner | 1.0 GHz, setup uncertainty 30 ps, hold 8 ps, 5% OCV | channel setup +3.3 ps, hold +8.0 ps; top setup -23.4 ps, hold +5.3 ps; flat setup -234.1 ps, hold -4.1 ps | channel setup +2.3 ps, hold +2.1 ps; top setup -7.2 ps, hold +5.7 ps; flat setup +6.1 ps, hold +6.2 ps | `signoff run`, `make flat-timing` |
-| insertion delay, skew | at most 595 ps, 100 ps, SRAM pins included | flat 456.9 to 680.6 ps, skew 223.7 ps (slow); channel window 169.8 ps against its 60 ps share | flat 486.6 to 641.0 ps, skew 154.4 ps (slow) | `make flat-timing` |
-| port registers | under the neighbours' 595 ps (plan 560 to 590 ps) | flat 516.5 to 580.9 ps; sign-off port skew met at slow and typical, 53.1 ps (fast) against 50 | flat 520.7 to 576.7 ps; sign-off port skew met at slow and typical, 52.2 ps (fast) | `make flat-timing`, `signoff run` |
+| clock, slow corner | 1.0 GHz, setup uncertainty 30 ps, hold 8 ps, 5% OCV | channel setup +6.8 ps, hold +8.0 ps; top setup +7.6 ps, hold +6.8 ps; flat setup -8.9 ps, hold -0.0 ps (func, slow) | channel setup +5.0 ps, hold +8.1 ps; top setup -7.2 ps, hold +5.7 ps; flat setup +6.1 ps, hold +6.2 ps | `signoff run`, `make flat-timing` |
+| insertion delay, skew | at most 595 ps, 100 ps, SRAM pins included | flat 449.7 to 671.8 ps, skew 222.0 ps (slow) | flat 486.6 to 641.0 ps, skew 154.4 ps (slow) | `make flat-timing` |
+| port registers | under the neighbours' 595 ps (plan 560 to 590 ps) | flat 524.5 to 578.6 ps; sign-off port skew 34.2, 39.2 and 45.6 ps (slow, typical, fast) against 50 | flat 520.7 to 576.7 ps; sign-off port skew met at slow and typical, 52.2 ps (fast) | `make flat-timing`, `signoff run` |
 | partition utilization | 54% | channel 53.5% at the floorplan, 59.4% after routing | channel 53.3% at the floorplan, 58.9% after routing | `scripts/targets.py` |
 | channel spacing | at most 15 um (base), 11 um (final) | 14.99 um | 10.98 um | `scripts/targets.py`, `scripts/final_targets.py` |
 | final outline | 391 um wide, east pins 12 um west, others unchanged, channel area equal | \- | 391.0 x 335.0 um; 170 east pins at x - 12 um with the same y, layer and order; 2,568 other pins unchanged; 176.8 x 70.0 um = 12,376 um2; chains in the base's order | `scripts/final_targets.py` |
 | SLVT share | at most 32% of cells | channel 0.7%, top 1.2% | channel 0.8%, top 1.1% | `scripts/targets.py` |
 | layers | partitions M1-M5, top to M7, power M8-M9 | held | held | `signoff run` |
 | static IR drop | 1.0% channel, 1.5% top | channel 0.56% (VDD), 0.58% (VSS); top 0.64%, 0.86% | channel 0.34%, 0.31%; top 0.75%, 0.96% | `signoff run` |
-| power | (estimate) | channel 48.97 mW, top 397.5 mW | channel 48.83 mW, top 396.2 mW | `signoff run` |
+| power | (estimate) | channel 48.97 mW, top 398.1 mW | channel 48.83 mW, top 396.2 mW | `signoff run` |
 | scan | 8 chains per channel, 4 at the top, within 10% | 8 x 591-592, 4 x 1,500; shift simulation of all 68 chains passes | 8 x 591-592, 4 x 1,500, in the base's order; shift simulation of all 68 chains passes | `scripts/scan_shift.py` |
 | reset | no control output unknown after reset | 72 outputs, none unknown, RTL and final netlist | 72 outputs, none unknown, RTL and final netlist | `scripts/reset_xcheck.py` |
 | throughput per channel | 1,000 inserts, 500 lookups, 1,000 beats per 1,000 cycles | 1,000, 501, 1,000 | same RTL | bench run `+case=workload` |
 | channel size | about 23,000 cells, 10 SRAMs | 20,704 synthesized, 26,323 after routing and repair | 25,983 after routing and repair | `signoff run` |
-| top size | about 14,000 cells of its own | 14,393 synthesized, 32,231 after routing and repair | 30,969 after routing and repair | `signoff run` |
-| die | 198,000 placed cells, 80 macros | 242,815 placed cells (8 x 26,323 + 32,231), 80 SRAMs, 403 x 335 um | 238,833 placed cells (8 x 25,983 + 30,969), 80 SRAMs, 391 x 335 um | `signoff run` |
+| top size | about 14,000 cells of its own | 14,398 synthesized, 33,383 after routing and repair | 30,969 after routing and repair | `signoff run` |
+| die | 198,000 placed cells, 80 macros | 243,967 placed cells (8 x 26,323 + 33,383), 80 SRAMs, 403 x 335 um | 238,833 placed cells (8 x 25,983 + 30,969), 80 SRAMs, 391 x 335 um | `signoff run` |
 | testbench | passes, coverage 90%, mutants 85% and 70% | every run passes; top lines 99.7%, branches 99.6%, mutants 96.7% and 85%; channel 100%, 100%, 96.7% and 95% | same RTL | `signoff run` |
 | DRC, LVS, antenna | clean | channel and top DRC and LVS clean; the kit has no antenna rules | channel clean; top DRC and LVS clean | `signoff run` |
 
