@@ -49,7 +49,7 @@ clk       100 MHz in shift  the chip's test clock                               
 ring_clk  100 MHz           the chip's register ring, asynchronous to clk            north
 ========= ================= ======================================================== ======
 
-With test_mode high the ring node runs on clk, and ring_clk is not used. The insertion delay from the clk pin to any flop or SRAM clock pin must be at most 595 ps, with skew within 100 ps. The planned latency is 550 ps at the channel flops and 560 to 590 ps at the port registers. Measured flat at the slow corner on the routed base revision, every flop and SRAM clock pin lies between 456.9 and 680.6 ps (skew 223.7 ps), and 296.3 to 479.7 ps at the fast corner (skew 183.4 ps), so neither the cap nor the skew is met. The late end is inside the channels, whose own window from the earliest SRAM pin to the latest gated leaf is 169.8 ps (Plan, "Clock tree"). The final revision's figures are in the README.
+With test_mode high the ring node runs on clk, and ring_clk is not used. The insertion delay from the clk pin to any flop or SRAM clock pin must be at most 595 ps, with skew within 100 ps. The planned latency is 550 ps at the channel flops and 560 to 590 ps at the port registers. Measured flat at the slow corner on the routed base revision, every flop and SRAM clock pin lies between 449.7 and 671.8 ps (skew 222.0 ps, run record "Channel inputs and the timing read after extraction"); the previous layout read 296.3 to 479.7 ps at the fast corner (skew 183.4 ps). Neither the cap nor the skew is met. The late end is inside the channels, whose own window from the earliest SRAM pin to the latest gated leaf is 169.8 ps (Plan, "Clock tree"). The final revision's figures are in the README.
 
 Neighbour clock latency
 -----------------------
@@ -76,7 +76,7 @@ scan_en, test_mode, scan_in, scan_out       both      400 ps                0
 
 In the functional mode scan_in is given two cycles, because scan_en holds every scan mux on its functional input there. rst_n and ring_rst_n are asynchronous and are only held to 1.0 ns to their first synchronizer stage.
 
-The 595 ps is a slow-corner figure. At the fast corner the neighbours' latency is taken to scale with the block's own. Measured flat on the base revision at the slow corner, the port registers lie at 516.5 to 580.9 ps (observed inputs 517.3 to 576.1 ps, expected inputs 535.3 to 580.9 ps, trace outputs 551.2 to 576.2 ps, status outputs 516.5 to 548.1 ps), below the 595 ps but partly below the planned 560 ps.
+The 595 ps is a slow-corner figure. At the fast corner the neighbours' latency is taken to scale with the block's own. Measured flat on the base revision at the slow corner, the port registers lie at 524.5 to 578.6 ps (observed inputs 526.1 to 578.6 ps, expected inputs 551.3 to 576.4 ps, trace outputs 559.0 to 577.3 ps, status outputs 524.5 to 547.6 ps), below the 595 ps but partly below the planned 560 ps.
 
 Resets
 ------

@@ -251,7 +251,7 @@ share                              target     measured, slow corner
 channel window after its pin       60 ps      218.9 to 388.7 ps, 169.8 ps (SRAM pins to the gated leaves)
 spread of the eight channel pins   15 ps      in runs/top_clock.rst and the flat figures
 top registers inside the die span  25 ps      top flops 498.0 to 569.8 ps in the first pass
-die window                         100 ps     223.7 ps flat (signoff/pending, clock_insertion)
+die window                         100 ps     222.0 ps flat (signoff/pending, clock_insertion)
 ================================== ========== =====================================================
 
 With the channel pins at 275 ps the die window of 100 ps runs from 495 to 595 ps, and the channel's 60 ps window then lies between 220 and 280 ps after its pin. The measured channel window (base revision after the ECO rounds, run record "Port registers at their pins") is 2.8 times its share. Its late end is the gated leaves of the forward registers of bank 3 and of the match unit's L3 stage, and its early end the SRAM pins 40 ps ahead of the flops. The channel's tree has not been built to this window, which is open.

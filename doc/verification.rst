@@ -170,11 +170,11 @@ The base's checks ran on the routed databases built from RTL 71eef1e with flow c
      - PASS
      - PASS
    * - flat_timing
-     - func slow: setup -8.9 / +6.1 ps, hold -0.0 / +6.2 ps, insertion 449.7 to 671.8 / 486.6 to 641.0 ps, skew 222.0 / 154.4 ps; fully annotated. The base's other three sessions had not ended when these figures were taken
+     - func slow: setup -8.9 / +6.1 ps, hold -0.0 / +6.2 ps, insertion 449.7 to 671.8 / 486.6 to 641.0 ps, skew 222.0 / 154.4 ps; fully annotated. The base's other three sessions were stopped unread
      - FAIL
      - FAIL
    * - targets
-     - 9 of 9 met at each revision, read after the recorded sign-off runs (base: the runs of flow cd167a9, not run again)
+     - 9 of 9 met at each revision, read after the recorded sign-off runs (base: run again on the recorded runs of flow b306b8c)
      - PASS
      - PASS
 

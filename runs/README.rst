@@ -414,7 +414,7 @@ Every run below is timed at the slow corner (SS, 0.63 V, 100 C) in the functiona
      - 7,069
    * - Base top, channel inputs buffered (71eef1e)
      - scb_top
-     - sign-off (FAIL, slew)
+     - sign-off (OPEN, slew)
      - 7.6
      - 0
      - 6.8

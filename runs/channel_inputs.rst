@@ -87,7 +87,7 @@ Both channels and the base top, signoff run --record:
 =============================== ================== ================== ==================================
 figure                          base channel       final channel      base top
 =============================== ================== ================== ==================================
-verdict                         SIGNOFF PASS       SIGNOFF PASS       SIGNOFF FAIL (below)
+verdict                         SIGNOFF PASS       SIGNOFF PASS       SIGNOFF OPEN (below)
 setup, slow corner              +6.8 ps (was +3.3) +5.0 ps (was +2.3) +7.6 ps (was -23.4)
 hold                            +8.0 ps            +8.1 ps (was +2.1) +6.8 ps (was +5.3)
 port-register skew, fast        31.5 ps            27.7 ps            45.6 ps (was 53.1)
@@ -103,7 +103,7 @@ The base top's worst setup is now exp_header[516] into u_exp_ports.g_slice[7].sk
 - crossings: ``1 crossings with no [[crossing]] entry: u_ring_reset.u_sync.q_reg (ring_clk) to u_reg_master.u_ring_reset_sync.first_stage_reg (clk)``. The change of 71eef1e takes the ring side's synchronized reset into the core side's ring reset synchronizer, and the configurations listed it only as a gate of the ring reset flag. Both now list it as a reset into that synchronizer, and ``signoff run signoff/scb_top.toml --only crossings`` passes on the same netlist.
 - electrical: ``slew/func/SS : 132 pins over; worst channel_input_u_channel_0_obs_header_59_23330/A 2.158 ns (at most 0.32)``. The synthesized top ties the reserved header inputs of all eight channels low with one TIELOx1 (_19263_), whose net spans the die. Its slew was never judged at the channel pins, which bound none, but the channel-input buffering put a BUFx4 at each of those pins, and the slew round buffered some of them once more. A tie cell at each reserved pin, or constant nets left out of the buffering, would close it; neither was run, and the miss is in signoff/pending.
 
-A whole run with the new crossing entry and the pending row was not made.
+A second whole run with the new crossing entry and the pending row (signoff run --record) ended ``SIGNOFF OPEN scb_top (not signed off): 28 passed; open: electrical``, with the same figures.
 
 Own checks of the base (make scan-shift reset-xcheck flat-timing): scan shift passes on all 68 chains, reset passes on the RTL and the final netlist. The flat session, functional mode at the slow corner, on one merged SPEF::
 
@@ -111,4 +111,4 @@ Own checks of the base (make scan-shift reset-xcheck flat-timing): scan shift pa
     into the channels: setup -8.9 ps (u_core_reset.u_sync.q_reg/QN to u_channel_1/reset_n_reg/D) hold 126.0 ps
     clock clk: 43805 sinks (160 SRAM clock pins), insertion 449.7 to 671.8 ps, skew 222.0 ps
 
-The expected stream into channel 6, -234.1 ps before, is met, and so is the hold into the trace slices (-4.1 ps before). The miss left is the core reset synchronizer's output into channel 1's reset register. The port registers sit at 524.5 to 578.6 ps. The other three flat sessions were still running when this record was written.
+The expected stream into channel 6, -234.1 ps before, is met, and so is the hold into the trace slices (-4.1 ps before). The miss left is the core reset synchronizer's output into channel 1's reset register. The port registers sit at 524.5 to 578.6 ps. The other three flat sessions were stopped unread at the end of the session.

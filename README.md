@@ -13,7 +13,7 @@ The routed top level (403 x 335 um) with its eight channels, the trunk up the sp
 | revision | level | verdict | open |
 |---|---|---|---|
 | base | scb_channel | PASS | \- |
-| base | scb_top | FAIL in the whole run, one miss left | slew over 320 ps on 132 pins at the BUFx4 that the ECO rounds put at the channels' tied reserved header inputs (signoff/pending); the run also failed crossings, for a missing entry of the DR-19 reset flag, since added and passing in `signoff run --only crossings`, and four pending rows that no longer failed, since removed. A whole run with both changes was not made. |
+| base | scb_top | OPEN | slew over 320 ps on 132 pins at the BUFx4 that the ECO rounds put at the channels' tied reserved header inputs (signoff/pending). A first whole run also failed crossings, for a missing entry of the DR-19 reset flag, and four stale pending rows; with the entry added and the rows removed, the second whole run (`signoff run --record`) is OPEN on that one miss. |
 | final | scb_channel | PASS | \- |
 | final | scb_top | OPEN (layout of `f95075b`, flow `cd167a9`) | setup -7.2 ps on 17 input endpoints, port-register skew 52.2 ps at the fast corner, gate-level runs from one random start state (DR-19); not laid out again from `71eef1e` |
 
