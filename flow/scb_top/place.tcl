@@ -160,6 +160,24 @@ if {[llength $removed]} {
 }
 utl::report "place: $joined synchronizers joined, [llength $removed] buffers between their stages removed"
 
+# a tie cell at each tied pin. synthesis leaves one TIELOx1 for every tied input of the design,
+# and its net spans the die to the reserved header inputs of all eight channels; the ECO rounds'
+# channel-input buffers then took a 2.158 ns edge from it (runs/channel_inputs.rst)
+foreach {cell port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
+    set lib_cell [lindex [get_lib_cells */$cell] 0]
+    repair_tie_fanout -separation 1.0 [get_name [get_property $lib_cell library]]/$cell/$port
+}
+set widest 0
+foreach inst [$block getInsts] {
+    if {![string match TIE* [[$inst getMaster] getName]]} continue
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            set widest [expr {max($widest, [llength [[$iterm getNet] getITerms]] - 1)}]
+        }
+    }
+}
+utl::report "place: largest tie fan-out $widest"
+
 if {![info exists ::env(SCAN_ORDER)]} {
     stitch_scan_chains [order_scan_chains 4] $build/scan_chains.txt
 }
