@@ -482,7 +482,7 @@ def simulate(level, work, files, module, chains):
     if status != 0:
         raise RuntimeError(f"iverilog failed, see {compile_log}")
     with open(os.path.join(run_dir, "simulation.log"), "w") as log:
-        status = subprocess.run(["vvp", "-n", "bench.vvp"], cwd=run_dir, stdout=log, stderr=subprocess.STDOUT).returncode
+        status = subprocess.run(["vvp", "-n", "bench.vvp", "+sram_free_clocks"], cwd=run_dir, stdout=log, stderr=subprocess.STDOUT).returncode
     rows = [line.strip() for line in open(os.path.join(run_dir, "scan_out.txt")) if line.strip()]
     if status != 0 or len(rows) != cycles:
         raise RuntimeError(f"simulation stopped after {len(rows)} of {cycles} cycles")

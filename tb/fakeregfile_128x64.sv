@@ -11,6 +11,20 @@ module fakeregfile_128x64 (
 );
 
   logic [63:0] memory [128];
+  bit          free_clocks;
+
+  // each port clock comes from a gate that opens on that port's enable, so an
+  // edge with the enable low means a broken gate. scan shift opens every gate
+  // and passes +sram_free_clocks to turn this off
+  initial free_clocks = $test$plusargs("sram_free_clocks");
+
+  always @(posedge wclk) begin
+    if (!free_clocks && !wen_in) $error("wclk rose with wen_in low");
+  end
+
+  always @(posedge rclk) begin
+    if (!free_clocks && !ren_in) $error("rclk rose with ren_in low");
+  end
 
   always @(posedge wclk) begin
     if (wen_in) begin
