@@ -102,6 +102,8 @@ at any other time                                               normal response
 
 A request answered with the error flag must have no effect once the run is over. SCRATCH and ACCESSES are read after each run, and each read must fit the accesses that were answered normally since the last reset, each performed once. A request with no response in 400 ring_clk cycles, or a second response, fails. Every transition of rst_n lies 0.3 ns after a rising clk edge, so each pulse spans at least one edge, and the testbench takes every pulse as reaching the core logic. Interface lets the reset synchronizer ignore a pulse shorter than three cycles, which a two-stage synchronizer does not do in simulation.
 
+Outside the trains, a request that a core reset overlaps may be answered either way, and a normal answer to a read of IDENTITY must still carry its value, since no reset changes it. The case places two such reads so that the ring side sees the reset while it sends the answer, between the error flag and the data, in the ring cycle that ends a second request to the node, which the node drops.
+
 In +case=powerup every register starts at a random value, from Verilator's random reset with the seed given in the run's plusargs. ring_rst_n is high at power-up and falls as rst_n is released, which is the latest that Interface ("Clocks and resets") allows. The bench ignores ring_out until ring_rst_n has first been released, and the first ACCESSES read must return 0. Both resets then fall together three times in operation, released core first, ring first and together, and each time SCRATCH and ACCESSES must fit the accesses answered since the reset. Last, ring_rst_n falls 3 ns after word 3 of a SCRATCH write is sampled. A request that the ring node raises two clk periods or more after ring_rst_n falls must not be performed, which the bench applies to every request cut off by a ring reset, so the SCRATCH read that follows must return the value written before.
 
 Each of these checks failed once on a copy of the RTL changed on purpose, or on a stimulus changed on purpose:
@@ -121,6 +123,8 @@ the register master never raises its reset event                   FAIL, write a
                                                                    the reset, SCRATCH read 5c000000 fits no history
 the register master takes a request before the echo matches        FAIL, SCRATCH read 5c000000 fits no history of performed accesses
 the ring node keeps an access open across a core reset             FAIL, ring request with no response in 400 ring cycles
+the ring node's failure term taken in every state                  FAIL, ring read of IDENTITY answered normally across a core reset
+                                                                   gave 00000000, expected 5cb00008
 ring reset seen by the core only through the ring node (f95075b)   FAIL, ACCESSES read 00000001 fits no history of performed accesses
                                                                    (first candidate 00000000), and SCRATCH read 770000ff, the write
                                                                    cut off by the ring reset, in +case=powerup

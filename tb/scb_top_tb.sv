@@ -1505,6 +1505,11 @@ module scb_top_tb;
       worlds_fork();
       worlds_perform(earlier, world_count, write, target, index, request_data);
       if (write && data != 0) fail($sformatf("ring write response carries data %08h", data));
+      // no reset changes IDENTITY, so a normal answer to its read stays exact
+      if (!write && target == 8 && index == 0 && data != {expected[47:32], expected[63:48]}) begin
+        fail($sformatf("ring read of IDENTITY answered normally across a core reset gave %08h, expected %08h", data,
+                       {expected[47:32], expected[63:48]}));
+      end
       return;
     end
     if (!write && target == 8 && index == 3) begin

@@ -1188,6 +1188,19 @@ def resets(seed):
         case.read(2, TOP_TARGET, ACCESSES, check=CHECK_ACCESSES)
         case.barrier(2, extra=10)
 
+    # the ring side sees a core reset while it sends a normal answer to an IDENTITY read, in the ring cycle
+    # that ends a second request to this node, which is dropped. A normal answer keeps its data. The pulse
+    # falls 32.5 ns after the ring_clk edge that samples word 3, in the middle of the 10 ns in which the ring
+    # side sees it between the answer's error flag and its data
+    for attempt, width_ps in enumerate((4000, 20000)):
+        case.read(2, TOP_TARGET, IDENTITY_REGISTER, may_error=True,
+                  trigger={"kind": 1, "word": 3, "ring_cycles": 3, "phase_ps": 2500, "width_ps": width_ps})
+        case.write(2, TOP_TARGET, SCRATCH, 0x0BAD_0003 + attempt, overlap=True, check=CHECK_NO_RESPONSE)
+        case.core_reset(2, triggered=True)
+        case.read(2, TOP_TARGET, SCRATCH, check=CHECK_SCRATCH)
+        case.read(2, TOP_TARGET, ACCESSES, check=CHECK_ACCESSES)
+        case.barrier(2, extra=10)
+
     # a ring reset that ends inside a core reset, and a request sent before the core reset ends: once the
     # core reset ends, the core side is ready about two ring_clk cycles before the ring side has closed its
     # own reset, and the request arrives in between and waits. the core reset ends at a different phase of
