@@ -360,6 +360,8 @@ Verification
 
 The specification and the Python reference model came before the RTL. Two Murphi models check the ordering rules (Ordering models). One models the messages (insert, lookup, retire, timeout, flush). The other models the insert, lookup and scan pipelines cycle by cycle with the valid bits, the forwarding register and only the stalls and bypasses stated here, at one index with two banks and two keys. They run with ``make -C model/murphi``, outside CI.
 
+A SymbiYosys proof (tests/formal/pairing.sby) covers one rule of the check that no run can reach: the final signature and the context at the heads of their two queues always carry the same response number, from any reset and under any stimulus, with the bank data left free. The queues' age compare is therefore never used. It runs in a few seconds with ``sby -f tests/formal/pairing.sby -d build/formal/pairing``, outside CI.
+
 The top-level testbench (tb/scb_top_tb.sv) is self-checking and is written from this specification and Interface independently of the RTL. It checks every trace record, exp_ready and register read against the reference model. tests/gen_cases.py writes the stimulus and expected records of each run into tests/cases/. The runs are named by their plusargs:
 
 ================== ==============================================================================
