@@ -450,6 +450,7 @@ Records
 - eco_rounds.rst: the incremental post-route ECO rounds, the channels' sign-off after them and both tops laid out again.
 - port_strip.rst: the observed port registers held at their pins, the synchronizers, the early port registers, the slew round, and the port budgets' reference register.
 - channel_inputs.rst: the constraints read after the extraction, the channel inputs buffered at their pins, the fast corner's early port registers and the top's repair round, with all four configurations built from an empty build folder.
+- mutants.rst: the survivors of both levels' mutant checks, the tests and the proof that answer them, and those left.
 
 Pictures
 --------
