@@ -360,7 +360,9 @@ Verification
 
 The specification and the Python reference model came before the RTL. Two Murphi models check the ordering rules (Ordering models). One models the messages (insert, lookup, retire, timeout, flush). The other models the insert, lookup and scan pipelines cycle by cycle with the valid bits, the forwarding register and only the stalls and bypasses stated here, at one index with two banks and two keys. They run with ``make -C model/murphi``, outside CI.
 
-The top-level testbench (tb/scb_top_tb.sv) is self-checking and is written from this specification and Interface independently of the RTL. It checks every trace record, exp_ready and register read against the reference model. tests/gen_cases.py writes the stimulus and expected records of each run into tests/cases/. The runs are named by their plusargs:
+A SymbiYosys proof (tests/formal/pairing.sby) covers one rule of the check that no run can reach: the final signature and the context at the heads of their two queues always carry the same response number, from any reset and under any stimulus, with the bank data left free. The queues' age compare is therefore never used. It runs in a few seconds with ``sby -f tests/formal/pairing.sby -d build/formal/pairing``, outside CI.
+
+The top-level testbench (tb/scb_top_tb.sv) is self-checking and is written from this specification and Interface independently of the RTL. It checks every trace record, exp_ready and register read against the reference model. Its SRAM model (tb/fakeregfile_128x64.sv), which sign-off also takes for the macro, fails a run when a port clock rises while that port's enable is low, so a clock gate that no longer closes is seen. The scan shift simulation opens every gate and turns this check off with +sram_free_clocks. tests/gen_cases.py writes the stimulus and expected records of each run into tests/cases/. The runs are named by their plusargs:
 
 ================== ==============================================================================
 run                stimulus
@@ -374,7 +376,7 @@ run                stimulus
 +case=enable       disable in mid-response and enable again with beats dropped and counted until the next first beat, disable in mid-stream discarding every undecided lookup
 +case=trace_stall  random trace_ready stalls with many records on every channel, each record exactly once, a full trace log with drops counted, round-robin order at the export, all eight channels logging at once and without a pause, first with trace_ready toggling every cycle and then with it held high
 +case=one_beat     one-beat responses every cycle, legal one-beat lookups every other cycle while entries time out, truncations, framing beats, lookups and timeouts crowding the event queue, the queue's priority within one edge
-+case=resets       a core reset in mid-traffic and mid-response, the first cycles after it, 4 ns core resets between two ring_clk edges while a write is open, pairs of core resets of 4 ns and of 1, 2, 5, 10 and 20 cycles spaced by 1 to 20 cycles and runs of eight, with a SCRATCH write arriving before, during, between and after the pulses, a ring reset ending inside a core reset with a request waiting and a second core reset, ring resets during accesses with traffic on every channel
++case=resets       a core reset in mid-traffic and mid-response, the first cycles after it, 4 ns core resets between two ring_clk edges while a write is open, pairs of core resets of 4 ns and of 1, 2, 5, 10 and 20 cycles spaced by 1 to 20 cycles and runs of eight, with a SCRATCH write arriving before, during, between and after the pulses, a ring reset ending inside a core reset with a request waiting and a second core reset, ring resets during accesses with traffic on every channel, a core reset seen by the ring side while it answers an IDENTITY read and drops a second request
 +case=timeout_cap  TIMEOUT written above the clamp, two channels with every slot full expiring together across the timestamp wrap, an older same-key entry still oldest just before it expires, a new entry of a key after the whole table expired
 +case=powerup      every register at a random power-up value (the run adds +verilator+rand+reset+2 +verilator+seed+15), ring_rst_n high until rst_n is released, ACCESSES and SCRATCH from the first request on, traffic on every channel, then both resets falling together in operation and released core first, ring first and together, and a ring reset falling between the sampling of a write's word 3 and its request
 ================== ==============================================================================
@@ -398,8 +400,9 @@ check                          result                                           
 ============================== ====================================================================== =======
 testbench, RTL                 12 of 12 runs                                                          pass
 coverage                       99.7% of lines, 99.6% of branches                                      pass
-mutants                        30 of 30 (all), 17 of 20 (control)                                     pass
+mutants                        top 30 of 30 (all), 18 of 20 (control), channel 30 of 30 and 19 of 20  pass
 ordering models                messages 87,584 states, pipeline 314,128 states, no error              pass
+pairing proof                  heads of the check's two queues always pair (abc pdr)                  pass
 channel placement              WNS +3.2 ps, no failing endpoint (ideal clocks)                        pass
 top placement                  WNS +1.4 ps, no failing endpoint (ideal clocks, placed channel views)  pass
 floorplan check                both placed levels                                                     pass
