@@ -151,7 +151,7 @@ targets         a copy of the top's 3_place database with u_channel_1 moved 5 um
 Latest results
 --------------
 
-The base's checks ran on the routed databases built from RTL 71eef1e with flow commit b306b8c (build/checks); make own-checks of the final revision last ran on its layout of RTL f95075b, flow commit cd167a9 (build/checks/final), which was not built again.
+The base's checks ran on the routed databases built from RTL 71eef1e with flow commit e73ec20 and the testbench of 65a2d5d (build/checks); make own-checks of the final revision last ran on its layout of RTL f95075b, flow commit cd167a9 (build/checks/final), which was not built again.
 
 .. list-table::
    :header-rows: 1
@@ -174,11 +174,11 @@ The base's checks ran on the routed databases built from RTL 71eef1e with flow c
      - PASS
      - PASS
    * - flat_timing
-     - func slow: setup -8.9 / +6.1 ps, hold -0.0 / +6.2 ps, insertion 449.7 to 671.8 / 486.6 to 641.0 ps, skew 222.0 / 154.4 ps; fully annotated. The base's other three sessions were stopped unread
+     - func slow: setup -9.4 / +6.1 ps, hold +1.7 / +6.2 ps, insertion 449.5 to 661.7 / 486.6 to 641.0 ps, skew 212.2 / 154.4 ps; shift slow: setup -557.1 / -627.0 ps; the base's fast sessions meet timing in both modes; fully annotated
      - FAIL
      - FAIL
    * - targets
-     - 9 of 9 met at each revision, read after the recorded sign-off runs (base: run again on the recorded runs of flow b306b8c)
+     - 9 of 9 met at each revision, read after the recorded sign-off runs (base: run again on the recorded runs of flow e73ec20)
      - PASS
      - PASS
 

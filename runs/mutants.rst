@@ -86,4 +86,4 @@ The sign-off runs are those of the table above, each with ``--out`` in a scratch
 Not checked
 -----------
 
-Gatesim and the scan shift simulation also use the SRAM model, and neither was run, since both need the netlists of a build. Gatesim holds scan_en at 0, so the check stays on there, on the synthesized and final netlists from random starts and from all ones, which the RTL runs above cover only in part. Both proofs run with SymbiYosys outside CI, and the proof for mutant 95 is not kept in the project.
+Gatesim and the scan shift simulation also use the SRAM model, and neither was run in these runs, since both need the netlists of a build. Gatesim holds scan_en at 0, so the check stays on there. The whole sign-off runs that followed (run record "Tie cells at the reserved inputs and the channels' reset margin") passed gatesim with the check on, 22 of 22 runs in each channel and 24 of 24 at the base top, and the scan shift simulation of the base passed on all 68 chains with +sram_free_clocks. Both proofs run with SymbiYosys outside CI, and the proof for mutant 95 is not kept in the project.

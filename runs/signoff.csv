@@ -35,20 +35,20 @@ scb_top,bench_beat_per_kcycle,1000
 scb_top,bench_cycles,10281
 scb_top,bench_insert_per_kcycle,1000
 scb_top,bench_lookup_per_kcycle,501
-scb_top,cell_area_um2,5247.11
+scb_top,cell_area_um2,5211.37
 scb_top,core_area_um2,133318
 scb_top,die_area_um2,135005
 scb_top,excepted_endpoints,436
 scb_top,exceptions,13
-scb_top,hold_slack_ns,0.006798
+scb_top,hold_slack_ns,0.008216
 scb_top,max_delays_ns,1
 scb_top,multicycles,3
 scb_top,period_ns,1
-scb_top,power_mw,398.051
-scb_top,setup_slack_ns,0.00755
+scb_top,power_mw,397.94
+scb_top,setup_slack_ns,0.006479
 scb_top,synth_cells,14398
 scb_top,timed_endpoints,36234
-scb_top,wire_length_um,712184
+scb_top,wire_length_um,709089
 scb_top_final,bench_beat_per_kcycle,1000
 scb_top_final,bench_cycles,10281
 scb_top_final,bench_insert_per_kcycle,1000
