@@ -31,8 +31,96 @@ set fillers {}
 foreach vt $vt_list {
     lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
 }
+
+# the scan enable as a tree. repair alone chained 65 repeaters along one steiner tree over the
+# die, and flat timing in the shift mode read scan_en 4.3 ns from its pin to channel 1, -557.1 ps at
+# the channel's scan enables, which the channel's views hold by case analysis and the top cannot
+# see (runs/scan_enable.rst). every buffer behind the pin goes before the incremental route starts,
+# since removed there they stopped it on GRT-0703, and the pin's net is routed again
+proc remove_enable_buffers {port} {
+    set block [ord::get_db_block]
+    set buffers {}
+    set queue [list [[$block findBTerm $port] getNet]]
+    while {[llength $queue]} {
+        set net [lindex $queue end]
+        set queue [lrange $queue 0 end-1]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
+            lappend buffers [$inst getName]
+            lappend queue [[$inst findITerm Y] getNet]
+        }
+    }
+    if {[llength $buffers]} {
+        remove_buffers {*}$buffers
+    }
+    set net [[$block findBTerm $port] getNet]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    $net clearGuides
+    utl::report "$::target: $port, [llength $buffers] buffers removed"
+}
+
+# the loads are split at the median of the wider side into groups of 16, then 8 a level, each
+# driven from its centre
+proc build_enable_tree {port} {
+    set block [ord::get_db_block]
+    set net [[$block findBTerm $port] getNet]
+    set level 0
+    set size 16
+    while {1} {
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lassign [$iterm getAvgXY] found x y
+                lappend loads [list $x $y $iterm]
+            }
+        }
+        set groups [split_loads $loads $size]
+        set cell [expr {$level == 0 ? "BUFx4f_ASAP7_75t_R" : "BUFx12f_ASAP7_75t_R"}]
+        set index 0
+        foreach group $groups {
+            set pins {}
+            set sum_x 0
+            set sum_y 0
+            foreach load $group {
+                lassign $load x y iterm
+                lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+                incr sum_x $x
+                incr sum_y $y
+            }
+            set label ${port}_tree_${level}_$index
+            insert_buffer -buffer_cell $cell -load_pins $pins -buffer_name $label -net_name ${label}_net \
+                -location [list [ord::dbu_to_microns [expr {$sum_x / [llength $group]}]] [ord::dbu_to_microns [expr {$sum_y / [llength $group]}]]]
+            incr index
+        }
+        utl::report "$::target: $port tree level $level, [llength $loads] loads in $index groups"
+        incr level
+        set size 8
+        if {$index == 1} break
+    }
+}
+
+proc split_loads {loads size} {
+    if {[llength $loads] <= $size} {
+        return [list $loads]
+    }
+    set xs [lmap load $loads {lindex $load 0}]
+    set ys [lmap load $loads {lindex $load 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set sorted [lsort -integer -index $axis $loads]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_loads [lrange $sorted 0 [expr {$half - 1}]] $size] [split_loads [lrange $sorted $half end] $size]]
+}
+
 remove_fillers
 set_global_routing_layer_adjustment $signal_layers 0.15
+set enable_tree [expr {$design eq "scb_top" && $step eq "func" && ![llength [get_cells -quiet scan_en_tree_*]]}]
+if {$enable_tree} {
+    remove_enable_buffers scan_en
+}
 global_route -start_incremental
 
 if {$step eq "clock"} {
@@ -129,6 +217,18 @@ proc buffer_channel_inputs {limit} {
     utl::report "$::target: $count channel inputs over $limit ps buffered at the pin"
 }
 
+# scan_en and test_mode are held by case analysis in the functional mode, which hides their
+# nets from repair: the test_mode net of the east column's channel inputs read 1.131 ns once routed
+proc repair_design_lifted {} {
+    if {$::design eq "scb_top"} {
+        unset_case_analysis [get_ports {scan_en test_mode}]
+    }
+    repair_design -slew_margin 20 -cap_margin 10
+    if {$::design eq "scb_top"} {
+        set_case_analysis 0 [get_ports {scan_en test_mode}]
+    }
+}
+
 # functional mode: slew, setup and hold, with the margins of the first round
 if {$step eq "func"} {
     # the channels' reset input keeps 20 ps in hand. behind rst_n the channel has 215 ps of hold
@@ -137,9 +237,15 @@ if {$step eq "func"} {
     # of one period times exactly as the clock does, and the round's own reports use it too
     if {$design eq "scb_top"} {
         set_max_delay 980 -to [get_pins u_channel_*/rst_n]
+        # the scan outputs keep 30 ps in hand for the same reason: flat timing read -9.4 ps from
+        # the last flop of a channel 0 chain to scan_out[8], which the top met (runs/scan_enable.rst)
+        set_output_delay {*}[at_mean_arrival clk] -max 430 [get_ports scan_out*]
+        if {$enable_tree} {
+            build_enable_tree scan_en
+        }
     }
     buffer_channel_inputs 60.0
-    repair_design -slew_margin 20 -cap_margin 10
+    repair_design_lifted
     repair_timing -setup -setup_margin 10
     repair_hold -hold_margin 8 -max_buffer_percent 10
 }
@@ -157,7 +263,7 @@ if {$step eq "shift"} {
 # placement estimate, and one of them drove a 99 um wire at 345 ps once routed (runs/eco_rounds.rst)
 if {$step eq "slew"} {
     buffer_channel_inputs 60.0
-    repair_design -slew_margin 20 -cap_margin 10
+    repair_design_lifted
     repair_hold -hold_margin 8 -max_buffer_percent 2
 }
 
