@@ -15,7 +15,7 @@ Both revisions are built from the synthesized netlists of the RTL freeze at comm
 Status
 ------
 
-Neither revision is signed off as a whole. Every level of both revisions is routed, streamed to GDS and judged by a whole sign-off run. The final revision's channel passes, and every miss of the other levels is listed in signoff/pending with its figure. The README gives the verdict of each level and revision and the run of every figure. Figures that rest on the typical-only SRAM view (SRAM timing, SRAM power and with it the IR drop) are estimates.
+Neither revision is signed off as a whole. Every level of both revisions is routed, streamed to GDS and judged by a whole sign-off run. Both channels and the base top pass sign-off; the final top fails on one M2 spacing violation, and every miss is listed in signoff/pending with its figure. The README gives the verdict of each level and revision and the run of every figure. Figures that rest on the typical-only SRAM view (SRAM timing, SRAM power and with it the IR drop) are estimates.
 
 Pins
 ----
@@ -49,7 +49,7 @@ clk       100 MHz in shift  the chip's test clock                               
 ring_clk  100 MHz           the chip's register ring, asynchronous to clk            north
 ========= ================= ======================================================== ======
 
-With test_mode high the ring node runs on clk, and ring_clk is not used. The insertion delay from the clk pin to any flop or SRAM clock pin must be at most 595 ps, with skew within 100 ps. The planned latency is 550 ps at the channel flops and 560 to 590 ps at the port registers. Measured flat at the slow corner on the routed base revision, every flop and SRAM clock pin lies between 449.7 and 671.8 ps (skew 222.0 ps, run record "Channel inputs and the timing read after extraction"); the previous layout read 296.3 to 479.7 ps at the fast corner (skew 183.4 ps). Neither the cap nor the skew is met. The late end is inside the channels, whose own window from the earliest SRAM pin to the latest gated leaf is 169.8 ps (Plan, "Clock tree"). The final revision's figures are in the README.
+With test_mode high the ring node runs on clk, and ring_clk is not used. The insertion delay from the clk pin to any flop or SRAM clock pin must be at most 595 ps, with skew within 100 ps. The planned latency is 550 ps at the channel flops and 560 to 590 ps at the port registers. Measured flat at the slow corner on the routed base revision, every flop and SRAM clock pin lies between 450.4 and 662.9 ps (skew 212.5 ps), and 291.0 to 459.6 ps at the fast corner (skew 168.6 ps, run record "Scan enable tree"). Neither the cap nor the skew is met. The late end is inside the channels, whose own window from the earliest SRAM pin to the latest gated leaf is 169.8 ps (Plan, "Clock tree"). The final revision's figures are in the README.
 
 Neighbour clock latency
 -----------------------
@@ -76,7 +76,7 @@ scan_en, test_mode, scan_in, scan_out       both      400 ps                0
 
 In the functional mode scan_in is given two cycles, because scan_en holds every scan mux on its functional input there. rst_n and ring_rst_n are asynchronous and are only held to 1.0 ns to their first synchronizer stage.
 
-The 595 ps is a slow-corner figure. At the fast corner the neighbours' latency is taken to scale with the block's own. Measured flat on the base revision at the slow corner, the port registers lie at 524.5 to 578.6 ps (observed inputs 526.1 to 578.6 ps, expected inputs 551.3 to 576.4 ps, trace outputs 559.0 to 577.3 ps, status outputs 524.5 to 547.6 ps), below the 595 ps but partly below the planned 560 ps.
+The 595 ps is a slow-corner figure. At the fast corner the neighbours' latency is taken to scale with the block's own. Measured flat on the base revision at the slow corner, the port registers lie at 514.6 to 569.9 ps (observed inputs 514.8 to 567.8 ps, expected inputs 543.3 to 569.9 ps, trace outputs 542.6 to 563.2 ps, status outputs 514.6 to 545.8 ps, run record "Scan enable tree"), below the 595 ps but partly below the planned 560 ps.
 
 Resets
 ------
@@ -109,6 +109,8 @@ Scan
 ----
 
 Scan is full, with every flop a scan flop, and shifts at 100 MHz with test_mode and scan_en high. The top has four chains and each channel eight, 68 in all. scan_in[3:0] and scan_out[3:0] are the top's chains, and chain c of channel p is scan_in[4 + 8p + c] to scan_out[4 + 8p + c]. The top's chains hold 1,500 flops each and a channel's 591 to 592. Every scan flop drives only QN, so a chain of odd length inverts its pattern at scan_out. The final revision keeps the chain order of the base revision.
+
+scan_en reaches the top's 6,000 scan flops and the eight channels through a buffer tree of four levels from the middle of the die. Inside a channel it passes a chain of repeaters of about 2.2 ns to the farthest scan enable (flat timing of the base revision, run record "Scan enable tree"). The channel's timing views are written in the functional mode, where scan_en and test_mode are held at 0, so they carry no check at the channels' scan_en pins, and the top's own timing in the shift mode does not see the path into the channels. Flat timing in the shift mode does, and it is the figure for that path.
 
 Routing layers
 --------------

@@ -448,6 +448,24 @@ Every run below is timed at the slow corner (SS, 0.63 V, 100 C) in the functiona
      - 0
      - not run
      - 104,119
+   * - Base top, scan enable tree (71eef1e)
+     - scb_top
+     - sign-off (PASS)
+     - 6.3
+     - 0
+     - 8.2
+     - 0
+     - 0
+     - 104,457
+   * - Final top, scan enable tree (71eef1e)
+     - scb_top
+     - sign-off (FAIL, 1 M2 spacing)
+     - 17.2
+     - 0
+     - 6.7
+     - 0
+     - 1 (routing check)
+     - 104,289
 
 Records
 -------
@@ -470,8 +488,9 @@ Records
 - channel_inputs.rst: the constraints read after the extraction, the channel inputs buffered at their pins, the fast corner's early port registers and the top's repair round, with all four configurations built from an empty build folder.
 - mutants.rst: the survivors of both levels' mutant checks, the tests and the proof that answer them, and those left.
 - tie_cells.rst: a tie cell at each tied pin, the top's reset margin at the channels, and the three configurations built again from an empty build folder with their sign-off and own checks.
+- scan_enable.rst: the scan enable rebuilt as a tree, repair of the test_mode net with the case analysis lifted, the scan output margin, and both tops laid out with them, with their sign-off and own checks.
 
 Pictures
 --------
 
-``scb_channel_3_place.png`` shows the placed channel, with the ten macros along the south edge. ``scb_top_3_place.png`` shows the top with its eight channels, and ``scb_top_3_place_detail.png`` its north-west corner, where the port registers fill the west and north strips. ``scb_top.png``, ``scb_channel.png`` and ``scb_channel_final.png`` show the routed base top and both channels built with the tie cells and the reset margin (run record "Tie cells at the reserved inputs and the channels' reset margin"), each drawn by flow/common/images.tcl as ``make images`` does. ``scb_top_final.png`` and ``scb_top_base_final.png`` (the two tops side by side, base on the left) are still those of the previous layouts, RTL f95075b (run record "Port registers at their pins"), since the final top was not routed again.
+``scb_channel_3_place.png`` shows the placed channel, with the ten macros along the south edge. ``scb_top_3_place.png`` shows the top with its eight channels, and ``scb_top_3_place_detail.png`` its north-west corner, where the port registers fill the west and north strips. ``scb_channel.png`` and ``scb_channel_final.png`` show both routed channels built with the tie cells and the reset margin (run record "Tie cells at the reserved inputs and the channels' reset margin"). ``scb_top.png``, ``scb_top_final.png`` and ``scb_top_base_final.png`` (the two tops side by side, base on the left) show both routed tops with the scan enable tree (run record "Scan enable tree"). Each is drawn by flow/common/images.tcl as ``make images`` does.
