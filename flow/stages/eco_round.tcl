@@ -229,17 +229,21 @@ proc repair_design_lifted {} {
     }
 }
 
+# the channels' reset input keeps 20 ps in hand. behind rst_n the channel has 215 ps of hold
+# buffers against 262 ps of clock, which its view holds without derates, so flat timing read
+# -8.9 ps on a path that the top met (runs/tie_cells.rst). with propagated clocks a max delay
+# of one period times exactly as the clock does, and the round's own reports use it too
+proc top_setup_margins {} {
+    set_max_delay 980 -to [get_pins u_channel_*/rst_n]
+    # the scan outputs keep 30 ps in hand for the same reason: flat timing read -9.4 ps from
+    # the last flop of a channel 0 chain to scan_out[8], which the top met (runs/scan_enable.rst)
+    set_output_delay {*}[at_mean_arrival clk] -max 430 [get_ports scan_out*]
+}
+
 # functional mode: slew, setup and hold, with the margins of the first round
 if {$step eq "func"} {
-    # the channels' reset input keeps 20 ps in hand. behind rst_n the channel has 215 ps of hold
-    # buffers against 262 ps of clock, which its view holds without derates, so flat timing read
-    # -8.9 ps on a path that the top met (runs/tie_cells.rst). with propagated clocks a max delay
-    # of one period times exactly as the clock does, and the round's own reports use it too
     if {$design eq "scb_top"} {
-        set_max_delay 980 -to [get_pins u_channel_*/rst_n]
-        # the scan outputs keep 30 ps in hand for the same reason: flat timing read -9.4 ps from
-        # the last flop of a channel 0 chain to scan_out[8], which the top met (runs/scan_enable.rst)
-        set_output_delay {*}[at_mean_arrival clk] -max 430 [get_ports scan_out*]
+        top_setup_margins
         if {$enable_tree} {
             build_enable_tree scan_en
         }
@@ -252,11 +256,14 @@ if {$step eq "func"} {
 
 # shift mode: hold alone with the delay cells, since setup has the 10 ns shift period. no
 # repair_design here: on the channel it stopped on RSZ-0074 at a net of the previous round
-if {$step eq "shift"} {
+proc repair_hold_routed {margin percent} {
     set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
     unset_dont_use $delay_cells
-    repair_timing -hold -hold_margin 5 -max_buffer_percent 5
+    repair_timing -hold -hold_margin $margin -max_buffer_percent $percent
     set_dont_use $delay_cells
+}
+if {$step eq "shift"} {
+    repair_hold_routed 5 5
 }
 
 # slew once more, on the extraction of every net: the func round times its new buffers by the
@@ -265,6 +272,17 @@ if {$step eq "slew"} {
     buffer_channel_inputs 60.0
     repair_design_lifted
     repair_hold -hold_margin 8 -max_buffer_percent 2
+}
+
+# hold on the channels' outputs as flat timing reads it. the view holds one clock-to-output delay
+# an arc, taken late, and flat timing read channel 4's trace_data[117] 13.5 ps sooner than the top
+# did with its view: -1.3 ps of hold into the trace merge where the top read +12.2 ps. at 0.92 in
+# place of 0.95 the channels' early arcs read as flat timing does on that path (runs/hold_round.rst)
+if {$step eq "hold"} {
+    top_setup_margins
+    set_timing_derate -early -cell_delay 0.92 [get_cells u_channel_*]
+    # without repair_design, which stopped on RSZ-0074 here as in the shift round
+    repair_hold_routed 8 2
 }
 
 # only new, resized and moved cells are legalized; the rest stay where they were routed
