@@ -53,7 +53,7 @@ A cover marked PASSED has passed in this checkout. Testbench runs are named by t
      - 160 mW of macro power gives about 1.6% of drop in the top grid with bumps 50 um apart, above a top share of 1.5%, while the channel uses about 0.2% of its 1.0%.
      - serious
      - The 2.5% limit is split as 1.0% in the channel and 1.5% in the top, from the first pass's measured drops (about 41:59). The top is fed at the bump map of the integration notes, on an M8 mesh of 2.7 um pitch and M9 straps of 2.8 um, and each channel at the top's via stacks. The SRAM clocks are gated.
-     - signoff ir at both levels of both revisions, the top fed at the bump map with the channels' measured power: channel 0.56% and 0.34%, top 0.81% and 0.99% (runs/signoff.csv), closed
+     - signoff ir at both levels of both revisions, the top fed at the bump map with the channels' measured power: channel 0.58% and 0.34% at the worst rail, top 0.86% and 0.85% (run records "Tie cells at the reserved inputs and the channels' reset margin", "Scan enable tree" and "Final top hold round"), closed
    * - DR-9
      - At five or six banks a channel has 12 or 14 macros. At 15.36 um each with its pin channel they need 184 or 215 um, more than the 168 um channel width.
      - serious
@@ -99,7 +99,7 @@ A second reading of the corrected plan gave six more cases.
    * - DR-15
      - No latency target is set for the port registers. Clocked early, they change outputs before the neighbours capture at 595 ps.
      - serious
-     - Core ports are timed against the neighbours' clock latency of 595 ps for setup and hold, and the port registers are balanced close below it (planned 560 to 590 ps). Open: flat timing puts the port registers at 524.5 to 578.6 ps in the base (run record "Channel inputs and the timing read after extraction") and 520.7 to 576.7 ps in the final revision's previous layout (run record "Port registers at their pins"), below 595 ps but partly below the planned 560 ps.
+     - Core ports are timed against the neighbours' clock latency of 595 ps for setup and hold, and the port registers are balanced close below it (planned 560 to 590 ps). Open: flat timing puts the port registers at 514.6 to 569.9 ps in the base (run record "Scan enable tree") and 528.5 to 576.7 ps in the final revision (run record "Final top hold round"), below 595 ps but partly below the planned 560 ps.
      - scripts/flat_timing.tcl on both revisions (signoff/pending, port_latency), open
    * - DR-16
      - The drop along a channel's M5 straps between the top's via stacks is counted at neither level. The top treats the channel as fed at its pins, and the channel treats itself as fed along every strap.

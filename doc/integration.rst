@@ -15,7 +15,7 @@ Both revisions are built from the synthesized netlists of the RTL freeze at comm
 Status
 ------
 
-Neither revision is signed off as a whole. Every level of both revisions is routed, streamed to GDS and judged by a whole sign-off run. Both channels and the base top pass sign-off; the final top fails on one M2 spacing violation, and every miss is listed in signoff/pending with its figure. The README gives the verdict of each level and revision and the run of every figure. Figures that rest on the typical-only SRAM view (SRAM timing, SRAM power and with it the IR drop) are estimates.
+Neither revision is signed off as a whole. Every level of both revisions is routed, streamed to GDS and judged by a whole sign-off run. All four configurations, both levels of both revisions, pass sign-off. The project's own flat timing across both levels meets setup and hold in every session of both revisions and fails on the clock window (insertion and skew with the SRAM pins, and the port registers' latency), and every miss is listed in signoff/pending with its figure. The README gives the verdict of each level and revision and the run of every figure. Figures that rest on the typical-only SRAM view (SRAM timing, SRAM power and with it the IR drop) are estimates.
 
 Pins
 ----
@@ -143,5 +143,7 @@ final            make final-views        build/handoff/final
 ================ ======================= ======================================================================
 
 Each folder holds, for scb_channel and scb_top: the GDS (LEVEL.gds, the channel's layout merged into the top's), the LEF abstract (LEVEL.lef), Liberty timing models at the slow, fast and typical corners (LEVEL_slow.lib and so on, each written in a session of its own with no derate and no driving cell), the final netlist (LEVEL.v), SPEF for each corner (LEVEL_slow.spef and so on, one extraction, since the kit has one set of rules), the SDC of each mode (LEVEL_func.sdc, LEVEL_shift.sdc) and the pin file (LEVEL.pins: name, direction, edge, layer and centre in um of every pin).
+
+Each Liberty model holds one delay an arc, the late one. Timed with the SDC's 5% early derate, a clock-to-output arc can read later than the fastest path through the block: flat timing read channel 4's trace_data[117] 13.5 ps sooner than the top did with the channel's model (run record "Final top hold round"). The final top's hold round therefore times the channels' early arcs at 0.92. Hold against these models' outputs needs the same allowance, or flat timing with the SPEF.
 
 The SRAM (fakeregfile_128x64) has only a typical Liberty view. Its timing at the slow and fast corners is the typical view with a 10% derate, and its power is the typical view's clock-pin energy plus the specification's 2 mW. SRAM timing, the block's power and its IR drop rest on that view and are estimates.

@@ -151,7 +151,7 @@ targets         a copy of the top's 3_place database with u_channel_1 moved 5 um
 Latest results
 --------------
 
-The base's checks ran on the routed databases built from RTL 71eef1e with flow commit e73ec20 and the testbench of 65a2d5d (build/checks); make own-checks of the final revision last ran on its layout of RTL f95075b, flow commit cd167a9 (build/checks/final), which was not built again.
+Both revisions' checks ran on routed databases of RTL 71eef1e and the testbench of 65a2d5d: the base's on the channel of flow e73ec20 and the top of flow d5d7716 (build/checks, run record "Scan enable tree"), the final revision's on the channel of flow e73ec20 and the top of flow a7c72e6 (build/checks/final, run record "Final top hold round").
 
 .. list-table::
    :header-rows: 1
@@ -174,15 +174,15 @@ The base's checks ran on the routed databases built from RTL 71eef1e with flow c
      - PASS
      - PASS
    * - flat_timing
-     - func slow: setup -9.4 / +6.1 ps, hold +1.7 / +6.2 ps, insertion 449.5 to 661.7 / 486.6 to 641.0 ps, skew 212.2 / 154.4 ps; shift slow: setup -557.1 / -627.0 ps; the base's fast sessions meet timing in both modes; fully annotated
+     - base / final, func slow: setup +10.6 / +8.7 ps, hold +0.3 / +4.9 ps, insertion 450.4 to 662.9 / 479.8 to 636.3 ps, skew 212.5 / 156.5 ps; shift slow: setup +328.6 / +197.0 ps, hold +0.3 / +4.9 ps; the fast sessions meet timing in both modes; fails on the clock window alone; no partially annotated driver
      - FAIL
      - FAIL
    * - targets
-     - 9 of 9 met at each revision, read after the recorded sign-off runs (base: run again on the recorded runs of flow e73ec20)
+     - 9 of 9 met at each revision, read after the recorded sign-off runs
      - PASS
      - PASS
 
-Before the merged SPEF the session read each level's SPEF by instance path, and the 3,873 nets that cross a channel pin lost the top's part of the wire (run record "Top at the second freeze"). On the same databases the merge left no partially annotated driver, took the worst flat hold from -56.3 to -7.2 ps at the slow corner, and the trace path that had read 0.0 ps of top wire then read 39.4 ps over 18.9 fF. The 3,155 drivers still without parasitics (3,162 before the port registers moved) drive no load: the tree builder's dummy clock loads, the SRAMs' unconnected read-data bits and the reserved header inputs. The check of the annotation was seen to fail on a channel SPEF cut short and on one with a net renamed.
+Before the merged SPEF the session read each level's SPEF by instance path, and the 3,873 nets that cross a channel pin lost the top's part of the wire (run record "Top at the second freeze"). On the same databases the merge left no partially annotated driver, took the worst flat hold from -56.3 to -7.2 ps at the slow corner, and the trace path that had read 0.0 ps of top wire then read 39.4 ps over 18.9 fF. The 3,155 drivers still without parasitics then (3,162 before the port registers moved) drive no load: the tree builder's dummy clock loads, the SRAMs' unconnected read-data bits and the reserved header inputs. The latest sessions found 3,177 (base) and 3,291 (final) drivers without parasitics, none of them with a load, which the session checks. The check of the annotation was seen to fail on a channel SPEF cut short and on one with a net renamed.
 
 scripts/final_targets.py passes 8 of 8 on the final revision.
 

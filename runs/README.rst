@@ -466,6 +466,15 @@ Every run below is timed at the slow corner (SS, 0.63 V, 100 C) in the functiona
      - 0
      - 1 (routing check)
      - 104,289
+   * - Final top hold round (71eef1e)
+     - scb_top
+     - sign-off (PASS)
+     - 17.1
+     - 0
+     - 6.9
+     - 0
+     - 0
+     - 104,291
 
 Records
 -------
@@ -489,8 +498,9 @@ Records
 - mutants.rst: the survivors of both levels' mutant checks, the tests and the proof that answer them, and those left.
 - tie_cells.rst: a tie cell at each tied pin, the top's reset margin at the channels, and the three configurations built again from an empty build folder with their sign-off and own checks.
 - scan_enable.rst: the scan enable rebuilt as a tree, repair of the test_mode net with the case analysis lifted, the scan output margin, and both tops laid out with them, with their sign-off and own checks.
+- hold_round.rst: the final top's hold round against the channels' late single-delay arcs, its sign-off and own checks, and trials of the channel's clock tree stage against its clock window.
 
 Pictures
 --------
 
-``scb_channel_3_place.png`` shows the placed channel, with the ten macros along the south edge. ``scb_top_3_place.png`` shows the top with its eight channels, and ``scb_top_3_place_detail.png`` its north-west corner, where the port registers fill the west and north strips. ``scb_channel.png`` and ``scb_channel_final.png`` show both routed channels built with the tie cells and the reset margin (run record "Tie cells at the reserved inputs and the channels' reset margin"). ``scb_top.png``, ``scb_top_final.png`` and ``scb_top_base_final.png`` (the two tops side by side, base on the left) show both routed tops with the scan enable tree (run record "Scan enable tree"). Each is drawn by flow/common/images.tcl as ``make images`` does.
+``scb_channel_3_place.png`` shows the placed channel, with the ten macros along the south edge. ``scb_top_3_place.png`` shows the top with its eight channels, and ``scb_top_3_place_detail.png`` its north-west corner, where the port registers fill the west and north strips. ``scb_channel.png`` and ``scb_channel_final.png`` show both routed channels built with the tie cells and the reset margin (run record "Tie cells at the reserved inputs and the channels' reset margin"). ``scb_top.png`` shows the routed base top with the scan enable tree (run record "Scan enable tree"), ``scb_top_final.png`` the routed final top after its hold round (run record "Final top hold round"), and ``scb_top_base_final.png`` the two side by side, base on the left. Each is drawn by flow/common/images.tcl as ``make images`` does.

@@ -53,17 +53,17 @@ scb_top_final,bench_beat_per_kcycle,1000
 scb_top_final,bench_cycles,10281
 scb_top_final,bench_insert_per_kcycle,1000
 scb_top_final,bench_lookup_per_kcycle,501
-scb_top_final,cell_area_um2,5046.58
+scb_top_final,cell_area_um2,5049.13
 scb_top_final,core_area_um2,129330
 scb_top_final,die_area_um2,130985
 scb_top_final,excepted_endpoints,436
 scb_top_final,exceptions,13
-scb_top_final,hold_slack_ns,0.006668
+scb_top_final,hold_slack_ns,0.00693
 scb_top_final,max_delays_ns,1
 scb_top_final,multicycles,3
 scb_top_final,period_ns,1
 scb_top_final,power_mw,396.409
-scb_top_final,setup_slack_ns,0.01724
+scb_top_final,setup_slack_ns,0.017059
 scb_top_final,synth_cells,14398
 scb_top_final,timed_endpoints,36234
-scb_top_final,wire_length_um,704276
+scb_top_final,wire_length_um,704594

@@ -8,39 +8,37 @@ The routed top level (403 x 335 um) with its eight channels, the trunk up the sp
 
 ## Status
 
-**Not signed off as a release.** Three of the four configurations reach SIGNOFF PASS; the final top fails on one M2 spacing violation, and the project's own flat timing still fails on the clock window and, in the final revision, on a 1.3 ps hold miss (below). The RTL is frozen at commit `71eef1e` (doc/plan.rst, "RTL freeze"). The channels come from the flow of `e73ec20` and the tops from the flow of `d5d7716`, whose changes reach only the top's ECO rounds (run record "Scan enable tree"): placed, scan-stitched, clocked, routed, repaired by a post-route ECO and the incremental ECO rounds, streamed to GDS and judged by a whole `signoff run --record`.
+**Not signed off as a release.** All four configurations reach SIGNOFF PASS, and the project's own flat timing fails on the clock window alone in both revisions (below). The RTL is frozen at commit `71eef1e` (doc/plan.rst, "RTL freeze"). The channels come from the flow of `e73ec20`, the base top from the flow of `d5d7716` and the final top from the flow of `a7c72e6`, which adds a hold round after its repair round (run record "Final top hold round"): placed, scan-stitched, clocked, routed, repaired by a post-route ECO and the incremental ECO rounds, streamed to GDS and judged by a whole `signoff run --record`.
 
 | revision | level | verdict | open |
 |---|---|---|---|
 | base | scb_channel | PASS | \- |
 | base | scb_top | PASS | \- |
 | final | scb_channel | PASS | \- |
-| final | scb_top | FAIL | 1 M2 spacing violation between channel 5's abstract and a top net (signoff/pending, now listed) |
+| final | scb_top | PASS | \- |
 
-Closed since the last recorded runs: the slew of the test_mode net of the east column's channel inputs (4 pins at up to 1.131 ns; repair now runs with the case analysis lifted), the flat shift-mode miss from scan_en into the channels' scan enables (-557.1 ps, now +2,602.3 ps through a buffer tree), the flat functional miss to scan_out[8] (-9.4 ps, now +10.6 ps worst), and the final top's stale rows: it was laid out again from `71eef1e` and passes setup (+17.2 ps, was -7.2), the port-register skew at every corner (37.1 ps, was 52.2 at the fast corner) and the gate-level runs.
+Closed since the last recorded runs: the final top's M2 spacing violation between channel 5's abstract and net24854, routed away by its hold round, and the final revision's flat hold miss (-1.3 ps from channel 4's trace_data[117] into the trace merge, now +4.9 ps), which the top's own timing did not see because the channel's view holds one late delay an arc; the hold round times the channels' early arcs at 0.92.
 
 Open across the levels (signoff/pending):
-- The final top's M2 spacing violation at (376.584, 148.275) um, not repaired in this build.
-- Flat hold -1.3 ps in the final revision at the slow corner, from channel 4's trace_data[117] into the trace merge's skid register, which the top's own timing meets.
-- The clock window: flat insertion 450.4 to 662.9 ps and skew 212.5 ps at the slow corner against 595 and 100 ps, since the channel's own window is wider than its share (Plan, "Clock tree"). In the base, flat timing fails on this alone; its paths meet setup and hold in every session.
-- The port registers at 514.6 to 569.9 ps (flat, slow) against the 560 to 590 ps planned below the neighbours' 595 ps (DR-15).
+- The clock window: flat insertion 450.4 to 662.9 ps and skew 212.5 ps (base) and 479.8 to 636.3 ps, 156.5 ps (final) at the slow corner against 595 and 100 ps, since the channel's own window is wider than its share (Plan, "Clock tree"). Flat timing fails on this alone; its paths meet setup and hold in every session of both revisions. Trials of the channel's clock tree stage are in run record "Final top hold round"; none is in the flow.
+- The port registers at 514.6 to 569.9 ps (base) and 528.5 to 576.7 ps (final), flat at the slow corner, against the 560 to 590 ps planned below the neighbours' 595 ps (DR-15).
 - The channels' timing views carry no check at their scan_en pins (they are written in the functional mode), so only flat timing times scan_en into the channels (Integration notes, "Scan").
 
-Figures below are from the sign-off runs recorded in `runs/signoff.csv` and from the own checks (`build/checks`, `build/checks/final`). Channel figures are from flow `e73ec20`, top figures from flow `d5d7716`, all on RTL `71eef1e`. SRAM timing and power rest on the kit's typical-only SRAM view (10% derate) and are estimates.
+Figures below are from the sign-off runs recorded in `runs/signoff.csv` and from the own checks (`build/checks`, `build/checks/final`). Channel figures are from flow `e73ec20`, base top figures from flow `d5d7716`, final top figures from flow `a7c72e6`, all on RTL `71eef1e`. SRAM timing and power rest on the kit's typical-only SRAM view (10% derate) and are estimates.
 
-Release 1.0 is not recorded: `make signoff` from a clean checkout has not been run on a release commit, and the own flat timing check fails on the clock window.
+Release 1.0 is not recorded: `make signoff` from a clean checkout has not been run on a release commit, and the own flat timing check fails on the clock window. The stages of the last builds took 56 minutes (base channel), 113 (final channel, four threads), 245 (base top) and about 280 (final top) on this machine's 15 cores, and the final top waits on both channels and on the base top's placement, so the longest chain of stages alone adds up to about seven and a half hours before `make signoff` runs the four sign-off runs in turn.
 
 ## Targets and results
 
 | target | specification | base | final | source |
 |---|---|---|---|---|
-| clock, slow corner | 1.0 GHz, setup uncertainty 30 ps, hold 8 ps, 5% OCV | channel setup +6.8 ps, hold +8.0 ps; top setup +6.3 ps, hold +8.2 ps; flat setup +10.6 ps, hold +0.3 ps (func, slow), +328.6 ps (shift, slow) | channel setup +5.0 ps, hold +8.1 ps; top setup +17.2 ps, hold +6.7 ps; flat setup +8.7 ps, hold -1.3 ps (func, slow), +196.8 ps (shift, slow) | `signoff run`, `make flat-timing` |
+| clock, slow corner | 1.0 GHz, setup uncertainty 30 ps, hold 8 ps, 5% OCV | channel setup +6.8 ps, hold +8.0 ps; top setup +6.3 ps, hold +8.2 ps; flat setup +10.6 ps, hold +0.3 ps (func, slow), +328.6 ps (shift, slow) | channel setup +5.0 ps, hold +8.1 ps; top setup +17.1 ps, hold +6.9 ps; flat setup +8.7 ps, hold +4.9 ps (func, slow), +197.0 ps (shift, slow) | `signoff run`, `make flat-timing` |
 | insertion delay, skew | at most 595 ps, 100 ps, SRAM pins included | flat 450.4 to 662.9 ps, skew 212.5 ps (slow) | flat 479.8 to 636.3 ps, skew 156.5 ps (slow) | `make flat-timing` |
 | port registers | under the neighbours' 595 ps (plan 560 to 590 ps) | flat 514.6 to 569.9 ps; sign-off port skew 40.7 ps at most against 50 | flat 528.5 to 576.7 ps; sign-off port skew 37.1 ps at most | `make flat-timing`, `signoff run` |
 | partition utilization | 54% | channel 53.5% at the floorplan, 59.4% after routing | channel 53.3% at the floorplan, 58.9% after routing | `scripts/targets.py` |
 | channel spacing | at most 15 um (base), 11 um (final) | 14.99 um | 10.98 um | `scripts/targets.py`, `scripts/final_targets.py` |
 | final outline | 391 um wide, east pins 12 um west, others unchanged, channel area equal | \- | 391.0 x 335.0 um; 170 east pins at x - 12 um with the same y, layer and order; 2,568 other pins unchanged; 176.8 x 70.0 um = 12,376 um2; chains in the base's order | `scripts/final_targets.py` |
-| SLVT share | at most 32% of cells | channel 0.7%, top 1.1% | channel 0.8%, top 1.1% | `scripts/targets.py` |
+| SLVT share | at most 32% of cells | channel 0.7%, top 1.1% | channel 0.8%, top 1.2% | `scripts/targets.py` |
 | layers | partitions M1-M5, top to M7, power M8-M9 | held | held | `signoff run` |
 | static IR drop | 1.0% channel, 1.5% top | channel 0.56% (VDD), 0.58% (VSS); top 0.86% (worst rail) | channel 0.34%, 0.31%; top 0.85% (worst rail) | `signoff run` |
 | power | (estimate) | channel 48.97 mW, top 397.9 mW | channel 48.83 mW, top 396.4 mW | `signoff run` |
@@ -48,10 +46,10 @@ Release 1.0 is not recorded: `make signoff` from a clean checkout has not been r
 | reset | no control output unknown after reset | 72 outputs, none unknown, RTL and final netlist | 72 outputs, none unknown, RTL and final netlist | `scripts/reset_xcheck.py` |
 | throughput per channel | 1,000 inserts, 500 lookups, 1,000 beats per 1,000 cycles | 1,000, 501, 1,000 | same RTL | bench run `+case=workload` |
 | channel size | about 23,000 cells, 10 SRAMs | 20,704 synthesized, 26,323 after routing and repair | 25,983 after routing and repair | `signoff run` |
-| top size | about 14,000 cells of its own | 14,398 synthesized, 33,339 after routing and repair | 32,468 after routing and repair | `signoff run` |
-| die | 198,000 placed cells, 80 macros | 243,923 placed cells (8 x 26,323 + 33,339), 80 SRAMs, 403 x 335 um | 240,332 placed cells (8 x 25,983 + 32,468), 80 SRAMs, 391 x 335 um | `signoff run` |
+| top size | about 14,000 cells of its own | 14,398 synthesized, 33,339 after routing and repair | 32,493 after routing and repair | `signoff run` |
+| die | 198,000 placed cells, 80 macros | 243,923 placed cells (8 x 26,323 + 33,339), 80 SRAMs, 403 x 335 um | 240,357 placed cells (8 x 25,983 + 32,493), 80 SRAMs, 391 x 335 um | `signoff run` |
 | testbench | passes, coverage 90%, mutants 85% and 70% | every run passes; top lines 99.7%, branches 99.6%, mutants 100% and 90%; channel 100%, 100%, 100% and 95% | same RTL | `signoff run` |
-| DRC, LVS, antenna | clean | channel and top DRC and LVS clean; the kit has no antenna rules | channel clean; top DRC (272 of 1,360 windows) and LVS clean, 1 M2 spacing violation in the routing check | `signoff run` |
+| DRC, LVS, antenna | clean | channel and top DRC and LVS clean; the kit has no antenna rules | channel and top DRC (272 of 1,360 windows) and LVS clean, routing check met | `signoff run` |
 
 ## Use
 
