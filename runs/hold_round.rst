@@ -135,4 +135,23 @@ late gates fed earlier,     259.6 to 328.6       232.9 to 320.2    95.6         
 SRAM gates ICGx5p33DC
 =========================== ==================== ================= ============= ===========================
 
-Feeding a gate whose registers come more than 15 ps after the mean from an earlier net of the ungated tree, with a buffer at the gate and the delay buffers of the SRAM step to make up the rest, removes most of the late tail (bank 3's forward registers and bank 1's). Giving each SRAM clock pin its own buffer puts all 20 SRAM pins near their target, but the earlier taps load the upper tree and move the flops 7 to 10 ps later, with new late groups. The write gates are the other part of the SRAM spread: an ICGx4 driving a 25 fF write clock pin takes 78.5 ps, with 102.3 ps of slew at its output (g_bank[0].u_bank.u_ram_high, 259.3 ps at its clock input, 337.8 ps at its output). An ICGx8DC in their place brings the write clocks to 283.3 to 311.6 ps, and with the late gates fed earlier the window reads 95.6 ps, the best of the trials. No variant reaches the channel's 60 ps share at the clock tree stage, and in the flow's own build the routed window (219 to 388 ps) is 45 ps wider than at the clock tree stage, and none was carried through routing or put into the flow: a channel built with them needs both tops laid out again on its views (about 4 hours a top on this machine).
+Feeding a gate whose registers come more than 15 ps after the mean from an earlier net of the ungated tree, with a buffer at the gate and the delay buffers of the SRAM step to make up the rest, removes most of the late tail (bank 3's forward registers and bank 1's). Giving each SRAM clock pin its own buffer puts all 20 SRAM pins near their target, but the earlier taps load the upper tree and move the flops 7 to 10 ps later, with new late groups. The write gates are the other part of the SRAM spread: an ICGx4 driving a 25 fF write clock pin takes 78.5 ps, with 102.3 ps of slew at its output (g_bank[0].u_bank.u_ram_high, 259.3 ps at its clock input, 337.8 ps at its output). An ICGx8DC in their place brings the write clocks to 283.3 to 311.6 ps, and with the late gates fed earlier the window reads 95.6 ps, the best of the trials. No variant reaches the channel's 60 ps share at the clock tree stage, and in the flow's own build the routed window (219 to 388 ps) is 45 ps wider than at the clock tree stage.
+
+The best variant, written as clock tree stage code (late gates fed from an earlier tree net through a buffer at the gate and padded as the SRAM buffers are; the gates of SRAM clock pins as ICGx8DC), was carried through the whole base channel flow in a separate checkout and build folder, eight threads, from the flow's placed database. Its routed figures against the flow's build, slow corner, after the channel's clk pin:
+
+=============================== =============================== ===============================
+figure                          flow (e73ec20)                  trial
+=============================== =============================== ===============================
+flops, midway (clock_tree.txt)  255.1 to 388.5 ps, mean 279.9   252.1 to 342.5 ps, mean 274.8
+SRAM pins, midway               218.9 to 354.9 ps               222.6 to 325.0 ps
+window, midway                  169.6 ps                        119.9 ps
+window, late arrivals           183.3 ps (232 sinks over        131.8 ps (125 sinks over
+                                mean + 30 ps)                   mean + 30 ps)
+sign-off setup / hold           +6.8 / +8.0 ps                  +0.2 / +8.1 ps
+sign-off clock skew             133.4 ps                        90.4 ps
+port-register skew, SS          met                             53.0 ps against 50 (2 of 631,
+                                                                u_ingest.exp_ready_reg at 327.8
+                                                                against the mean 274.8 ps)
+=============================== =============================== ===============================
+
+The trial's figures come from signoff run --only slack,clocks,electrical on its 6_final (SIGNOFF FAIL on the port-register skew). Its late groups are now the match unit's l3_key (38), bank 0's forward registers (32) and the trace log's queue registers, whose gates the stage did not move, since their registers' mean lay within 15 ps of the flops' mean at the clock tree stage and moved later in routing. The trial is not in the flow: adopting it means both channels and both tops are laid out again, and its port-register skew and its setup margin have to be met first.
