@@ -15,7 +15,7 @@ Both revisions are built from the synthesized netlists of the RTL freeze at comm
 Status
 ------
 
-Neither revision is signed off as a whole. Every level of both revisions is routed, streamed to GDS and judged by a whole sign-off run. All four configurations, both levels of both revisions, pass sign-off. The project's own flat timing across both levels meets setup and hold in every session of both revisions and fails on the clock window (insertion and skew with the SRAM pins, and the port registers' latency), and every miss is listed in signoff/pending with its figure. The README gives the verdict of each level and revision and the run of every figure. Release 1.0 is not recorded: its run from an empty build folder has signed off both channels again and has not yet finished the tops (run record "Release run from an empty build folder"). Figures that rest on the typical-only SRAM view (SRAM timing, SRAM power and with it the IR drop) are estimates.
+Neither revision is signed off as a whole. Every level of both revisions is routed, streamed to GDS and judged by a whole sign-off run. All four configurations, both levels of both revisions, pass sign-off. The project's own flat timing across both levels meets setup and hold in every session of both revisions and fails on the clock window (insertion and skew with the SRAM pins, and the port registers' latency), and every miss is listed in signoff/pending with its figure. The README gives the verdict of each level and revision and the run of every figure. Release 1.0 is commit 5fe351f: its run of ``make -j 4 signoff`` from an empty build folder gives SIGNOFF PASS on all four configurations and meets the final outline targets, and the own checks of both revisions fail on flat timing's clock window alone (run record "Release run from an empty build folder"). The views below are those of that run. Figures that rest on the typical-only SRAM view (SRAM timing, SRAM power and with it the IR drop) are estimates.
 
 Pins
 ----

@@ -502,6 +502,24 @@ Every run below is timed at the slow corner (SS, 0.63 V, 100 C) in the functiona
      - 0
      - 0
      - 7,069
+   * - Base top, release run from an empty build folder (5fe351f)
+     - scb_top
+     - sign-off (PASS)
+     - 6.3
+     - 0
+     - 8.2
+     - 0
+     - 0
+     - 104,457
+   * - Final top, release run from an empty build folder (5fe351f)
+     - scb_top
+     - sign-off (PASS)
+     - 17.1
+     - 0
+     - 6.9
+     - 0
+     - 0
+     - 104,291
 
 Records
 -------
@@ -527,7 +545,7 @@ Records
 - scan_enable.rst: the scan enable rebuilt as a tree, repair of the test_mode net with the case analysis lifted, the scan output margin, and both tops laid out with them, with their sign-off and own checks.
 - hold_round.rst: the final top's hold round against the channels' late single-delay arcs, its sign-off and own checks, and trials of the channel's clock tree stage against its clock window.
 - clock_balance.rst: trials of an ECO round that balances the routed channel's clock taps by its extraction, by gate group and by leaf.
-- release.rst: make -j 4 signoff from an empty build folder on the release candidate, the channels' sign-off and the comparison of every rebuilt file with the recorded builds.
+- release.rst: release 1.0, make -j 4 signoff from an empty build folder on commit 5fe351f: the verdict of every configuration and own check, the run's times and the comparison of every rebuilt file with the recorded builds.
 
 Pictures
 --------

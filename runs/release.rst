@@ -1,51 +1,92 @@
 Release run from an empty build folder
 ======================================
 
-Release 1.0 needs ``make -j 4 signoff`` from a clean checkout: both revisions of both levels built from the committed files, the sign-off command on all four configurations and the own checks of each revision. The run below started on commit 5fe351f, in a fresh clone whose build folder was an empty folder, on this machine's 15 cores. It was stopped at the end of the working session while the tops were still in their ECO rounds, and is continued with the same command in the same checkout. Make reruns a stage only when the content of its inputs changed, so the continued run builds what was not finished and repeats the four sign-off runs and the checks.
+Release 1.0 needs ``make -j 4 signoff`` from a clean checkout: both revisions of both levels built from the committed files, the sign-off command on all four configurations and the own checks of each revision. The run below is on commit 5fe351f, in a fresh clone whose build folder was an empty folder, on this machine's 15 cores.
+
+It ran in two parts with the same command in the same checkout. The first part started at 20:47 and was stopped at the end of the working session, after 01:53, while the base top's repair round (5_7_eco) and the final top's repair round (5_6_eco) were running. The second part started at 02:10 and ended at 05:34. Make reruns a stage only when the content of its inputs changed, so the second part built the two interrupted rounds again from their start, built what was left, and repeated the channels' sign-off runs (they are forced). Nothing was built by hand between the two parts.
 
 Commit 5fe351f makes each configuration's sign-off start as soon as its level is built (a top's after its channel's, whose PASS its levels check reads) and each revision's own checks after its top's run. Before it, ``make signoff`` ran the four sign-off runs one after another once all four levels were built.
 
-Progress at the stop
---------------------
+Verdict
+-------
 
-================== ====================================== ======================================
-configuration      build (stage times added up)           sign-off
-================== ====================================== ======================================
-scb_channel        to GDS and views, 68 min               SIGNOFF PASS, 29 passed, 19 min
-scb_channel_final  to GDS and views, 120 min              SIGNOFF PASS, 30 passed, 17 min
-scb_top            through 5_6_eco, 245 min; its repair   not run
-                   round 5_7_eco was running
-scb_top_final      through 5_5_eco, 218 min; its slew     not run
-                   round 5_6_eco was running
-================== ====================================== ======================================
+The closing lines of the run (build/signoff/status holds each item's exit status)::
 
-The channels' runs repeat the recorded figures (the record check passed 18 of 18): base channel setup +6.8 ps, hold +8.0 ps, 48.97 mW; final channel +5.0 ps, +8.1 ps, 48.83 mW. The channels' stages ran 6 to 21% longer than in the recorded builds, since up to four of them and a sign-off run shared the cores.
+    SIGNOFF PASS scb_channel: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS scb_channel_final: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS scb_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS scb_top_final: 31 passed; not applicable: antenna, rebuilt, faults
+    scb_channel: exit 0
+    scb_top: exit 0
+    scb_channel_final: exit 0
+    scb_top_final: exit 0
+    checks: exit 2
+    checks_final: exit 2
+    targets_final: exit 0
+    failed: checks checks_final
+    make: *** [Makefile:334: signoff] Error 1
+
+================== ============ ======================================= ==========================================
+item               exit status  result                                  figures
+================== ============ ======================================= ==========================================
+scb_channel        0            SIGNOFF PASS, 29 passed, record 18/18   setup +6.8 ps, hold +8.0 ps, 48.97 mW
+scb_top            0            SIGNOFF PASS, 30 passed, record 20/20   setup +6.3 ps, hold +8.2 ps, 397.94 mW
+scb_channel_final  0            SIGNOFF PASS, 30 passed, record 18/18   setup +5.0 ps, hold +8.1 ps, 48.83 mW
+scb_top_final      0            SIGNOFF PASS, 31 passed, record 20/20   setup +17.1 ps, hold +6.9 ps, 396.41 mW
+checks             2            scan shift, reset and targets pass;     flat func slow: insertion 450.4 to
+                                flat timing fails in the functional     662.9 ps, skew 212.5 ps; func fast:
+                                mode at both corners on the clock       291.0 to 459.6 ps, 168.6 ps
+                                window alone
+checks_final       2            as the base                             flat func slow: 479.8 to 636.3 ps, skew
+                                                                        156.5 ps; func fast: 306.3 to 445.2 ps,
+                                                                        138.8 ps
+targets_final      0            8 of 8 final targets met                391.0 x 335.0 um; 170 east pins at
+                                                                        x - 12 um; 2,568 other pins unchanged
+================== ============ ======================================= ==========================================
+
+The record check of each sign-off run compares the run's figures with runs/signoff.csv, so all four configurations repeat the recorded figures. The own checks repeat them too: setup and hold are met in all four flat sessions of each revision (base +10.6 / +0.3 ps functional at the slow corner, final +8.7 / +4.9 ps), the 68 scan chains of each revision shift, the 72 control outputs are known after reset in the RTL and the final netlist, and the targets are met (9 of 9 in each revision). The two failed items are the clock window that signoff/pending lists (clock_insertion, port_latency, flat_timing); the shift sessions pass, since the check reads the window in the functional mode.
+
+Times
+-----
+
+================== ========================== ==================== ===========================
+configuration      build (stage times added)  recorded build       sign-off run
+================== ========================== ==================== ===========================
+scb_channel        68 min                     56 min               19 min, again 24 min
+scb_channel_final  120 min                    113 min              17 min, again 24 min
+scb_top            255 min                    245 min              72 min
+scb_top_final      284 min                    280 min              67 min
+================== ========================== ==================== ===========================
+
+The own checks took 38 minutes (base) and 34 minutes (final); the final outline targets under a minute. Stages ran up to 21% longer than in the recorded builds, since up to four of them and the sign-off runs shared the cores. The work of the two interrupted rounds is not in the table; they were run again in full. The final top's floorplan started 2 h 2 min after the run (the base channel's placement and the final channel come first), and its stages, sign-off run and own checks add up to 385 minutes after it, so the run in one piece takes about eight and a half hours, of which 6 h 46 min to the final top's GDS.
 
 Repeatability
 -------------
 
-Every database, extraction, GDS and view that the run has built was compared with the recorded build of the same stage (the builds behind runs/signoff.csv):
+Every database, extraction, GDS and view that the run built was compared with the recorded build of the same stage (the builds behind runs/signoff.csv):
 
 =============================================== ===========================================================
 files                                           against the recorded build
 =============================================== ===========================================================
-both channels, every stage's database and the   byte for byte equal
-four views (LEF, slow, fast, typical Liberty)
-both channels' 6_final.spef                     equal but for the ``*DATE`` line
-both channels' 6_final.gds                      the same 5,377,155 and 5,344,971 records, equal but for the
-                                                dates of the library and its structures
-base top, every database from the clock tree    byte for byte equal
-stage on (4_1_cts to 5_6_eco)
-final top, every database from 4_cts on         byte for byte equal
-(to 5_5_eco)
+every stage's database of both channels and     byte for byte equal
+both tops, but the three below
+the four views of each level (LEF, slow, fast,  byte for byte equal
+typical Liberty) and the pin files
+the hand-off folders (build/handoff/base,       byte for byte equal but for the ``*DATE`` line of the 12
+build/handoff/final): netlists, SDC, LEF,       SPEF files and the dates of the four GDS libraries and
+Liberty, pins, SPEF, GDS                        their structures (5,377,155, 5,344,971, 16,523,845 and
+                                                15,626,568 records, equal without dates)
+each level's 6_final.spef                       equal but for the ``*DATE`` line
 base top 3_place, final top 3_place and         6, 2 and 1 flops or buffers at the die's west edge
 final top 4_1_cts                               (x = 2.538 um) placed flipped (N against FN, S against
                                                 FS), the rest equal; the next stage gives equal databases
+the own checks' logs of both revisions          equal, but for the checkout's path in the RTL compile's
+                                                warnings of the reset check
 =============================================== ===========================================================
 
-The flipped cells are the only difference found. They come out of the placement stage and are placed again by the clock tree stages, after which the databases are equal; the cause was not traced. The tops' ECO rounds that ran equal the recorded ones, so the flow's changes to flow/stages/eco_round.tcl since those rounds were built leave them as they were. The comparison read the databases written as DEF for these three files, and whole files for the rest.
+The flipped cells are the only difference in the layout. They come out of the placement stage and are placed again by the clock tree stages, after which the databases are equal; the cause was not traced. The comparison read the databases written as DEF for these three files, and whole files for the rest.
 
-Not done in this run
---------------------
+Release 1.0
+-----------
 
-The base top's repair round and the final top's slew, repair and hold rounds, their GDS and views, the sign-off runs of scb_top and scb_top_final, and the own checks of both revisions (scan shift, reset x-check, flat timing and targets of each, and the final revision's outline targets). Release 1.0 is not recorded until they have run.
+Release 1.0 is commit 5fe351f with the verdicts above. It is not signed off as a whole: all four configurations pass sign-off, and the own flat timing check fails in both revisions on the clock window alone (insertion and skew with the SRAM pins, against 595 and 100 ps, and the port registers' latency against the 560 to 590 ps of the plan). These misses stay in signoff/pending with their figures and the trials made against them (run records "Final top hold round" and "Post-route clock balance trials").

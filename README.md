@@ -8,25 +8,28 @@ The routed top level (403 x 335 um) with its eight channels, the trunk up the sp
 
 ## Status
 
-**Not signed off as a release.** All four configurations reach SIGNOFF PASS, and the project's own flat timing fails on the clock window alone in both revisions (below). The RTL is frozen at commit `71eef1e` (doc/plan.rst, "RTL freeze"). The channels come from the flow of `e73ec20`, the base top from the flow of `d5d7716` and the final top from the flow of `a7c72e6`, which adds a hold round after its repair round (run record "Final top hold round"): placed, scan-stitched, clocked, routed, repaired by a post-route ECO and the incremental ECO rounds, streamed to GDS and judged by a whole `signoff run --record`.
+**Release 1.0 is commit `5fe351f`, and it is not signed off as a whole.** All four configurations reach SIGNOFF PASS in the release run, and the project's own flat timing fails on the clock window alone in both revisions (below). The RTL is frozen at commit `71eef1e` (doc/plan.rst, "RTL freeze"). The channels come from the flow of `e73ec20`, the base top from the flow of `d5d7716` and the final top from the flow of `a7c72e6`, which adds a hold round after its repair round (run record "Final top hold round"): placed, scan-stitched, clocked, routed, repaired by a post-route ECO and the incremental ECO rounds, streamed to GDS and judged by a whole `signoff run --record`. The release run rebuilds every level from the committed files of `5fe351f`, with the same figures and databases.
 
-| revision | level | verdict | open |
+| revision | level or check | verdict in the release run (`5fe351f`) | open |
 |---|---|---|---|
-| base | scb_channel | PASS | \- |
-| base | scb_top | PASS | \- |
-| final | scb_channel | PASS | \- |
-| final | scb_top | PASS | \- |
+| base | scb_channel | SIGNOFF PASS, 29 passed | \- |
+| base | scb_top | SIGNOFF PASS, 30 passed | \- |
+| base | own checks | fail: flat timing, functional mode, clock window; scan shift, reset and targets pass | clock window |
+| final | scb_channel | SIGNOFF PASS, 30 passed | \- |
+| final | scb_top | SIGNOFF PASS, 31 passed | \- |
+| final | own checks | fail: flat timing, functional mode, clock window; scan shift, reset and targets pass | clock window |
+| final | outline targets | 8 of 8 met | \- |
 
 Closed since the last recorded runs: the final top's M2 spacing violation between channel 5's abstract and net24854, routed away by its hold round, and the final revision's flat hold miss (-1.3 ps from channel 4's trace_data[117] into the trace merge, now +4.9 ps), which the top's own timing did not see because the channel's view holds one late delay an arc; the hold round times the channels' early arcs at 0.92.
 
 Open across the levels (signoff/pending):
-- The clock window: flat insertion 450.4 to 662.9 ps and skew 212.5 ps (base) and 479.8 to 636.3 ps, 156.5 ps (final) at the slow corner against 595 and 100 ps, since the channel's own window is wider than its share (Plan, "Clock tree"). Flat timing fails on this alone; its paths meet setup and hold in every session of both revisions. Trials of the channel's clock tree stage are in run record "Final top hold round"; none is in the flow.
+- The clock window: flat insertion 450.4 to 662.9 ps and skew 212.5 ps (base) and 479.8 to 636.3 ps, 156.5 ps (final) at the slow corner against 595 and 100 ps, since the channel's own window is wider than its share (Plan, "Clock tree"). Flat timing fails on this alone; its paths meet setup and hold in every session of both revisions. Trials of the channel's clock tree stage are in run record "Final top hold round" and post-route balance rounds in "Post-route clock balance trials"; none is in the flow.
 - The port registers at 514.6 to 569.9 ps (base) and 528.5 to 576.7 ps (final), flat at the slow corner, against the 560 to 590 ps planned below the neighbours' 595 ps (DR-15).
 - The channels' timing views carry no check at their scan_en pins (they are written in the functional mode), so only flat timing times scan_en into the channels (Integration notes, "Scan").
 
 Figures below are from the sign-off runs recorded in `runs/signoff.csv` and from the own checks (`build/checks`, `build/checks/final`). Channel figures are from flow `e73ec20`, base top figures from flow `d5d7716`, final top figures from flow `a7c72e6`, all on RTL `71eef1e`. SRAM timing and power rest on the kit's typical-only SRAM view (10% derate) and are estimates.
 
-Release 1.0 is not recorded. `make -j 4 signoff` from an empty build folder runs on commit `5fe351f` (run record "Release run from an empty build folder"): both channels are built again and pass sign-off (SIGNOFF PASS, figures as recorded), and every database, view and extraction built so far equals the recorded build (GDS and SPEF but for their dates, and a few flipped edge cells in the tops' placed databases that the clock tree stage places again). The tops' ECO rounds, their sign-off runs and the own checks of both revisions had not finished when the run was stopped; it is continued with the same command. The own flat timing check fails on the clock window in both revisions. The longest chain of stages (base channel placement, final channel, final top) takes about six and a half hours on this machine's 15 cores; each sign-off run starts as soon as its level is built.
+Release 1.0: `make -j 4 signoff` from an empty build folder on commit `5fe351f` (run record "Release run from an empty build folder"). It ran in two parts with the same command in the same checkout, since the working session ended while the tops were in their ECO rounds; make built the two interrupted rounds again and went on. It gives SIGNOFF PASS on all four configurations, each with its record check met (the figures of `runs/signoff.csv`), the final outline targets met, and the own checks of both revisions failing on flat timing's clock window alone. Every rebuilt database, view and extraction equals the recorded build (GDS and SPEF but for their dates, and a few flipped edge cells in the tops' placed databases that the clock tree stage places again). In one piece the run takes about eight and a half hours on this machine's 15 cores, 6 h 46 min of it to the final top's GDS; each sign-off run starts as soon as its level is built.
 
 ## Targets and results
 
