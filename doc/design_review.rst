@@ -27,7 +27,7 @@ A cover marked PASSED has passed in this checkout. Testbench runs are named by t
    * - DR-3
      - A scanner sweep takes up to 3 x 128 x (NUM_BANKS + 1) cycles (two or three cycles a step), not 256. With the timeout at 2^15 - 1,024 and four full banks expiring together, an entry lives past age 2^15 and a later entry of the same key compares as older.
      - serious
-     - The revisit bound is stated by that formula (1,920 cycles at four banks), the scanner leaves an index after NUM_BANKS + 1 steps, and TIMEOUT is clamped to 1 to 2^15 - 2,048 = 30,720 cycles.
+     - The revisit bound is stated by that formula (1,920 cycles at four banks), the scanner leaves an index after NUM_BANKS + 1 steps, and TIMEOUT is clamped to 1 to 30,720 cycles. The age comparisons are exact for every age below 2^16, so the clamp serves 3 to 6 banks.
      - +case=timeout_cap, PASSED
    * - DR-4
      - One-beat responses on every cycle take every read cycle for lookups. The scanner never reads, and entries wrap past their timeout.
@@ -119,7 +119,7 @@ The ordering models (Ordering models, "Findings") gave two more cases.
      - fix
      - covered by
    * - DR-17
-     - A lookup read on the cycle in which the scanner is ready again delays the scanner by one cycle, so with three-beat responses back to back every step takes three cycles. With a small TIMEOUT, a stream of inserts to one index refills each freed bank with entries that expire by the next step, and the scanner stays at that index while the stream lasts. Entries at other indices then pass 2^15 cycles of age.
+     - A lookup read on the cycle in which the scanner is ready again delays the scanner by one cycle, so with three-beat responses back to back every step takes three cycles. With a small TIMEOUT, a stream of inserts to one index refills each freed bank with entries that expire by the next step, and the scanner stays at that index while the stream lasts. Entries at other indices then pass 2^16 cycles of age.
      - serious
      - The revisit bound is 3 x 128 x (NUM_BANKS + 1) cycles (1,920 at four banks), and the scanner leaves an index after NUM_BANKS + 1 steps whatever its last read found.
      - +case=ordering and the pipeline model, PASSED
@@ -144,7 +144,7 @@ Gate-level simulation from random start states gave one more case.
      - At power-up the ring side's reset synchronizer (u_ring_reset) has no reset, so the ring node runs two ring_clk edges on its power-up state before it enters reset. If the core leaves reset in that window, the ring node can echo the core's reset flag from its stale synchronizer and hold a request from its power-up state. The register master then accepts and performs an access that no ring request made, and ACCESSES reads one too high. The testbench releases rst_n at 8.3 ns and ring_rst_n at 62 ns, with both asserted at 0 ns, and the ring node enters reset at 25.3 ns.
      - serious
      - The ring reset flag that the register master synchronizes (ring_reset_pending) is also raised while ring_rst_n or the ring side's synchronizer output is low, so the ring side's reset reaches the core side with asynchronous assertion and synchronous release. The core side takes no request from edge j + 2 after ring_rst_n falls until the ring node has left its own reset and the flag's acknowledge has cleared it, so no request from the ring node's power-up state is accepted. Only this flag is taken from the pin, the ring node keeps its synchronous reset, and no flop needs an asynchronous reset. The power-up rule is that ring_rst_n is low no later than the first release of rst_n, and the release order is free. A register-master flag that waits for the synchronized request to be seen low was not taken, because it misses a request that the ring node raises in its two power-up edges.
-     - +case=powerup, which starts every register at a random value with ring_rst_n low only from the release of rst_n, PASSED on the RTL. It fails on the RTL of f95075b, with ACCESSES 00000001 at the first request and, from any start state, with a SCRATCH write performed although ring_rst_n fell before the ring node raised its request. Sign-off gatesim of the synthesized scb_top passes all 12 runs from seed1, seed2, seed3 and ones, where the netlist of f95075b fails 9 of 12 (eight runs from seed2, and +case=powerup from every start state). Sign-off gatesim of the base top laid out from 71eef1e passes all 24 runs of the synthesized and final netlists (run record "Channel inputs and the timing read after extraction"), closed for the base revision. The final top's recorded layout is still that of f95075b (signoff/pending)
+     - +case=powerup, which starts every register at a random value with ring_rst_n low only from the release of rst_n, PASSED on the RTL. It fails on the RTL of f95075b, with ACCESSES 00000001 at the first request and, from any start state, with a SCRATCH write performed although ring_rst_n fell before the ring node raised its request. Sign-off gatesim of the synthesized scb_top passes all 12 runs from seed1, seed2, seed3 and ones, where the netlist of f95075b fails 9 of 12 (eight runs from seed2, and +case=powerup from every start state). Sign-off gatesim of the base top laid out from 71eef1e passes all 24 runs of the synthesized and final netlists (run record "Channel inputs and the timing read after extraction"), closed for the base revision
 
 The designed clock trees (Plan, "Clock tree") were reviewed against the requirements and the plan alone. The review gave six cases.
 

@@ -10,7 +10,7 @@ base         403 x 335      182 x 68, 15 um apart      x = 403 um
 final        391 x 335      176.8 x 70, 10.98 um apart x = 391 um, 12 um ceded to the trace-memory controller
 ============ ============== ========================== =====================================
 
-Both revisions are built from the synthesized netlists of the RTL freeze at commit f95075b, with the same scan chains in the same order. The base die follows from the synthesized area of the channel, and the final outline keeps the channel's area exactly (Plan, "Floorplan").
+Both revisions are built from the synthesized netlists of the current RTL freeze (Plan, "RTL freeze"), with the same scan chains in the same order. The base die follows from the synthesized area of the channel, and the final outline keeps the channel's area exactly (Plan, "Floorplan").
 
 Status
 ------
@@ -92,7 +92,7 @@ Both resets are active low and asynchronous at the pin, and each is synchronized
 
 A core reset alone clears the channels, the port slices and the trace merge, and the ring keeps working. An access open on the core side when a core reset starts completes on the ring with data 0 and error 1, and so does a request that arrives while the core is in reset or before the ring side has seen the core leave reset (up to five ring_clk cycles after it). Every core reset is seen by the ring side at any spacing, even one of 4 ns between two ring_clk edges, and no access is performed twice. Software must treat an error response as an access whose outcome is unknown. A ring reset alone drops every packet in flight on the ring. An access that the core side has started is performed once and gives no ring response, and the channels and their traffic run on. No port accepts a transfer while the logic behind it is in reset.
 
-At power-up both resets must be applied, and rst_n must be released no earlier than three ring_clk cycles after ring_rst_n is first low. Released earlier, the core side can perform one register access that the ring node presented from its power-up state before its own reset took effect (Interface, Clocks and resets, and design review DR-19, which is open).
+At power-up both resets must be applied, and ring_rst_n must be low no later than the first release of rst_n. The two can then be released in either order and at any spacing, and the core side performs no register access that the ring node presents from its power-up state (Interface, Clocks and resets, and design review DR-19).
 
 Power
 -----

@@ -223,7 +223,7 @@ Channel ports
    * - status_enabled, status_rebuild, status_backpressure, status_log_full, status_dropped
      - out
      - 1 each
-     - as the top's, for this channel
+     - as the top's, for this channel, each registered one edge after the state it shows (status_enabled changes at edge n + 2 after a CONTROL write with reg_valid at edge n)
    * - scan_en, test_mode
      - in
      - 1 each
@@ -306,7 +306,7 @@ Lookup. The first beat of a response is looked up in all banks. Of the live entr
 
 Check. When the last beat arrives, the observed signature, resp, dir and beat count of a matched response are compared with the entry. A difference gives one check-mismatch record. An unmatched first beat gives one unmatched record at the lookup, and the rest of that response is received without a further record.
 
-Timeouts. An aging scanner uses every read cycle that a lookup does not use. It reads one index of all banks, and retires the oldest entry there whose age exceeds TIMEOUT, with a timeout record. If its read found an expired entry, its next step reads the same index again, otherwise the next index. After NUM_BANKS + 1 steps at one index it moves on whatever it found, so a stream of short-lived inserts to one index cannot hold it there. A step takes two cycles when lookups leave every other read cycle free, and three when a lookup read falls on the cycle in which the scanner is ready again (three-beat responses back to back). In legal traffic every index is therefore visited within 3 x 128 x (NUM_BANKS + 1) cycles (1,920 at four banks), and an entry is retired by the timeout within that many cycles after its age first exceeds TIMEOUT. The TIMEOUT limit of 30,720 keeps every live entry younger than 2^15 (30,720 + 1,920 < 32,768), which the modulo age comparison needs. A timeout is taken only when the event queue has room for its record (see Trace log), otherwise the entry stays live and is found again.
+Timeouts. An aging scanner uses every read cycle that a lookup does not use. It reads one index of all banks, and retires the oldest entry there whose age exceeds TIMEOUT, with a timeout record. If its read found an expired entry, its next step reads the same index again, otherwise the next index. After NUM_BANKS + 1 steps at one index it moves on whatever it found, so a stream of short-lived inserts to one index cannot hold it there. A step takes two cycles when lookups leave every other read cycle free, and three when a lookup read falls on the cycle in which the scanner is ready again (three-beat responses back to back). In legal traffic every index is therefore visited within 3 x 128 x (NUM_BANKS + 1) cycles (1,920 at four banks), and an entry is retired by the timeout within that many cycles after its age first exceeds TIMEOUT. The age comparisons are exact for every age below 2^16. The oldest match orders insert times with a wrap flag taken against the decision time, and expiry tests a circular window of insert times. The TIMEOUT limit of 30,720 therefore serves 3 to 6 banks (30,720 + 2,688 < 65,536 at six). A timeout is taken only when the event queue has room for its record (see Trace log), otherwise the entry stays live and is found again.
 
 Framing. The observed stream cannot be stalled, so breaks in its framing have defined outcomes:
 
@@ -326,9 +326,11 @@ index name          access reset      fields
 0     CONTROL       RW     0          [0] enable
 1     COMMAND       W      \-         [0] flush: write 1 to clear every valid bit (only while disabled)
 2     POLYNOMIAL    RW     0x00001021 [15:0] hash polynomial (written only while disabled)
-3     TIMEOUT       RW     0x00004000 [14:0] timeout in cycles, written values clamped to 1 to 30720
+3     TIMEOUT       RW     0x00004000 [14:0] timeout in cycles, the whole written word is clamped to
+                                      1 to 30,720
 4     STATUS        RO     \-         [0] enabled, [1] rebuild, [2] backpressure, [3] log full,
-                                      [4] log empty, [5] response open
+                                      [4] log empty: no record in the log, its prefetch register or
+                                      on trace_valid, [5] response open
 8     INSERTS       RC     0          inserts written
 9     MATCHES       RC     0          responses whose check passed
 10    MISMATCHES    RC     0          check-mismatch records produced, dropped ones included
@@ -339,7 +341,7 @@ index name          access reset      fields
 15    DISCARDS      RC     0          inserts discarded by a polynomial write or a flush
 ===== ============= ====== ========== ================================================================
 
-Enable. The effective enable is CONTROL.enable with no rebuild running (STATUS.enabled, status_enabled). While it is low, no insert leaves the skid buffer (exp_ready falls once the buffer is full) and observed beats are ignored and not counted. Entries stay live and still time out. Clearing enable discards the open response, its running signature, any context waiting for it and every lookup not yet decided, without a record. An entry whose lookup was discarded stays live and later times out. After enabling again, beats are dropped and counted until the next first beat.
+Enable. The effective enable is CONTROL.enable with no rebuild running (STATUS.enabled, status_enabled). While it is low, no insert leaves the skid buffer (exp_ready falls once the buffer is full) and observed beats are ignored and not counted. Entries stay live and still time out. Clearing enable discards, without a record, the open response, its running signature, any context waiting for it, and every lookup and framing record whose decision edge comes after the edge at which the effective enable falls. A lookup that decides on that edge is decided. A closed response whose lookup was decided is still checked, and its mismatch record or MATCHES count can come after the disable. An entry whose lookup was discarded stays live and later times out. After enabling again, beats are dropped and counted until the next first beat.
 
 Polynomial write. A write to POLYNOMIAL is taken only while CONTROL.enable is 0, and is ignored otherwise. It clears every valid bit, discards the insert in the hash stage (I2, at most one, because inserts leave the skid buffer only while the channel is enabled) and counts it in DISCARDS, and starts a 52-cycle rebuild of the key table (STATUS.rebuild, status_rebuild). The skid buffer is kept. An enable written during the rebuild takes effect when the rebuild ends.
 
@@ -360,7 +362,7 @@ index name          access reset      fields
 Trace log and output
 --------------------
 
-Records enter a four-entry event queue, which feeds the channel's 128-record log. At most three records can arise in one cycle: a check mismatch, a lookup or timeout record, and a framing record. They enter in that order of priority while the queue has room, counting the room before this cycle's removal. A timeout that finds no room is not taken. Any other record that finds no room is dropped and counted in RECORD_DROPS. The queue moves one record a cycle into the log, or drops it with a count when the log is full.
+Records enter a four-entry event queue, which feeds the channel's 128-record log. At most three records can arise in one cycle: a check mismatch, a lookup or timeout record, and a framing record. They enter in that order of priority while the queue has room, counting the room before this cycle's removal. A timeout that finds no room is not taken. Any other record that finds no room is dropped and counted in RECORD_DROPS. The queue moves one record a cycle into the log, or drops it with a count when the log is full. The log counts as full before the cycle's read, so a record that reaches a full log is dropped even in a cycle in which the log is read.
 
 The log drains through a prefetch register to the channel's trace_valid and trace_data. trace_ready is not registered in the channel. It enables the output register and the log read in the same cycle, so a record is taken at every edge where trace_valid and trace_ready are high and none is shown twice. Records of one channel leave in the order in which they entered its queue.
 
@@ -387,7 +389,7 @@ word   bits      meaning
 3      [15:0]    data [15:0]
 ====== ========= ==================================================================
 
-A packet is a run of words with ring_in_valid high, and a gap restarts the count. A packet cut short is dropped if it was addressed to this node, and its words already received are forwarded otherwise. A request with hops 0 that arrives while this node still holds an access breaks the one-outstanding rule and is dropped without a response. A packet that is not a request with hops 0 leaves ring_out with hops decreased by one for requests and unchanged otherwise, a fixed number of ring_clk cycles after it arrived. A request with hops 0 is taken by this node: it is performed once on the core side, and a response with the same word 0 (kind 2) and tag is sent when it completes, with the read data (0 for a write) and error 0. A request for target 9 to 15 gets a response with data 0 and error 1 and is performed nowhere.
+A packet is a run of words with ring_in_valid high, and a gap restarts the count. A run of more than four words is taken as packets of four. A packet cut short is dropped if it was addressed to this node, and its words already received are forwarded otherwise. A request with hops 0 that arrives while this node still holds an access breaks the one-outstanding rule and is dropped without a response. A packet that is not a request with hops 0 leaves ring_out with hops decreased by one for requests and unchanged otherwise, a fixed number of ring_clk cycles after it arrived. A request with hops 0 is taken by this node: it is performed once on the core side, and a response with the same word 0 (kind 2) and tag is sent when it completes, with the read data (0 for a write) and error 0. A request for target 9 to 15 gets a response with data 0 and error 1 and is performed nowhere.
 
 Clocks and resets
 -----------------
@@ -407,21 +409,25 @@ Latencies
 
 These fix where a directed test puts its stimulus. Edges are counted at the top-level pins. The top places one register stage in front of each channel on the observed and expected streams.
 
-================================================================= ================================================
-from                                                              to
-================================================================= ================================================
-expected transfer at the pins at edge t, no stall                 write edge t + 3 in the channel
-observed first beat sampled at the pins at edge t                 read edge t + 2, decision edge t + 4
-last beat of a response sampled at the pins at edge t             final signature ready at edge t + 3
-record entering the channel's event queue at edge q, no backlog   trace_valid high at the pins after edge q + 6
-trace record taken from a channel at edge t                       trace_valid high at the pins after edge t + 2,
-                                                                  or later when other channels' records wait
-rst_n first seen high at edge k                                   timestamp counter n after edge k + 1 + n
-ring word sampled at ring_in at ring_clk edge a, forwarded        sampled at ring_out at ring_clk edge a + 5
-request word 0 sampled at ring_clk edge a, target 0 to 8          response word 0 at ring_out at edge a + 9
-                                                                  (core side idle and ready, functional mode)
-request word 0 sampled at ring_clk edge a, answered with error    response word 0 at ring_out at edge a + 6
-================================================================= ================================================
+========================================================================== ================================================
+from                                                                       to
+========================================================================== ================================================
+expected transfer at the pins at edge t, no stall                          write edge t + 3 in the channel
+observed first beat sampled at the pins at edge t                          read edge t + 2, decision edge t + 4
+last beat of a response sampled at the pins at edge t                      final signature ready at edge t + 3
+first beat that truncates the open response, sampled at the pins at edge t final signature of the truncated response ready
+                                                                           at edge t + 3
+record entering the channel's event queue at edge q, no backlog            trace_valid high at the pins after edge q + 6
+trace record taken from a channel at edge t                                trace_valid high at the pins after edge t + 2,
+                                                                           or later when other channels' records wait
+rst_n first seen high at edge k                                            timestamp counter n after edge k + 1 + n
+ring word sampled at ring_in at ring_clk edge a, forwarded                 sampled at ring_out at ring_clk edge a + 5
+request word 0 sampled at ring_clk edge a, target 0 to 8                   response word 0 at ring_out at edge a + 9
+                                                                           (core side idle and ready, functional mode)
+request word 0 sampled at ring_clk edge a, answered with error             response word 0 at ring_out at edge a + 6,
+                                                                           and a + 6 to a + 8 while the core is held in
+                                                                           reset (targets 0 to 8)
+========================================================================== ================================================
 
 An insert taken at the pins at edge t1 is therefore seen by a lookup of a first beat sampled at edge t2 if t1 + 1 <= t2. With t1 + 1 = t2 the write and read edges coincide.
 
@@ -438,7 +444,26 @@ reg_valid at edge n                                               reg_read_valid
 write with reg_valid at edge n                                    register written at edge n + 1
 POLYNOMIAL write with reg_valid at edge n                         valid bits cleared at edge n + 1, table whole
                                                                   and rebuild low after edge n + 53
+TIMEOUT write with reg_valid at edge n                            governs timeout decisions from edge n + 4,
+                                                                  earlier decisions use the old value
 channel's rst_n first sampled high at edge r                      exp_ready high after edge r + 1
 ================================================================= ================================================
 
-A read returns the register as it stands after edge n + 1, and STATUS reflects that same cycle. Counters add an event one edge after it happens, so a read counts the events up to edge n, and a clear at edge n + 1 discards those events and counts the later ones. A flush clears the valid bits at edge n + 1. A CONTROL write changes the effective enable at edge n + 1, so observed beats sampled at the channel's ports from edge n + 1 on are taken (or ignored), and an insert waiting in the skid buffer is written at edge n + 3 at the earliest. The channel registers rst_n at its pin, so its logic leaves reset one edge after r. With the top's synchronizer, r is edge k + 2 of the clocks and resets section, and the top's expected-stream slices cover the extra edge, so the release seen at the pins is unchanged.
+A read returns the register as it stands after edge n + 1, and STATUS reflects that same cycle. Counters add an event one edge after its event edge, so a read counts the events up to edge n, and a clear at edge n + 1 discards those events and counts the later ones. The event edges are:
+
+============= ==========================================================================
+counter       event edge
+============= ==========================================================================
+INSERTS       the write edge
+MATCHES       one edge before the edge at which a mismatch record of the same response
+              would enter the event queue
+MISMATCHES    the edge at which the record enters or is refused by the event queue
+UNMATCHED     the decision edge, framing records included
+TIMEOUTS      the decision edge
+BEAT_DROPS    the edge after the beat is sampled at the channel's ports
+RECORD_DROPS  the edge at which the record is refused by the event queue or dropped at
+              the full log
+DISCARDS      the edge of the clear
+============= ==========================================================================
+
+A flush clears the valid bits at edge n + 1. A CONTROL write changes the effective enable at edge n + 1, so observed beats sampled at the channel's ports from edge n + 1 on are taken (or ignored), and an insert waiting in the skid buffer is written at edge n + 3 at the earliest. The channel registers rst_n at its pin, so its logic leaves reset one edge after r. With the top's synchronizer, r is edge k + 2 of the clocks and resets section, and the top's expected-stream slices cover the extra edge, so the release seen at the pins is unchanged.

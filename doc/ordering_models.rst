@@ -106,9 +106,9 @@ Refill of a bank under a read in flight. The plan decides a lookup from its snap
 
 The specification's rule is right (an entry is seen if it is written on or before the read edge and not retired before the decision), but the mechanism meets it only because of two timing facts, which the plan should state for the L2 and L3 stages. A bank cleared at edge E is written at E + 1 at the earliest, because the free-bank choice reads the valid bits of the cycle before. The decision edge is exactly one cycle after the snapshot edge. The pipeline model checks that every decision acts on the entry that its read found. A stage added between the snapshot and the decision would need an entry tag. In the message model a read in flight now drops an entry when it leaves. With the register timing of Interface, "Latencies", a flush clears the valid bits only after the decision of every lookup taken while the channel was enabled, so in the channel the clear between snapshot and decision comes from a timeout. The case is tests/cases/ordering_refill_under_read.txt.
 
-Scanner step of three cycles. The scanner chooses its next index from the L2 result of its read, so it is ready for its next read two edges after the last one. When a lookup read falls on that edge, the scanner reads one edge later. In the trace the scanner reads at edge 1, a first beat taken at edge 2 reads at edge 3, and the scanner reads at edge 4. With lookups three cycles apart (three-beat responses back to back) every step takes three cycles. With lookups exactly two cycles apart the steps stay at two cycles, because a step is lost only to a lookup that follows a gap of three cycles or more. The sweep bound in Interface, "Channel operation", should therefore read 3 x 128 x (NUM_BANKS + 1) cycles, which is 1,920 at four banks. The TIMEOUT clamp of 30,720 still holds at four banks (30,720 + 1,920 = 32,640, below 2^15). At five or six banks (2,304 or 2,688 cycles) it would have to fall to 29,696 (2^15 - 3,072). The case is tests/cases/ordering_scan_step.txt.
+Scanner step of three cycles. The scanner chooses its next index from the L2 result of its read, so it is ready for its next read two edges after the last one. When a lookup read falls on that edge, the scanner reads one edge later. In the trace the scanner reads at edge 1, a first beat taken at edge 2 reads at edge 3, and the scanner reads at edge 4. With lookups three cycles apart (three-beat responses back to back) every step takes three cycles. With lookups exactly two cycles apart the steps stay at two cycles, because a step is lost only to a lookup that follows a gap of three cycles or more. The sweep bound in Interface, "Channel operation", should therefore read 3 x 128 x (NUM_BANKS + 1) cycles, which is 1,920 at four banks. The age comparisons are exact for every age below 2^16, so the TIMEOUT clamp of 30,720 serves 3 to 6 banks (30,720 + 2,688 = 33,408 at six). The case is tests/cases/ordering_scan_step.txt.
 
-Scanner held at one index. The revisit rule lets the scanner stay at an index for as long as its reads find an expired entry. With a small TIMEOUT, inserts to that index refill each bank as it is freed and the new entries have expired by the next step, so the scanner stays while the stream lasts. Entries at every other index then wait beyond the sweep bound, and can pass 2^15 cycles of age. The model found the fourth step of one visit at two banks. The recommended fix is that the scanner moves to the next index after NUM_BANKS + 1 steps at one index, whatever its last read found. Entries that expire during a visit are then found on the next sweep, which keeps the bound above in all traffic. The pipeline model contains this limit. The case is tests/cases/ordering_scan_visit.txt.
+Scanner held at one index. The revisit rule lets the scanner stay at an index for as long as its reads find an expired entry. With a small TIMEOUT, inserts to that index refill each bank as it is freed and the new entries have expired by the next step, so the scanner stays while the stream lasts. Entries at every other index then wait beyond the sweep bound, and can pass 2^16 cycles of age. The model found the fourth step of one visit at two banks. The recommended fix is that the scanner moves to the next index after NUM_BANKS + 1 steps at one index, whatever its last read found. Entries that expire during a visit are then found on the next sweep, which keeps the bound above in all traffic. The pipeline model contains this limit. The case is tests/cases/ordering_scan_visit.txt.
 
 Scanner revisit. The scanner decides from the L2 result whether to read the same index again, and retires at most one entry a step. Its own retire is decided at the edge on which its next read can fall at the earliest, so the next snapshot already shows it. A revisit never finds the entry that it has just retired, and each step reduces the expired entries at the index by at least one. The step bound of two cycles holds only with lookups exactly two cycles apart, as described above.
 
@@ -116,12 +116,12 @@ Modelling decisions
 -------------------
 
 - Idle fields (empty stages, free entries, the forwarding register without a write) are undefined. This keeps the state space small, and any use of such a field is an error.
-- Insert time is represented by insert order. Each insert has a stamp, and the stamps are renumbered after every edge. The 16-bit wrap of the age compare is not modelled, because it is correct only while every live entry is younger than 2^15 cycles, which the timeout clamp and the sweep bound ensure.
+- Insert time is represented by insert order. Each insert has a stamp, and the stamps are renumbered after every edge. The 16-bit wrap of the age compare is not modelled, because the comparisons are exact for every age below 2^16, which the timeout clamp and the sweep bound ensure.
 - Expiry is abstract. The oldest live entry that has not expired may expire at any edge, at most one an edge (inserts are one a cycle, so insert times differ). This covers every TIMEOUT from 1 up. An entry may expire on its own write edge, because an insert that waited in I2 keeps the insert time of its hash cycle.
 - Expiry is evaluated once, in L2, and the scan's candidates are carried to L3. The revisit decision uses the same L2 result.
 - The valid snapshot is taken at the end of L2, so it includes every set and clear of the read edge. L3 uses the valid bits as they stand after the snapshot edge.
 - The forwarding register serves scan reads as well as lookups, because both use L2.
-- A lookup already past L0 completes after the enable is cleared. The enable stops only the skid buffer and L0.
+- A lookup already past L0 completes after the enable is cleared. The enable stops only the skid buffer and L0. The channel instead discards a lookup whose decision edge comes after the edge at which the effective enable falls (Interface, "Registers"), which leaves its entry live.
 - When a flush falls on the edge of a retire or timeout, the retire or timeout takes its entry and the flush clears the others. In the pipeline model a flush can fall on any edge while disabled, which is more than the register timing allows.
 - The interface latencies leave one register (I2) between the skid buffer and the write edge. I1 is the hash cycle between them. The message model keeps the plan's two hash stages for the polynomial write, which discards both.
 - exp_ready is modelled as room in the skid buffer. The top-level slice is not modelled.

@@ -30,7 +30,7 @@ NUM_BANKS cells   macros cell area (um2)
 6         24,357  14     3,689
 ========= ======= ====== ===================
 
-NUM_BANKS stays 4. The specification's size figures count placed cells and 80 macros, which is ten macros a channel. Four banks place at 22,153 cells, 3.7% under 23,000. Five banks would place near 24,200 cells (an estimate from the four-bank ratio) with 96 macros, and their revisit bound of 2,304 cycles no longer fits below 2^15 with the TIMEOUT limit of 30,720.
+NUM_BANKS stays 4. The specification's size figures count placed cells and 80 macros, which is ten macros a channel. Four banks place at 22,153 cells, 3.7% under 23,000. Five banks would place near 24,200 cells (an estimate from the four-bank ratio) with 96 macros.
 
 Clocks, resets and modes
 ------------------------
@@ -55,7 +55,7 @@ The shift mode leaves scan_en free instead of setting it, so the capture paths a
 
 Every flop has a synchronous reset, because no ASAP7 scan flop has an asynchronous one. rst_n and ring_rst_n are asynchronous at the pins, and each passes a two-stage synchronizer in its own domain. The minimum reset width is three cycles of the clock of that domain (3 ns for rst_n, 30 ns for ring_rst_n). The channel receives the synchronized core reset on its rst_n pin and registers it there.
 
-The core reset crosses to the ring side as an event flag and its echo. The register master loads the flag with the inverse of the synchronized echo in every cycle of a core reset and for three clk cycles after it, and takes a request only once that window is over and the echo matches the flag again. The flag has no reset value, because an old echo must never count as the answer. The ring node copies the synchronized flag into its echo whenever no request is up, and while flag and echo differ it answers every request that is up, held or just received with data 0 and error 1. A new reset always makes the flag differ from the echo that the ring side holds, so resets at any spacing are each seen once, even one of 4 ns between two ring_clk edges, and no request is performed twice. The ring side is ready again four ring_clk edges after edge k + 2 (20.0 ns measured at worst). A ring reset is latched and acknowledged through a flag in the other direction, with the outcome that Interface states.
+The core reset crosses to the ring side as an event flag and its echo. The register master loads the flag with the inverse of the synchronized echo in every cycle of a core reset and for three clk cycles after it, and takes a request only once that window is over and the echo matches the flag again. The flag has no reset value, because an old echo must never count as the answer. The ring node copies the synchronized flag into its echo whenever no request is up, and while flag and echo differ it answers every request that is up, held or just received with data 0 and error 1. A new reset always makes the flag differ from the echo that the ring side holds, so resets at any spacing are each seen once, even one of 4 ns between two ring_clk edges, and no request is performed twice. During a held reset the echo follows the flag, so the ring side sees the core ready on two ring_clk edges in three, and a request raised on such an edge is failed one or two edges later. The ring side is ready again four ring_clk edges after edge k + 2 (20.0 ns measured at worst). A ring reset is latched and acknowledged through a flag in the other direction, with the outcome that Interface states.
 
 The ring node's own reset takes effect two ring_clk edges after ring_rst_n is seen low, and until then the node runs on whatever state it holds, which at power-up is unknown. The latched flag as the register master sees it is therefore also raised while ring_rst_n or the ring-side synchronizer is low (asynchronous assertion, synchronous release). The core side then refuses requests from the second clk edge after it sees ring_rst_n low, and the flag stays raised without a gap until the ring node has left its reset and the acknowledge has cleared it. A request that the ring node holds from its power-up state is never accepted. Only this one signal is asserted from the pin, so the ring node keeps its synchronous reset and no flop needs an asynchronous reset. The combined term enters an existing two-stage synchronizer of the core side, and in test mode it is held off, because the ring node is then reset with the core (design review DR-19).
 
@@ -105,11 +105,11 @@ L3    snapshot ANDed with the live valid bits, oldest match by insert time, reti
 
 The match decision is made three cycles after the header is registered in L0. The specification's bound is seven cycles after the header reaches the channel, which leaves four cycles of margin. Retires and timeouts decided before L3 are seen through the live valid bits. An insert is seen if its write edge is on or before the lookup's read edge. Because the read of an address during a write to it is undefined in the macro, a write on the read edge reaches L2 through a one-entry forwarding register.
 
-The oldest entry is chosen by the 16-bit insert time compared modulo 2^16, which is correct only while every live entry is younger than 2^15 cycles. The scanner retires at most one entry a step and then reads the same index again, and it moves on after NUM_BANKS + 1 steps at one index whatever it found, so each index costs at most NUM_BANKS + 1 steps. Without that limit a stream of short-lived inserts to one index holds the scanner there. A step takes two cycles when lookups leave every other read cycle free. When a lookup read falls on the cycle in which the scanner is ready again, which three-beat responses back to back do on every step, it takes three. A first beat in the cycle after another first beat is not looked up, which keeps one-beat responses from taking every read cycle. Every index is therefore revisited within::
+The oldest entry is chosen by the 16-bit insert time, with a wrap flag for each entry taken against the decision time, and expiry tests a circular window of insert times. Both comparisons are exact for every age below 2^16. The scanner retires at most one entry a step and then reads the same index again, and it moves on after NUM_BANKS + 1 steps at one index whatever it found, so each index costs at most NUM_BANKS + 1 steps. Without that limit a stream of short-lived inserts to one index holds the scanner there. A step takes two cycles when lookups leave every other read cycle free. When a lookup read falls on the cycle in which the scanner is ready again, which three-beat responses back to back do on every step, it takes three. A first beat in the cycle after another first beat is not looked up, which keeps one-beat responses from taking every read cycle. Every index is therefore revisited within::
 
    3 x 128 x (NUM_BANKS + 1) = 1,920 cycles at four banks
 
-and the timeout is clamped to 2^15 - 2,048 = 30,720 cycles, which leaves 128 cycles beyond the four-bank bound for timeouts that wait for room in the event queue. Five or six banks (2,304 or 2,688 cycles) would need a lower clamp, such as 2^15 - 3,072 = 29,696.
+and the timeout is clamped to 30,720 cycles for every NUM_BANKS. At six banks the bound is 2,688 cycles, and 30,720 + 2,688 = 33,408 leaves more than 32,000 cycles below 2^16 for timeouts that wait for room in the event queue, so the clamp serves 3 to 6 banks.
 
 Two timing facts keep a decision acting on the entry that its read found. A bank cleared at edge E can be written again at E + 1 at the earliest, because the free-bank choice reads the valid bits of the cycle before, and the decision edge is exactly one cycle after the snapshot edge. A stage added between the snapshot and the decision would need an entry tag.
 
@@ -121,7 +121,7 @@ Records come from check mismatches, unmatched lookups or timeouts, and framing b
 
 trace_ready is the one channel input that is not registered at its pin. It enables the output register and the log read in the same cycle, so no record is shown twice.
 
-Clearing CONTROL.enable discards the open response, its running signature and any context waiting for it, and writes no record. After the channel is enabled again, beats are dropped and counted until the next first beat. A polynomial write clears the valid bits, discards and counts the insert in the hash stage (at most one), keeps the skid buffer and holds I1 and L1 until the rebuild ends.
+Clearing CONTROL.enable discards the open response, its running signature, any context waiting for it, and every lookup and framing record decided after the edge at which the effective enable falls, and writes no record. A closed response whose lookup was decided is still checked. After the channel is enabled again, beats are dropped and counted until the next first beat. A polynomial write clears the valid bits, discards and counts the insert in the hash stage (at most one), keeps the skid buffer and holds I1 and L1 until the rebuild ends.
 
 Top
 ---
@@ -401,7 +401,7 @@ run                stimulus
 +case=rebuild      a polynomial write with inserts waiting in every stage and discards counted, a new polynomial on every channel, keys that collide under one polynomial and not under the other
 +case=registers    every register of the top and of channel 0, the TIMEOUT clamp, unlisted indices, targets 9 to 15, packets passing the node, packets cut short, a second request while an access is held, test mode with the ring node on clk
 +case=framing      lost first and last beats, the fields of an unmatched record, the beat count saturating at 255, a first beat inside an open response, a one-beat response closing two responses in one cycle, a first beat in the cycle after another, long responses cut by a core reset
-+case=enable       disable in mid-response and enable again with beats dropped and counted until the next first beat, disable in mid-stream discarding every undecided lookup
++case=enable       disable in mid-response and enable again with beats dropped and counted until the next first beat, disable in mid-stream discarding every lookup decided after the enable falls
 +case=trace_stall  random trace_ready stalls with many records on every channel, each record exactly once, a full trace log with drops counted, round-robin order at the export, all eight channels logging at once and without a pause, first with trace_ready toggling every cycle and then with it held high
 +case=one_beat     one-beat responses every cycle, legal one-beat lookups every other cycle while entries time out, truncations, framing beats, lookups and timeouts crowding the event queue, the queue's priority within one edge
 +case=resets       a core reset in mid-traffic and mid-response, the first cycles after it, 4 ns core resets between two ring_clk edges while a write is open, pairs of core resets of 4 ns and of 1, 2, 5, 10 and 20 cycles spaced by 1 to 20 cycles and runs of eight, with a SCRATCH write arriving before, during, between and after the pulses, a ring reset ending inside a core reset with a request waiting and a second core reset, ring resets during accesses with traffic on every channel, a core reset seen by the ring side while it answers an IDENTITY read and drops a second request
