@@ -69,6 +69,7 @@ module scb_check
   logic [1:0]           c2_old_resp;
   logic                 c2_old_dir;
   logic                 c2_clk;
+  logic                 c2_young;
   logic [31:0]          signature;
   logic [31:0]          folded;
 
@@ -93,6 +94,12 @@ module scb_check
   logic                 final_clk;
   logic                 context_clk;
   logic                 record_clk;
+  logic                 enable_was;
+  logic                 fell;
+  logic                 final_young;
+  logic                 drop_final;
+  logic                 drop_context;
+  logic [2:0]           tail_number;
 
   logic [FINAL_BITS-1:0]   final_head;
   logic [CONTEXT_BITS-1:0] context_head;
@@ -225,19 +232,37 @@ module scb_check
     c2_old_count <= count;
     c2_old_resp <= last_resp;
     c2_old_dir <= last_dir;
+    c2_young <= previous_first;
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || !enable) begin
+    if (!rst_n) begin
       c2_valid <= 1'b0;
     end else begin
       c2_valid <= taken;
     end
   end
 
+  // disable: the first cycle with the enable low drops what the fall
+  // discards. lookups whose first beat reached l0 in the last two enabled
+  // cycles are undecided, so the finals of their responses are not pushed
+  // or are taken back, and the context of the open response is taken back.
+  // closed responses with decided lookups are still checked.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      enable_was <= 1'b0;
+      final_young <= 1'b0;
+    end else begin
+      enable_was <= enable;
+      final_young <= push_last & c2_first;
+    end
+  end
+
+  assign fell = enable_was & !enable;
+
   // a first beat that is also a last beat can close two responses at once
-  assign push_truncated = c2_valid & enable & c2_truncate;
-  assign push_last = c2_valid & enable & c2_last & c2_checked;
+  assign push_truncated = c2_valid & c2_truncate & !(fell & c2_young);
+  assign push_last = c2_valid & c2_last & c2_checked & !(fell & (c2_first | c2_young));
   assign truncated_final = {c2_old_number, signature, c2_old_count, c2_old_resp, c2_old_dir, 1'b1};
   assign last_final = {c2_number, folded, c2_count, c2_resp, c2_dir, 1'b0};
 
@@ -293,8 +318,13 @@ module scb_check
 
   assign finals_next = pop_final ? finals_popped : finals_kept;
   assign contexts_next = pop_context ? contexts_popped : contexts_kept;
-  assign final_count_next = final_count - 2'(pop_final) + 2'(push_truncated) + 2'(push_last);
-  assign context_count_next = context_count - 2'(pop_context) + 2'(context_valid);
+  // no final is pushed in the cycle that takes one back
+  assign drop_final = fell & final_young;
+  assign tail_number = (context_count == 2'd2) ? contexts[1][CONTEXT_BITS-1 -: 3] : contexts[0][CONTEXT_BITS-1 -: 3];
+  assign drop_context = fell & response_open & (context_count != 2'd0) & (tail_number == number);
+
+  assign final_count_next = final_count - 2'(pop_final) + 2'(push_truncated) + 2'(push_last) - 2'(drop_final);
+  assign context_count_next = context_count - 2'(pop_context) + 2'(context_valid) - 2'(drop_context);
 
   scb_clock_gate u_final_gate (
     .clk       (clk),
@@ -319,7 +349,7 @@ module scb_check
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || !enable) begin
+    if (!rst_n) begin
       final_count <= 2'd0;
       context_count <= 2'd0;
     end else begin
@@ -342,7 +372,7 @@ module scb_check
   assign check_passed = pair & context_head[ENTRY_BITS] & !mismatch;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || !enable) begin
+    if (!rst_n) begin
       record_valid <= 1'b0;
     end else begin
       record_valid <= pair & context_head[ENTRY_BITS] & mismatch;

@@ -113,4 +113,10 @@ module pairing_top
     assert (!(u_check.both && !u_check.pair));
   end
 
+  // neither queue holds more than its two slots
+  always_comb begin
+    assert (u_check.final_count != 2'd3);
+    assert (u_check.context_count != 2'd3);
+  end
+
 endmodule
