@@ -388,7 +388,7 @@ Verification
 
 The specification and the Python reference model came before the RTL. Two Murphi models check the ordering rules (Ordering models). One models the messages (insert, lookup, retire, timeout, flush). The other models the insert, lookup and scan pipelines cycle by cycle with the valid bits, the forwarding register and only the stalls and bypasses stated here, at one index with two banks and two keys. They run with ``make -C model/murphi``, outside CI.
 
-A SymbiYosys proof (tests/formal/pairing.sby) covers one rule of the check that no run can reach: the final signature and the context at the heads of their two queues always carry the same response number, from any reset and under any stimulus, with the bank data left free. The queues' age compare is therefore never used. It runs in a few seconds with ``sby -f tests/formal/pairing.sby -d build/formal/pairing``, outside CI.
+A SymbiYosys proof (tests/formal/pairing.sby) covers one rule of the check that no run can reach: the final signature and the context at the heads of their two queues always carry the same response number, and neither queue holds more than its two slots, from any reset and under any stimulus and enable, with the bank data left free. The queues' age compare is therefore never used. It runs in a few seconds with ``sby -f tests/formal/pairing.sby -d build/formal/pairing``, outside CI.
 
 The top-level testbench (tb/scb_top_tb.sv) is self-checking and is written from this specification and Interface independently of the RTL. It checks every trace record, exp_ready and register read against the reference model. Its SRAM model (tb/fakeregfile_128x64.sv), which sign-off also takes for the macro, fails a run when a port clock rises while that port's enable is low, so a clock gate that no longer closes is seen. The scan shift simulation opens every gate and turns this check off with +sram_free_clocks. tests/gen_cases.py writes the stimulus and expected records of each run into tests/cases/. The runs are named by their plusargs:
 
@@ -401,7 +401,7 @@ run                stimulus
 +case=rebuild      a polynomial write with inserts waiting in every stage and discards counted, a new polynomial on every channel, keys that collide under one polynomial and not under the other
 +case=registers    every register of the top and of channel 0, the TIMEOUT clamp, unlisted indices, targets 9 to 15, packets passing the node, packets cut short, a second request while an access is held, test mode with the ring node on clk
 +case=framing      lost first and last beats, the fields of an unmatched record, the beat count saturating at 255, a first beat inside an open response, a one-beat response closing two responses in one cycle, a first beat in the cycle after another, long responses cut by a core reset
-+case=enable       disable in mid-response and enable again with beats dropped and counted until the next first beat, disable in mid-stream discarding every lookup decided after the enable falls
++case=enable       four rounds of disables falling at every edge from the first beat to past the check of one-, two- and four-beat matched responses and of responses cut by a first beat, with right and wrong signatures, each response left live or checked, two disables in a row with a matched response open, then a disable in mid-response and enable again with beats dropped and counted until the next first beat, disable in mid-stream discarding every lookup decided after the enable falls
 +case=trace_stall  random trace_ready stalls with many records on every channel, each record exactly once, a full trace log with drops counted, round-robin order at the export, all eight channels logging at once and without a pause, first with trace_ready toggling every cycle and then with it held high
 +case=one_beat     one-beat responses every cycle, legal one-beat lookups every other cycle while entries time out, truncations, framing beats, lookups and timeouts crowding the event queue, the queue's priority within one edge
 +case=resets       a core reset in mid-traffic and mid-response, the first cycles after it, 4 ns core resets between two ring_clk edges while a write is open, pairs of core resets of 4 ns and of 1, 2, 5, 10 and 20 cycles spaced by 1 to 20 cycles and runs of eight, with a SCRATCH write arriving before, during, between and after the pulses, a ring reset ending inside a core reset with a request waiting and a second core reset, ring resets during accesses with traffic on every channel, a core reset seen by the ring side while it answers an IDENTITY read and drops a second request
@@ -430,7 +430,7 @@ testbench, RTL                 12 of 12 runs                                    
 coverage                       99.7% of lines, 99.6% of branches                                      pass
 mutants                        top 30 of 30 (all), 18 of 20 (control), channel 30 of 30 and 19 of 20  pass
 ordering models                messages 87,584 states, pipeline 314,128 states, no error              pass
-pairing proof                  heads of the check's two queues always pair (abc pdr)                  pass
+pairing proof                  heads of the check's two queues always pair, at most two in each       pass
 channel placement              WNS +3.2 ps, no failing endpoint (ideal clocks)                        pass
 top placement                  WNS +1.4 ps, no failing endpoint (ideal clocks, placed channel views)  pass
 floorplan check                both placed levels                                                     pass
@@ -467,4 +467,14 @@ commit  change                                        reason
 71eef1e ring reset flag raised from ring_rst_n        review finding DR-19: at power-up the core side performed an access that no ring request made, and sign-off's gatesim of the synthesized top failed 8 of 11 runs from seed2 with ACCESSES one too high
 ======= ============================================= ====================================================================================================
 
-The RTL freeze now stands at 71eef1e. The change adds one gate term in scb_top and no flop, and the channel's RTL and netlist are unchanged. The synthesized top has 14,398 cells of its own against 14,393 at f95075b, with 2,424.3 against 2,423.6 um2 of cell area, and its sequential area is the same. The bench (now 12 runs), coverage and mutants were run on the changed RTL, and sign-off's gatesim passes every run on the synthesized top netlist from all four start states. The base revision was laid out again from the synthesized netlist of 71eef1e, and its sign-off's equivalence, crossings and gatesim checks ran on its final netlist (run record "Channel inputs and the timing read after extraction"). The final top's recorded layout is still that of f95075b.
+The change adds one gate term in scb_top and no flop, and the channel's RTL and netlist are unchanged. The synthesized top has 14,398 cells of its own against 14,393 at f95075b, with 2,424.3 against 2,423.6 um2 of cell area, and its sequential area is the same. The bench (then 12 runs), coverage and mutants were run on the changed RTL, and sign-off's gatesim passes every run on the synthesized top netlist from all four start states.
+
+One change to scb_channel follows, for a defect found after release 1.0:
+
+======= ============================================= ====================================================================================================
+commit  change                                        reason
+======= ============================================= ====================================================================================================
+613fdac check kept across a disable                   a disable at the decision edge of a matched lookup, or up to two edges after the last beat of its response, retired the entry with no check, record or count
+======= ============================================= ====================================================================================================
+
+The RTL freeze now stands at 613fdac. The check's queues and record register are no longer cleared by the enable, and the first cycle with the enable low takes back only what Interface ("Enable") discards. The synthesized channel has 20,663 cells against 20,714, with 5,904.6 against 5,904.4 um2 of cell area and 4,732 flops against 4,730, and scb_top is unchanged. The bench (12 runs, +case=enable now with four rounds of disables), coverage, mutants and the pairing proof were run on the changed RTL (run record "Check across a disable"). Both revisions of both levels are laid out again from the synthesized netlists of this freeze.

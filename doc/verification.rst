@@ -75,10 +75,10 @@ match decision           at most 7 cycles                 the testbench's decisi
 
 The decision bound passes only with a passing bench run that judged at least one decision time and is newer than the RTL and the testbench.
 
-Testbench export and reset cases
---------------------------------
+Testbench export, reset and disable cases
+-----------------------------------------
 
-Two runs of the top-level testbench carry rules of their own besides its record, register and latency checks. Their stimulus is listed in the plan (Verification).
+Four runs of the top-level testbench carry rules of their own besides its record, register and latency checks. Their stimulus is listed in the plan (Verification).
 
 In +case=trace_stall, two phases have every channel log one record a cycle for a burst and then one record every few cycles, all eight channels on the same edges. trace_ready toggles every cycle in the first phase and is held high in the second. tests/gen_cases.py writes the case only if, behind an ideal round-robin export with 20 edges of latency, every channel keeps a record waiting and no log holds more than 128 records. In each phase the testbench checks that:
 
@@ -106,6 +106,20 @@ Outside the trains, a request that a core reset overlaps may be answered either 
 
 In +case=powerup every register starts at a random value, from Verilator's random reset with the seed given in the run's plusargs. ring_rst_n is high at power-up and falls as rst_n is released, which is the latest that Interface ("Clocks and resets") allows. The bench ignores ring_out until ring_rst_n has first been released, and the first ACCESSES read must return 0. Both resets then fall together three times in operation, released core first, ring first and together, and each time SCRATCH and ACCESSES must fit the accesses answered since the reset. Last, ring_rst_n falls 3 ns after word 3 of a SCRATCH write is sampled. A request that the ring node raises two clk periods or more after ring_rst_n falls must not be performed, which the bench applies to every request cut off by a ring reset, so the SCRATCH read that follows must return the value written before.
 
++case=enable begins with four rounds in which a disable falls inside a stream of matched responses on each channel. Every response of a stream has its own entry and one shape: one, two or four beats with the right or a wrong signature, or two beats of a four-beat entry cut short by the first beat of a one-beat response. The testbench takes the edge E at which the effective enable falls from status_enabled (three edges before it is seen there), and judges each response by its first beat, sampled at the pins at edge t, and by its closing beat (the last beat, or the first beat that cuts it), sampled at edge c. A beat is taken only if it reaches the channel's ports before E, that is if c + 1 < E.
+
+=================================== ================================================================================
+disable against the response        outcome
+=================================== ================================================================================
+E < t + 4                           lookup discarded, the entry stays live, no record and no count
+E >= t + 4 and c + 1 < E            checked: one check-mismatch record and MISMATCHES + 1, or MATCHES + 1
+E >= t + 4 and c + 1 >= E           open response discarded, the entry is retired with no record and no count
+=================================== ================================================================================
+
+A check-mismatch record must carry the observed signature, count, response code and direction and the entry's insert time, and enter the event queue two edges after the later of the decision and the final signature. After the channel is enabled again every key is answered once more with its entry's own beats. The answer must match a live entry and count in MATCHES, and otherwise give one unmatched record with the time of its decision. MATCHES and MISMATCHES of each channel are read after every round of disables, and UNMATCHED at the end, against the counts that the judged responses account for.
+
+One- and two-beat streams start a response every two edges, the others every five. Both periods divide the ten clk cycles of a ring_clk cycle, so every disable of a round falls at the same phase of its stream, and the phases of one shape are spread over the channels of a round. For each shape the testbench lists the edges of E that it reached, and fails unless E fell at every edge from t to three edges past the check (t + 9, t + 10 for a cut response, t + 11 for four beats). The rounds have 1,100 responses in 23,761 cycles, and a write then clears MATCHES, MISMATCHES and UNMATCHED. Every channel is then disabled twice in a row with a matched response open, so that no response closes between the two disables, and a one-beat response with a wrong signature and a two-beat response with the right one follow. Their records and counts are judged against the reference model like the rest of the run, so a context that a disable failed to discard shows as a record that leaves late. In the passing run 758 entries stayed live, 340 responses were checked and 2 four-beat responses were retired with the disable on their last beat.
+
 Each of these checks failed once on a copy of the RTL changed on purpose, or on a stimulus changed on purpose:
 
 ================================================================= =========================================================================
@@ -128,6 +142,11 @@ the ring node's failure term taken in every state                  FAIL, ring re
 ring reset seen by the core only through the ring node (f95075b)   FAIL, ACCESSES read 00000001 fits no history of performed accesses
                                                                    (first candidate 00000000), and SCRATCH read 770000ff, the write
                                                                    cut off by the ring reset, in +case=powerup
+scb_check.sv of 73b6091, which drops a decided check at a disable  FAIL in +case=enable, 24 failures: no check-mismatch record and
+                                                                   MISMATCHES one short for wrong signatures with E at t + 4 (one and
+                                                                   two beats), t + 4 and t + 5 (cut), t + 5 and t + 6 (four beats), and
+                                                                   MATCHES 75 against 76 on a channel of four-beat responses with the
+                                                                   right signature
 ================================================================= =========================================================================
 
 Failure on a bad input

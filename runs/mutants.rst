@@ -33,7 +33,7 @@ The check samples the enable at the gated clock's edge, as the write itself does
 Context age compare
 -------------------
 
-The compare is read only when both queue heads are present with different response numbers. A context is pushed for every lookup and a final signature for every looked-up response, and a disable or reset clears both queues together, so the heads always carry the same number. tests/formal/pairing.sby proves this with abc pdr on scb_check and scb_match, from any reset, under any observed stream and enable, with the bank data left free. It passes in about 2 s, and it fails at step 13 on a copy of scb_check that keeps context_count across a disable. No test can reach the mutant.
+The compare is read only when both queue heads are present with different response numbers. A context is pushed for every decided lookup and a final signature for every looked-up response that closes, and a disable takes back the finals of the undecided lookups and the open response's context, so the heads always carry the same number. tests/formal/pairing.sby proves this with abc pdr on scb_check and scb_match, from any reset, under any observed stream and enable, with the bank data left free. It passed in about 2 s on the RTL of this record, where a disable cleared both queues together, and it failed at step 13 on a copy that kept context_count across a disable. On the RTL of commit 613fdac, which keeps the queues across a disable, it passes in 8 s (run record "Check across a disable"). No test can reach the mutant.
 
 The sign-off prover lets every gated clock tick on its own, so one queue register can load without the other, and with that freedom it found a difference in 6 frames.
 

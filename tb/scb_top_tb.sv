@@ -40,6 +40,7 @@ module scb_top_tb;
   localparam int CHECK_BEAT_DROPS = 6;
   localparam int CHECK_RECORD_DROPS = 7;
   localparam int CHECK_NO_RESPONSE = 8;
+  localparam int CHECK_TRIALS = 9;
 
   localparam int TIME_NONE = 0;
   localparam int TIME_EXACT = 1;
@@ -246,6 +247,34 @@ module scb_top_tb;
   longint       either_lookup [logic [54:0]];
   longint       enable_fall [8];
   bit           enabled_before [8];
+
+  // disable trials, each judged against the first disable of its channel after its insert
+  localparam int TRIAL_MAX = 2048;
+  localparam int TRIAL_LIVE = 1;
+  localparam int TRIAL_CHECKED = 2;
+  localparam int TRIAL_RETIRED = 3;
+  int           trial_of [logic [54:0]];
+  int           trial_count;
+  int           trial_channel [TRIAL_MAX];
+  int           trial_number [TRIAL_MAX];
+  int           trial_fate [TRIAL_MAX];
+  longint       trial_fall [TRIAL_MAX];
+  longint       trial_first [TRIAL_MAX];
+  longint       trial_last [TRIAL_MAX];
+  longint       trial_close [TRIAL_MAX];
+  bit           trial_cut [TRIAL_MAX];
+  int           trial_beats [TRIAL_MAX];
+  logic [31:0]  trial_signature [TRIAL_MAX];
+  logic [2:0]   trial_ending [TRIAL_MAX];
+  longint       trial_answer [TRIAL_MAX];
+  logic [2:0]   trial_answer_ending [TRIAL_MAX];
+  int           trial_seen [TRIAL_MAX][2];
+  logic [127:0] trial_value [TRIAL_MAX][2];
+  longint       trial_arrival [TRIAL_MAX][2];
+  int           trial_wait [TRIAL_MAX][2];
+  int           trial_open [8];
+  // MATCHES, MISMATCHES and UNMATCHED that the trials account for on each channel
+  int           trial_tally [8][3];
 
   // trace export under stalls, one phase at a time
   bit           stall_active;
@@ -976,6 +1005,246 @@ module scb_top_tb;
     if (check_arrival > lookup_arrival && probe_between[probe] == 1) triples_seen++;
   endtask
 
+  // disable trials
+
+  function automatic logic [31:0] signature_step(logic [31:0] state, logic [127:0] beat);
+    for (int position = 127; position >= 0; position--) begin
+      bit feedback;
+      feedback = state[31] ^ beat[position];
+      state = {state[30:0], 1'b0};
+      if (feedback) state = state ^ 32'h04C1_1DB7;
+    end
+    return state;
+  endfunction
+
+  task automatic trial_add(int channel, int number, logic [51:0] key);
+    int trial;
+    if (trial_count >= TRIAL_MAX) begin
+      fail("too many disable trials");
+      return;
+    end
+    trial = trial_count;
+    trial_count++;
+    trial_of[{3'(channel), key}] = trial;
+    trial_channel[trial] = channel;
+    trial_number[trial] = number;
+    trial_fate[trial] = 0;
+    trial_first[trial] = -1;
+    trial_last[trial] = -1;
+    trial_close[trial] = -1;
+    trial_cut[trial] = 0;
+    trial_beats[trial] = 0;
+    trial_signature[trial] = 32'hFFFF_FFFF;
+    trial_answer[trial] = -1;
+    trial_seen[trial][0] = 0;
+    trial_seen[trial][1] = 0;
+  endtask
+
+  // the first response of a trial's key is the trial and the second its answer. A first beat closes
+  // the trial still open on its channel, which is then cut short
+  task automatic trial_beat(int channel, logic [63:0] header, logic [127:0] beat, longint at_edge);
+    logic [54:0] key;
+    int trial;
+    key = {3'(channel), header[51:0]};
+    if (header[55] && trial_open[channel] >= 0) begin
+      trial_close[trial_open[channel]] = at_edge;
+      trial_cut[trial_open[channel]] = 1;
+      trial_open[channel] = -1;
+    end
+    if (!trial_of.exists(key)) return;
+    trial = trial_of[key];
+    if (header[55] && trial_first[trial] < 0) begin
+      trial_first[trial] = at_edge;
+      trial_open[channel] = trial;
+    end else if (header[55]) begin
+      if (trial_fate[trial] == 0) begin
+        fail($sformatf("channel %0d key %013h answered before a disable judged its trial", channel, header[51:0]));
+      end
+      trial_answer[trial] = at_edge;
+      trial_answer_ending[trial] = header[54:52];
+      trial_tally[channel][trial_fate[trial] == TRIAL_LIVE ? 0 : 2]++;
+      return;
+    end
+    if (trial_open[channel] != trial) return;
+    trial_beats[trial]++;
+    trial_signature[trial] = signature_step(trial_signature[trial], beat);
+    trial_ending[trial] = header[54:52];
+    trial_last[trial] = at_edge;
+    if (header[56]) begin
+      trial_close[trial] = at_edge;
+      trial_open[channel] = -1;
+    end
+  endtask
+
+  // the check-mismatch record of a checked trial, its time and channel aside
+  function automatic logic [127:0] trial_expected(int trial);
+    logic [71:0] header;
+    bit sig_bad;
+    bit resp_bad;
+    bit len_bad;
+    header = insert_header[trial_channel[trial]][trial_number[trial]];
+    sig_bad = trial_signature[trial] != insert_signature[trial_channel[trial]][trial_number[trial]];
+    resp_bad = trial_ending[trial] != {header[62], header[53:52]};
+    len_bad = trial_beats[trial] != int'(header[61:54]) || trial_cut[trial];
+    return {header[51:0], 1'b0, trial_ending[trial], 8'(trial_beats[trial]), trial_signature[trial], 16'h0, 10'h0,
+            1'b0, len_bad, resp_bad, sig_bad, 2'd0};
+  endfunction
+
+  // a record enters the queue two edges after the later of the decision and the final signature, which
+  // a cutting first beat may leave anywhere from its own edge to three edges later
+  function automatic longint trial_check_edge(int trial, bit late);
+    longint result;
+    result = trial_first[trial] + 4;
+    if (trial_last[trial] + 3 > result && !(trial_cut[trial] && late)) result = trial_last[trial] + 3;
+    if (trial_cut[trial] && late && trial_close[trial] + 3 > result) result = trial_close[trial] + 3;
+    if (trial_cut[trial] && !late && trial_close[trial] > result) result = trial_close[trial];
+    return result + 2;
+  endfunction
+
+  // a beat sampled at the pins at edge p reaches the channel's ports at p + 1, and is taken only if
+  // that is before the edge at which the effective enable falls
+  task automatic trials_fall(int channel, longint fall);
+    for (int trial = 0; trial < trial_count; trial++) begin
+      if (trial_channel[trial] != channel || trial_fate[trial] != 0) continue;
+      trial_fall[trial] = fall;
+      if (trial_first[trial] < 0 || trial_first[trial] + 4 > fall) begin
+        trial_fate[trial] = TRIAL_LIVE;
+      end else if (trial_close[trial] >= 0 && trial_close[trial] + 1 < fall) begin
+        logic [127:0] expected;
+        expected = trial_expected(trial);
+        trial_fate[trial] = TRIAL_CHECKED;
+        trial_tally[channel][expected[4:2] != 0 ? 1 : 0]++;
+      end else begin
+        trial_fate[trial] = TRIAL_RETIRED;
+      end
+    end
+  endtask
+
+  task automatic trial_record(int trial, logic [127:0] value, longint arrival, int wait_edges);
+    int slot;
+    if (value[1:0] > 1 || value[5]) begin
+      fail($sformatf("channel %0d disable trial: record that no outcome allows: %s", trial_channel[trial],
+                     record_text(value)));
+      return;
+    end
+    slot = int'(value[1:0]);
+    trial_seen[trial][slot]++;
+    if (trial_seen[trial][slot] == 1) begin
+      trial_value[trial][slot] = value;
+      trial_arrival[trial][slot] = arrival;
+      trial_wait[trial][slot] = wait_edges;
+    end
+  endtask
+
+  function automatic string trial_text(int trial);
+    return $sformatf("channel %0d key %013h, %0d beats from edge %0d, closed at edge %0d, enable falling at edge %0d",
+                     trial_channel[trial], insert_header[trial_channel[trial]][trial_number[trial]][51:0],
+                     trial_beats[trial], trial_first[trial], trial_close[trial], trial_fall[trial]);
+  endfunction
+
+  task automatic trial_arrival_judge(int trial, int slot, longint low, longint high, string what);
+    if (trial_arrival[trial][slot] < low + QUEUE_TO_PINS
+        || (trace_mode == 1 && trial_arrival[trial][slot] > high + QUEUE_TO_PINS + trial_wait[trial][slot])) begin
+      fail($sformatf("%s: %s taken at edge %0d, expected from edge %0d to %0d (%0d records taken just before it)",
+                     trial_text(trial), what, trial_arrival[trial][slot], low + QUEUE_TO_PINS,
+                     high + QUEUE_TO_PINS + trial_wait[trial][slot], trial_wait[trial][slot]));
+    end
+  endtask
+
+  task automatic trials_judge();
+    longint reached [32];
+    int span [32];
+    int total [32];
+    int fates [4];
+    for (int code = 0; code < 32; code++) begin
+      reached[code] = 0;
+      span[code] = 0;
+      total[code] = 0;
+    end
+    for (int fate = 0; fate < 4; fate++) fates[fate] = 0;
+    for (int trial = 0; trial < trial_count; trial++) begin
+      logic [127:0] expected;
+      bit checked;
+      bit answered;
+      fates[trial_fate[trial]]++;
+      if (trial_fate[trial] == 0) begin
+        fail($sformatf("%s: never judged, its channel was not seen disabled after its insert", trial_text(trial)));
+        continue;
+      end
+
+      // check-mismatch record of the trial
+      expected = trial_expected(trial);
+      checked = trial_fate[trial] == TRIAL_CHECKED && expected[4:2] != 0;
+      if (trial_seen[trial][0] != int'(checked)) begin
+        fail($sformatf("%s: %0d check-mismatch records, expected %0d", trial_text(trial), trial_seen[trial][0], checked));
+      end else if (checked) begin
+        longint write;
+        if ((trial_value[trial][0] & FIELD_MASK) != (expected & FIELD_MASK)) begin
+          fail($sformatf("%s: record %s, expected %s", trial_text(trial), record_text(trial_value[trial][0]),
+                         record_text(expected, 0)));
+        end
+        if (insert_write(trial_channel[trial], trial_number[trial], write)
+            && !time_fits(longint'(trial_value[trial][0][31:16]), write, write)) begin
+          fail($sformatf("%s: check-mismatch time %04h, expected the insert time %04h", trial_text(trial),
+                         trial_value[trial][0][31:16], 16'(write + time_origin)));
+        end
+        trial_arrival_judge(trial, 0, trial_check_edge(trial, 0), trial_check_edge(trial, 1), "check-mismatch record");
+      end
+
+      // unmatched record of the answer, whose entry is gone unless the trial left it live
+      answered = trial_answer[trial] >= 0 && trial_fate[trial] != TRIAL_LIVE;
+      if (trial_seen[trial][1] != int'(answered)) begin
+        fail($sformatf("%s: answer at edge %0d gave %0d unmatched records, expected %0d", trial_text(trial),
+                       trial_answer[trial], trial_seen[trial][1], answered));
+      end else if (answered) begin
+        expected = {insert_header[trial_channel[trial]][trial_number[trial]][51:0], 1'b0, trial_answer_ending[trial],
+                    8'h0, 32'h0, 16'h0, 14'h0, 2'd1};
+        if ((trial_value[trial][1] & FIELD_MASK) != (expected & FIELD_MASK)) begin
+          fail($sformatf("%s: answer record %s, expected %s", trial_text(trial), record_text(trial_value[trial][1]),
+                         record_text(expected, 0)));
+        end
+        if (!time_fits(longint'(trial_value[trial][1][31:16]), trial_answer[trial] + 4, trial_answer[trial] + 4)) begin
+          fail($sformatf("%s: answer record time %04h, expected the decision at edge %0d", trial_text(trial),
+                         trial_value[trial][1][31:16], trial_answer[trial] + 4));
+        end
+        trial_arrival_judge(trial, 1, trial_answer[trial] + 4, trial_answer[trial] + 4, "answer record");
+      end
+
+      // edges of the disable reached for each shape, from the first beat's edge to three past the check
+      if (trial_first[trial] >= 0 && trial_beats[trial] < 8) begin
+        int code;
+        longint offset;
+        expected = trial_expected(trial);
+        code = 4 * trial_beats[trial] + 2 * int'(expected[4:2] == 0) + int'(trial_cut[trial]);
+        offset = trial_fall[trial] - trial_first[trial];
+        if (offset >= 0 && offset < 64) reached[code] |= longint'(1) << offset;
+        if (trial_check_edge(trial, 1) + 3 - trial_first[trial] > span[code]) begin
+          span[code] = int'(trial_check_edge(trial, 1) + 3 - trial_first[trial]);
+        end
+        total[code]++;
+      end
+    end
+    $display("disable trials: %0d left live, %0d checked, %0d retired by a decision with the response still open",
+             fates[TRIAL_LIVE], fates[TRIAL_CHECKED], fates[TRIAL_RETIRED]);
+    for (int code = 0; code < 32; code++) begin
+      string shape;
+      string missing;
+      if (total[code] == 0) continue;
+      shape = $sformatf("%0d beats, %s signature", code / 4, code[1] ? "right" : "wrong");
+      if (code[0]) shape = {shape, ", cut by a first beat"};
+      missing = "";
+      for (int offset = 0; offset <= span[code]; offset++) begin
+        if (!reached[code][offset]) missing = {missing, $sformatf(" %0d", offset)};
+      end
+      if (missing == "") begin
+        $display("disable trials of %s: %0d, the enable falling at every edge 0 to %0d after the first beat", shape,
+                 total[code], span[code]);
+      end else begin
+        fail($sformatf("disable trials of %s: the enable never fell%s edges after the first beat", shape, missing));
+      end
+    end
+  endtask
+
   task automatic probes_judge();
     int refills;
     int triples;
@@ -1073,6 +1342,10 @@ module scb_top_tb;
     if (either_of.exists(key)) begin
       either_seen[key] = either_seen.exists(key) ? either_seen[key] + 1 : 1;
       once_record(channel, either_of[key], value);
+      return;
+    end
+    if (trial_of.exists(key)) begin
+      trial_record(trial_of[key], value, arrival, wait_edges);
       return;
     end
     found = 0;
@@ -1244,7 +1517,10 @@ module scb_top_tb;
   // their channel, so outside those accesses they are fixed on every cycle
   task automatic status_follow(longint at_edge);
     for (int channel = 0; channel < 8; channel++) begin
-      if (!status_enabled[channel] && enabled_before[channel]) enable_fall[channel] = at_edge - ENABLE_TO_STATUS;
+      if (!status_enabled[channel] && enabled_before[channel]) begin
+        enable_fall[channel] = at_edge - ENABLE_TO_STATUS;
+        if (trial_count != 0) trials_fall(channel, enable_fall[channel]);
+      end
       enabled_before[channel] = status_enabled[channel];
       if (status_enabled[channel] && status_rebuild[channel]) begin
         fail($sformatf("channel %0d status_enabled high during a rebuild", channel));
@@ -1561,6 +1837,15 @@ module scb_top_tb;
         fail($sformatf("channel %0d RECORD_DROPS %0d, expected %0d (records not seen at the trace port)",
                        channel, data, event_c(op) + count));
       end
+    end else if (check == CHECK_TRIALS) begin
+      string name;
+      name = index == 9 ? "MATCHES" : index == 10 ? "MISMATCHES" : "UNMATCHED";
+      if (index < 9 || index > 11) begin
+        fail($sformatf("ring read of channel %0d index %0d cannot be judged from the disable trials", target, index));
+      end else if (data != event_c(op) + trial_tally[target][index - 9]) begin
+        fail($sformatf("channel %0d %s %0d, expected %0d from the disable trials", target, name, data,
+                       event_c(op) + trial_tally[target][index - 9]));
+      end
     end else if (check == CHECK_EITHER) begin
       logic [31:0] alternative;
       alternative = events[op][95:64];
@@ -1833,6 +2118,7 @@ module scb_top_tb;
     key = {3'(channel), events[index][179:128]};
     if (events[index][183] && probe_of.exists(key)) probe_lookup[probe_of[key]] = at_edge;
     if (events[index][183] && either_of.exists(key) && !either_lookup.exists(key)) either_lookup[key] = at_edge;
+    if (trial_count != 0) trial_beat(channel, events[index][191:128], events[index][319:192], at_edge);
   endtask
 
   // beats that follow an anchor record by a fixed number of edges; when the anchors come too late
@@ -1911,6 +2197,7 @@ module scb_top_tb;
           insert_once[channel][number] = events[index][473];
           if (events[index][473]) once_of[{3'(channel), events[index][371:320]}] = number;
           if (events[index][475]) either_of[{3'(channel), events[index][371:320]}] = number;
+          if (events[index][476]) trial_add(channel, number, events[index][371:320]);
           write_mode[channel][number] = int'(events[index][471:464]);
           write_has_free[channel][number] = events[index][472];
           free_segment[channel][number] = int'(events[index][463:448]);
@@ -2358,6 +2645,7 @@ module scb_top_tb;
     time_origin = 0;
     for (int cluster = 0; cluster < 256; cluster++) cluster_last[cluster] = -1;
     probe_count = 0;
+    trial_count = 0;
     round_robin_active = 0;
     stall_active = 0;
     refill_window_hits = 0;
@@ -2409,6 +2697,8 @@ module scb_top_tb;
       status_free_until[channel] = 0;
       enable_fall[channel] = -1;
       enabled_before[channel] = 0;
+      trial_open[channel] = -1;
+      for (int counter = 0; counter < 3; counter++) trial_tally[channel][counter] = 0;
       rebuild_seen[channel] = 0;
       received_count[channel] = 0;
       insert_total[channel] = 0;
@@ -2511,6 +2801,7 @@ module scb_top_tb;
     end
     if (event_pointer <= event_count) fail($sformatf("only %0d of %0d events were reached", event_pointer - 1, event_count));
     probes_judge();
+    if (trial_count != 0) trials_judge();
     if (stall_active) stall_judge();
     if (trains != 0) begin
       $display("core reset trains: %0d, requests judged against them %0d with the error flag and %0d without",

@@ -36,6 +36,7 @@ CHECK_TIMESTAMP = 5
 CHECK_BEAT_DROPS = 6
 CHECK_RECORD_DROPS = 7
 CHECK_NO_RESPONSE = 8
+CHECK_TRIALS = 9
 
 # probes: records of these keys are judged by the bench's own rules instead of the expected list
 PROBE_REFILL = 1
@@ -134,14 +135,16 @@ class Scenario:
     # stimulus
 
     def insert(self, rel, channel, key, signature, resp=0, length=2, direction=1, reserved=0, deadline=None,
-               once=False, either=False):
+               once=False, either=False, trial=False):
         # with a deadline the insert is withdrawn if it is not taken by then; a once insert must give
         # exactly one timeout record and nothing else; an either insert gives one timeout record if its
-        # lookup is decided after the channel is disabled, and none if before
-        if once or either:
+        # lookup is decided after the channel is disabled, and none if before. A trial insert is judged
+        # by the bench against the next disable of its channel, from the edges at which its first
+        # response was driven, and a second response of its key must match only an entry left live
+        if once or either or trial:
             self.probe_keys.add((channel, key))
         return self.add(rel, EVENT_EXP, channel, header=exp_header(key, resp, length, direction, reserved),
-                        signature=signature, number=None, deadline=deadline, once=once, either=either)
+                        signature=signature, number=None, deadline=deadline, once=once, either=either, trial=trial)
 
     def beat(self, rel, channel, key, beat, resp=0, direction=1, first=0, last=0, reserved=0, anchor=None):
         # an anchored beat (channel, keys, offset) is driven offset edges after the record of one anchor key
@@ -495,7 +498,7 @@ def encode_event(event):
                 ((320, 72), f["header"]), ((392, 32), f["signature"]), ((448, 16), free_segment),
                 ((464, 8), f.get("mode", WRITE_CHAIN)), ((472, 1), int(f.get("free") is not None)),
                 ((473, 1), int(bool(f.get("once")))), ((474, 1), int(f.get("deadline") is not None)),
-                ((475, 1), int(bool(f.get("either")))),
+                ((475, 1), int(bool(f.get("either")))), ((476, 1), int(bool(f.get("trial")))),
                 ((480, 32), f.get("deadline") or 0)]
     elif kind == EVENT_RING:
         words = f["words"]

@@ -10,9 +10,11 @@ from case_writer import (
     CaseError, reset_fall, reset_release, POWERUP_RING_AT_RELEASE,
     VARIANTS,
     CHECK_FORWARD, CHECK_ACCESSES, CHECK_SCRATCH, CHECK_BEAT_DROPS, CHECK_RECORD_DROPS, CHECK_NO_RESPONSE,
+    CHECK_TRIALS,
 )
 from scb_formats import (
     NUM_BANKS, TOP_TARGET, revisit_bound, CONTROL, COMMAND, POLYNOMIAL, TIMEOUT, STATUS, INSERTS, MATCHES, TIMEOUTS,
+    MISMATCHES, UNMATCHED,
     BEAT_DROPS, RECORD_DROPS, DISCARDS, COUNTERS, IDENTITY, IDENTITY_REGISTER, TIMESTAMP_REGISTER, SCRATCH, ACCESSES,
     RING_WRITE, RING_READ, RING_RESPONSE, RING_RESERVED, make_key, bank_indices, response_signature, ring_packet,
     key_hash, fold_index, LOG_DEPTH,
@@ -892,6 +894,8 @@ def framing(seed):
 def enable(seed):
     case = Builder("enable", seed)
     case.setup()
+    disable_trials(case)
+    disable_open(case)
     case.write(2, 7, TIMEOUT, 100)
     case.barrier(2, extra=10)
     segments = {}
@@ -936,6 +940,119 @@ def enable(seed):
     case.barrier(2400, extra=10, trace_quiet=100)
     case.closing(4, indices=[index for index in COUNTERS if index != BEAT_DROPS], skip={(0, MATCHES), (0, TIMEOUTS)})
     return case
+
+
+# trial streams of each round as (channel, shape, right signature, phase). One- and two-beat trials
+# follow each other every two edges, four-beat and cut ones every five. Both periods divide the ten
+# edges of ring_clk, so the disables of one round fall at one phase of every stream, and the phases
+# of a shape within a round reach every edge from the first beat to past the check
+CUT = "cut"
+DISABLE_ROUNDS = (
+    [(0, 1, True, 0), (1, 1, True, 1), (2, 1, False, 0), (3, 1, False, 1),
+     (4, 2, True, 0), (5, 2, True, 1), (6, 2, False, 0), (7, 2, False, 1)],
+    [(channel, 4, False, channel) for channel in range(5)],
+    [(channel, 4, True, channel - 3) for channel in range(3, 8)],
+    [(channel, CUT, None, channel - 1) for channel in range(1, 6)],
+)
+DISABLE_SPACING = 200
+# first beats of a stream, from its disable write, around the write's effect at about 60 edges
+DISABLE_STREAM = (10, 150)
+
+
+def disable_trials(case):
+    for layout in DISABLE_ROUNDS:
+        disable_round(case, layout)
+    for channel in range(8):
+        for index in (MATCHES, MISMATCHES, UNMATCHED):
+            case.read(2, channel, index, check=CHECK_TRIALS, channel_ref=channel)
+    case.barrier(2, extra=10)
+
+    # the counts of the trials depend on the disable edge, so they are cleared
+    for channel in range(8):
+        for index in (MATCHES, MISMATCHES, UNMATCHED):
+            case.write(2, channel, index, 0)
+    case.barrier(2, extra=10)
+
+
+def disable_open(case):
+    # two disables in a row with a matched response open, so that nothing closes between them, and
+    # then responses checked as usual, which must each pair with their own context
+    for episode in range(2):
+        for channel in range(8):
+            key, item = case.fresh_key(), case.transaction(count=8)
+            case.expect(2, channel, key, item)
+            case.observe(20, channel, key, item, beats=item["beats"][:3], last=False)
+            case.write(30, channel, CONTROL, 0)
+        case.barrier(200, extra=10)
+        for channel in range(8):
+            case.write(2, channel, CONTROL, 1)
+        case.barrier(2, extra=10)
+    for channel in range(8):
+        wrong = (case.fresh_key(), case.transaction(count=1))
+        right = (case.fresh_key(), case.transaction(count=2))
+        case.expect(2, channel, *wrong)
+        case.expect(3, channel, *right)
+        case.observe(20, channel, *wrong, beats=case.beats(1))
+        case.observe(24, channel, *right)
+    case.barrier(80, extra=10, trace_quiet=40)
+
+
+def disable_round(case, layout):
+    answers = {}
+    for slot, (channel, shape, right, phase) in enumerate(layout):
+        write = DISABLE_SPACING * (slot + 1)
+        answers[channel] = trial_stream(case, channel, shape, right, write + DISABLE_STREAM[0] + phase,
+                                        write + DISABLE_STREAM[1])
+        case.write(write, channel, CONTROL, 0)
+    case.barrier(DISABLE_SPACING * (len(layout) + 1), extra=10, trace_quiet=40)
+
+    for channel in answers:
+        case.write(2, channel, CONTROL, 1)
+    case.barrier(2, extra=10)
+
+    # every key answered once more, which matches only an entry left live
+    last = 2
+    for channel, pairs in answers.items():
+        rel = 10
+        for key, item in pairs:
+            rel = case.observe(rel, channel, key, item) + (len(item["beats"]) == 1)
+        last = max(last, rel)
+    case.barrier(last + 10, extra=10, trace_quiet=40)
+    for channel in answers:
+        for index in (MATCHES, MISMATCHES):
+            case.read(2, channel, index, check=CHECK_TRIALS, channel_ref=channel)
+    case.barrier(2, extra=10)
+
+
+def trial_stream(case, channel, shape, right, start, end):
+    period = 2 if shape in (1, 2) else 5
+    pairs = []
+    rel = start
+    while rel + period <= end:
+        if shape == CUT:
+            # two beats of a four-beat entry, closed by the first beat of a one-beat trial
+            cut = (case.fresh_key(), case.transaction(count=4))
+            single = (case.fresh_key(), case.transaction(count=1))
+            case.observe(rel, channel, *cut, beats=cut[1]["beats"][:2], last=False)
+            case.observe(rel + 2, channel, *single, beats=trial_beats(case, single[1], len(pairs) % 4 == 0))
+            pairs += [cut, single]
+        else:
+            key, item = case.fresh_key(), case.transaction(count=shape)
+            case.observe(rel, channel, key, item, beats=trial_beats(case, item, right))
+            pairs.append((key, item))
+        rel += period
+    for position, (key, item) in enumerate(pairs):
+        case.insert(10 + position, channel, key, item["signature"], item["resp"], len(item["beats"]),
+                    item["direction"], trial=True)
+    return pairs
+
+
+def trial_beats(case, item, right):
+    beats = list(item["beats"])
+    if not right:
+        position = case.random.randrange(len(beats))
+        beats[position] ^= 1 << case.random.randrange(128)
+    return beats
 
 
 def trace_stall(seed):
