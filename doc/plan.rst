@@ -388,7 +388,7 @@ Verification
 
 The specification and the Python reference model came before the RTL. Two Murphi models check the ordering rules (Ordering models). One models the messages (insert, lookup, retire, timeout, flush). The other models the insert, lookup and scan pipelines cycle by cycle with the valid bits, the forwarding register and only the stalls and bypasses stated here, at one index with two banks and two keys. They run with ``make -C model/murphi``, outside CI.
 
-A SymbiYosys proof (tests/formal/pairing.sby) covers one rule of the check that no run can reach: the final signature and the context at the heads of their two queues always carry the same response number, and neither queue holds more than its two slots, from any reset and under any stimulus and enable, with the bank data left free. The queues' age compare is therefore never used. It runs in a few seconds with ``sby -f tests/formal/pairing.sby -d build/formal/pairing``, outside CI.
+A SymbiYosys proof (tests/formal/pairing.sby) covers one rule of the check that no run can reach: the final signature and the context at the heads of their two queues always carry the same response number, neither queue holds more than its two slots and the context queue never holds two, from any reset and under any stimulus and enable, with the bank data left free. The queues' age compare is therefore never used. It runs in a few seconds with ``sby -f tests/formal/pairing.sby -d build/formal/pairing``, outside CI.
 
 The top-level testbench (tb/scb_top_tb.sv) is self-checking and is written from this specification and Interface independently of the RTL. It checks every trace record, exp_ready and register read against the reference model. Its SRAM model (tb/fakeregfile_128x64.sv), which sign-off also takes for the macro, fails a run when a port clock rises while that port's enable is low, so a clock gate that no longer closes is seen. The scan shift simulation opens every gate and turns this check off with +sram_free_clocks. tests/gen_cases.py writes the stimulus and expected records of each run into tests/cases/. The runs are named by their plusargs:
 
@@ -430,7 +430,8 @@ testbench, RTL                 12 of 12 runs                                    
 coverage                       99.7% of lines, 99.6% of branches                                      pass
 mutants                        top 30 of 30 (all), 18 of 20 (control), channel 30 of 30 and 19 of 20  pass
 ordering models                messages 87,584 states, pipeline 314,128 states, no error              pass
-pairing proof                  heads of the check's two queues always pair, at most two in each       pass
+pairing proof                  heads of the check's two queues always pair, at most two finals and    pass
+                               one context
 channel placement              WNS +3.2 ps, no failing endpoint (ideal clocks)                        pass
 top placement                  WNS +1.4 ps, no failing endpoint (ideal clocks, placed channel views)  pass
 floorplan check                both placed levels                                                     pass

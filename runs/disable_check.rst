@@ -36,7 +36,7 @@ A lookup reaches L3 one edge before its decision and is qualified there with the
 Proof
 -----
 
-tests/formal/pairing.sby proves, from any reset and under any observed stream and enable with the bank data left free, that the heads of the final and context queues always carry the same response number and that neither queue holds more than its two slots. It passes with abc pdr in 8 s. Each part of the change was taken out in a copy of scb_check, and the proof failed on each:
+tests/formal/pairing.sby proves, from any reset and under any observed stream and enable with the bank data left free, that the heads of the final and context queues always carry the same response number, that neither queue holds more than its two slots, and that the context queue never holds two. It passes with abc pdr in 5 s. Each part of the change was taken out in a copy of scb_check, and the proof failed on each:
 
 ================================================== ===========================
 copy of scb_check                                  result
@@ -82,7 +82,9 @@ With the open response's context left in the queue, the next final finds an olde
     FAIL edge 25735: channel 6 record of key 4d691c6a25d9a taken at edge 25736, expected by 25735 (queue entry by edge 25728, 0 records taken just before it)
     FAIL edge 25742: channel 1 record of key d029dc70c3f8f taken at edge 25743, expected by 25742 (queue entry by edge 25728, 7 records taken just before it)
 
-The pairing proof fails on the same copy at step 15 (Proof, above).
+The pairing proof fails on the same copy at step 15 (Proof, above). After the scenario was added, the channel configuration's mutants check passes with 100% of all mutants and 95% of the control mutants, and its only survivor is mutant 102 of run record "Mutant survivors" (the context age compare, which the proof answers).
+
+Coverage of the channel configuration is 100% of lines and 99.3% of branches. The one arm not reached is the choice of the second context slot as the tail when a disable takes back the open response's context. The proof shows that the context queue never holds two (a context always pairs before the next lookup's context arrives), so the arm cannot be reached. The assertion fails at step 15 on the copy that keeps the open response's context.
 
 Left open
 ---------

@@ -113,10 +113,11 @@ module pairing_top
     assert (!(u_check.both && !u_check.pair));
   end
 
-  // neither queue holds more than its two slots
+  // neither queue holds more than its two slots, and a context never waits behind another
   always_comb begin
     assert (u_check.final_count != 2'd3);
     assert (u_check.context_count != 2'd3);
+    assert (u_check.context_count != 2'd2);
   end
 
 endmodule
