@@ -218,15 +218,12 @@ proc buffer_channel_inputs {limit} {
 }
 
 # scan_en and test_mode are held by case analysis in the functional mode, which hides their
-# nets from repair: the test_mode net of the east column's channel inputs read 1.131 ns once routed
+# nets from repair: the test_mode net of the east column's channel inputs read 1.131 ns once routed,
+# and in the channel two gate copies' SE pins read 326 ps against 320
 proc repair_design_lifted {} {
-    if {$::design eq "scb_top"} {
-        unset_case_analysis [get_ports {scan_en test_mode}]
-    }
+    unset_case_analysis [get_ports {scan_en test_mode}]
     repair_design -slew_margin 20 -cap_margin 10
-    if {$::design eq "scb_top"} {
-        set_case_analysis 0 [get_ports {scan_en test_mode}]
-    }
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
 }
 
 # the channels' reset input keeps 30 ps in hand. behind rst_n the channel has 215 ps of hold
@@ -269,9 +266,44 @@ if {$step eq "shift"} {
 
 # slew once more, on the extraction of every net: the func round times its new buffers by the
 # placement estimate, and one of them drove a 99 um wire at 345 ps once routed (runs/eco_rounds.rst)
+# scan enable pins over 90% of the 320 ps limit on the extraction get a repeater of their own,
+# half way from their driver. repair_design reads its own estimate of nets that it has not
+# touched, and in the channel left two SE pins at 326 ps behind a BUFx16f over 28 loads
+proc split_slow_enables {limit} {
+    set block [ord::get_db_block]
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    sta::worst_slack_cmd max
+    set groups {}
+    foreach pin [get_pins */SE] {
+        if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) > $limit} {
+            dict lappend groups [get_full_name [get_nets -of_objects $pin]] $pin
+        }
+    }
+    set index 0
+    dict for {net pins} $groups {
+        set driver [[[$block findNet $net] getFirstOutput] getInst]
+        lassign [$driver getLocation] driver_x driver_y
+        set sum_x 0
+        set sum_y 0
+        foreach pin $pins {
+            lassign [[$block findInst [get_full_name [get_cells -of_objects $pin]]] getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set x [expr {($driver_x + $sum_x / [llength $pins]) / 2}]
+        set y [expr {($driver_y + $sum_y / [llength $pins]) / 2}]
+        insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins $pins -buffer_name enable_repeater_$index \
+            -net_name enable_repeater_${index}_net -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+        utl::report "$::target: [llength $pins] SE pins of $net behind enable_repeater_$index"
+        incr index
+    }
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
+}
+
 if {$step eq "slew"} {
     buffer_channel_inputs 60.0
     repair_design_lifted
+    split_slow_enables 288.0
     # hold alone, as in the shift round: on the final channel the repair_design that follows
     # the delay cells stopped on RSZ-0074 at a net whose global route lost a pin
     repair_hold_routed 8 2
