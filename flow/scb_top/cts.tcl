@@ -342,6 +342,7 @@ dict for {name branch} $branches {
     }
 }
 utl::report "clock: [dict size $port_registers] port registers in [llength $port_branches] branches"
+set arrivals [measure]
 proc branch_target {name} {
     global channels channel_target port_branches port_target target
     if {$name in $channels} {
@@ -418,6 +419,46 @@ for {set pass 3} {$pass < 5} {incr pass} {
 }
 detailed_placement -max_displacement $displacement
 estimate_parasitics -placement
+
+# trim: the chains placed at one point before legalizing read short, so long chains overshoot
+# once spread (port branches ended 8 to 16 ps past their target). a branch more than 6 ps past
+# its target loses pads from its chain, at least one, as many as its unit delay covers.
+proc remove_pad {inst} {
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] ne $inst} {
+            $iterm disconnect
+            $iterm connect $input
+        }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+}
+for {set trim 0} {$trim < 2} {incr trim} {
+    set arrivals [measure]
+    set pads {}
+    foreach inst [$block getInsts] {
+        if {[regexp {^clock_pad_\d+_(.*)_\d+$} [$inst getName] -> key]} {
+            dict lappend pads $key $inst
+        }
+    }
+    set removed 0
+    dict for {name arrival} $arrivals {
+        if {$name in $channels || ![dict exists $pads [label $name]]} continue
+        set over [expr {$arrival - [branch_target $name]}]
+        if {$over <= 6.0} continue
+        set count [expr {max(1, int(round($over / [dict get $units $name])))}]
+        foreach inst [lrange [dict get $pads [label $name]] 0 [expr {$count - 1}]] {
+            remove_pad $inst
+            incr removed
+        }
+    }
+    utl::report "clock trim $trim: $removed pads removed"
+    if {!$removed} break
+    detailed_placement -max_displacement $displacement
+    estimate_parasitics -placement
+}
 
 # channel trim: a smaller repeater, one size at a time, up to 2 ps past the target. a new master
 # drops the parasitics of its nets (EST-0104 in repair), so they are estimated again.
