@@ -247,7 +247,7 @@ Top clock tree
 
 The top's clock tree stage (flow/scb_top/cts.tcl) builds the trunk of SLVT BUFx24 buffers with a tap at the south strip (4 um above the die edge) and one 5 um above each row of channel pins. Each channel pin gets a branch and a repeater right above the pin. Every top register is served by the tap nearest its height: the south strip's registers (the reset synchronizers and the scan ends) by the south tap, the others by the tap of their strip or spacing. Ungated registers are grouped by tap, side and 50 um of distance from the trunk behind a group buffer. Clock gates, group buffers and the test clock mux are the branches. The branches of one tap and side hang on a spine of repeaters 50 um apart at the tap's height, through a drop for the branches within 20 um of each other, and a gate whose registers spread over more than 60 um is split into parts behind buffers. The tree builder fills in below each branch only.
 
-Each spine's root takes a delay chain that its register branches share, as long as 85% of the smallest gap among them, and each branch is then padded with BUFx4f buffers to the centre of the die window (545 ps). A branch with registers at the die's data ports, found from the timing paths that start or end at those ports, is padded to 575 ps instead, the middle of the port registers' 560 to 590 ps. The test clock mux branch, which carries clk to the ring node in the shift mode, is timed with test_mode at 1 and padded like the others. The channel pins are padded with SLVT buffers to the latest channel pin and trimmed by the size of their repeater.
+Each spine's root takes a delay chain that its register branches share, as long as 85% of the smallest gap among them, and each branch is then padded with BUFx4f buffers to the centre of the die window (545 ps). A branch with registers at the die's data ports, found from the timing paths that start or end at those ports, is padded to 575 ps instead, the middle of the port registers' 560 to 590 ps. The padding chains are placed at one point and read short until they are legalized, so after legalization a branch more than 6 ps past its target loses pads from its chain. The test clock mux branch, which carries clk to the ring node in the shift mode, is timed with test_mode at 1 and padded like the others. The channel pins are padded with SLVT buffers to the latest channel pin and trimmed by the size of their repeater.
 
 Channel clock tree
 ~~~~~~~~~~~~~~~~~~
