@@ -42,7 +42,7 @@ The nets above the taps first carried a rule of double width and double spacing.
     Metal Spacing/M4: _00337_ and clock_tree_1_0_1_1_net at 171.683 31.188 um
     Corner Spacing/M4: clock_tree_net and net2276 at 155.214 38.532 um
 
-The wide wire of clock_tree_1_0_1_1_net at y = 31.116 um covers 31.056 to 31.176 um, and _00337_ runs 12 nm from it where the kit asks 72 nm of any wire beside one wider than 25 nm. The router's own check passed these, so its markers are no measure of wide wires here. The flow therefore carries double spacing on minimum-width wires. That build is not complete: its routed figures below come from the first build with double spacing, stopped after its clock ECO round (5_3_eco), and its sign-off run has not been made.
+The wide wire of clock_tree_1_0_1_1_net at y = 31.116 um covers 31.056 to 31.176 um, and _00337_ runs 12 nm from it where the kit asks 72 nm of any wire beside one wider than 25 nm. The router's own check passed these, so its markers are no measure of wide wires here. The flow therefore carries double spacing on minimum-width wires. The table's double-spacing column is the first such build, stopped after its clock ECO round (5_3_eco); the complete builds on the RTL of 613fdac, with their sign-off runs, are in "Rebuild on the RTL of 613fdac" below.
 
 =============================== ================== ================== ==================
 base channel, slow corner       double spacing     wide wires         change
@@ -150,8 +150,36 @@ power           49.29 mW                                           PASS
 
 The SE pins of the gate copies hang on the scan enable tree that the place stage buffered before the copies existed, and the functional mode's case analysis hides that net from the repair in the clock tree stage. The stage now buffers it with the case analysis lifted, as the place stage does. Among the final channel's 22 clock pins over the slew limit are the ten registers of u_trace_log.g_queue[1].u_gate.u_icg_5, an ICGx1 over registers spread across 15.6 by 3.8 um, which the balancing had sized down because its leaf was early; the other twelve pins were not traced. The stage now sizes up, after balancing, every leaf whose registers see more than 70 ps of slew at the slow corner. The spacing faults and the open belong to the wide wires, which the flow no longer uses. The via fault at (176.58, 23.39) um lies in the trace log's corner and was not traced.
 
+Rebuild on the RTL of 613fdac
+-----------------------------
+
+Both channels were built from an empty build folder on the RTL of 613fdac (the check kept across a disable, run record "Check across a disable") with the flow of 73b6091, the base on eight threads and the final on four, and the base was judged by a whole sign-off run. The upper clock nets carry double spacing at minimum width. Figures at the slow corner after the channel's clk pin, from each stage's own report (clock tree stage and global route on their estimates, 6_final on its extraction):
+
+=================================== ========================= =========================
+figure                              base                      final
+=================================== ========================= =========================
+window, clock tree stage            28.8 ps                   30.5 ps
+window, global route                49.9 ps                   42.8 ps
+WNS at global route                 -6.5 ps                   +3.9 ps
+window, routed (6_final)            43.5 ps: registers 239.4  
+                                    to 272.1, SRAM pins 228.6
+                                    to 250.0 ps
+window, fast corner, routed         33.6 ps
+=================================== ========================= =========================
+
+The base channel's sign-off run passed 26 checks, among them routing, drc, lvs, parasitics and clocks, so double spacing at minimum width routes clean where the wide wires did not. It failed two::
+
+    fail setup/func/SS: -0.003923 ns (at least 0), trace_ready to u_trace_log.log_count[7]_reg/D; 1 of 10401 endpoints miss, by 0.003923 ns in all
+    fail slew/func/SS: 2 pins over; worst u_match.u_l2_gate.u_icg/SE 0.3263 ns (at most 0.32), u_match.u_l2_gate.u_icg_1/SE 0.3219 ns (at most 0.32)
+
+The setup miss is a port path. Its budget counts from the register at the mean clock arrival, which sign-off took as u_check.record[67]_reg at 283.9 ps and the flow's final report as u_check.u_crc.state[0]_reg at 275.6 ps, so the flow read the same path at +4.4 ps. The log count's leaf, clock_leaf_60, is among the earliest (220.3 ps with the early derate). The clock ECO round now gives every register that captures a channel input with under 10 ps of setup, and has 40 ps to spare on its own paths, a clock one buffer later. In the base channel that took the four upper log count registers, whose own paths have about 400 ps, and the rebuilt channel's slack check passed. The late clock came out at 282.7 ps, 45 ps after the leaf rather than the buffer's own 15 to 20 ps, and it sets the routed window's top (54.0 ps, registers 242.9 to 282.7 ps, SRAM pins 228.7 to 249.6 ps). The two SE pins hang on one net of 28 loads behind a BUFx16f that the rounds' repair had already added. The flow's own timing of the extraction read the same 326 ps with the case analysis lifted, so repair_design, which reads its own estimate of a net it has not touched, is no judge of that net. The slew round now gives scan enable pins over 288 ps a repeater of their own half way from their driver; on the base channel that is two nets with four pins each.
+
 Top clock stage on this channel
 -------------------------------
+
+Trial on the wide-wire channel
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
 
 The top's clock tree stage was run in a separate build folder on three threads, from the top's placement on views of this base channel taken after its fourth ECO round (window 216.8 to 259.0 ps, 42.2 ps), once with the stage of 2b4d004 and once with the shared delay chains and the port-register target of this flow. Figures from the stage's own report at the slow corner, with the placement's parasitics:
 
@@ -170,6 +198,48 @@ WNS after the stage's repair        -57.7 ps                  -8.8 ps
 =================================== ========================= =========================
 
 The port registers (3,229 clock pins at the ends of paths from and to the die's data ports, in 45 branches) are padded to 575 ps, which widens the composed window to 81.5 ps, inside the 100 ps limit. The channel pins end about 15 ps below their target of 307.1 ps, because the padding passes stop short by design and the repeater trim only shortens. These are figures of the clock tree stage on a trial channel; the tops have not been built through routing on the designed channel trees.
+
+On the rebuilt base channel
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's clock tree stage of 24c2a40 then ran in the real flow (eight threads) on the first rebuilt base channel above (routed window 43.5 ps). Both levels composed to 503.1 to 596.9 ps (skew 93.8 ps), over the 595 ps cap: the trace output registers, a port branch, stood at 585.5 to 596.9 ps, and most port branches ended 8 to 16 ps past their 575 ps target. The padding chains are placed at one point and read short until legalization spreads them, and the passes after legalization only add pads. The stage now trims after legalization: a branch more than 6 ps past its target loses pads, at least one and as many as its unit delay covers. Two trials on three threads from the same placement and channel views, with the stage's own figures at the slow corner and the placement's parasitics:
+
+=================================== ========================= ========================= =========================
+figure                              stage of 24c2a40          trim, branches by their   trim, port branches by
+                                                              middle (the flow)         their latest register
+=================================== ========================= ========================= =========================
+top registers                       533.7 to 596.9 ps         530.4 to 583.3 ps         532.3 to 593.1 ps
+channel pins                        274.5 to 281.3 ps         274.5 to 281.3 ps         274.5 to 281.3 ps
+both levels                         503.1 to 596.9 ps, skew   503.1 to 583.3 ps, skew   503.1 to 593.1 ps, skew
+                                    93.8 ps                   80.2 ps                   90.0 ps
+both levels, fast corner            317.2 to 385.7 ps         317.2 to 378.4 ps         317.2 to 384.2 ps
+pads removed by the trim                                      22 and 1                  12
+WNS after the stage's repair        -55.5 ps                  -73.3 ps                  -73.3 ps
+=================================== ========================= ========================= =========================
+
+The worst path in all three is channel 1's scan_out[6] to the die's scan_out[18] in the functional mode (-55.5 to -73.3 ps), which crosses the die through four buffers. The top's ECO rounds time scan_out with 30 ps in hand and closed these paths in release 1.0; the top has not been routed on this channel. Measured by their latest register, port branches came later at their high end, and observed-port inputs then missed setup by up to 13.4 ps at the stage, so that variant was dropped.
+
+The top's cells by origin (scripts/cell_classes.tcl) on the placement and on the trial with the trim, the start of the account of its growth from 14,406 synthesized cells (14,394 of them in the placed database) to release 1.0's 33,339 after routing; the routed account waits for the top's build:
+
+=================== ============ ==================
+class               placement    clock tree stage
+=================== ============ ==================
+synthesized         14,394       14,394
+tap and end cap     8,236        8,236
+hold buffer                      6,497
+repair: place       3,625        3,622
+port buffer         2,360        2,360
+clock tree                       974
+repair: wire        795          799
+clock padding                    582
+repair: clkload                  443
+repair: load_slew   212          211
+tie                 132          132
+other               10           16
+total               29,764       38,266
+=================== ============ ==================
+
+Hold repair at the clock tree stage is the largest addition, 6,497 buffers for the ports' minimum budgets counted from the mean clock arrival.
 
 Placement repeatability
 -----------------------
