@@ -588,4 +588,4 @@ Records
 Pictures
 --------
 
-``scb_channel_3_place.png`` shows the placed channel, with the ten macros along the south edge. ``scb_top_3_place.png`` shows the top with its eight channels, and ``scb_top_3_place_detail.png`` its north-west corner, where the port registers fill the west and north strips. ``scb_channel.png`` and ``scb_channel_final.png`` show both routed channels built with the tie cells and the reset margin (run record "Tie cells at the reserved inputs and the channels' reset margin"). ``scb_top.png`` shows the routed base top with the scan enable tree (run record "Scan enable tree"), ``scb_top_final.png`` the routed final top after its hold round (run record "Final top hold round"), and ``scb_top_base_final.png`` the two side by side, base on the left. ``scb_channel_clock.png`` shows the clock nets alone of the routed base channel with the designed clock tree and wide upper wires (run record "Channel clock tree"), drawn by flow/common/images.tcl with CLOCK_IMAGE set. Each is drawn by flow/common/images.tcl as ``make images`` does.
+``scb_channel_3_place.png`` shows the placed channel, with the ten macros along the south edge. ``scb_top_3_place.png`` shows the top with its eight channels, and ``scb_top_3_place_detail.png`` its north-west corner, where the port registers fill the west and north strips. ``scb_channel.png`` and ``scb_channel_final.png`` show both routed channels built with the tie cells and the reset margin (run record "Tie cells at the reserved inputs and the channels' reset margin"). ``scb_top.png`` shows the routed base top with the scan enable tree (run record "Scan enable tree"), ``scb_top_final.png`` the routed final top after its hold round (run record "Final top hold round"), and ``scb_top_base_final.png`` the two side by side, base on the left. ``scb_channel_clock.png`` shows the clock nets alone of the routed base channel with the designed clock tree and double-spaced upper wires, built on the RTL of 613fdac with the flow of 677e0f9 (run record "Channel clock tree"), drawn by flow/common/images.tcl with CLOCK_IMAGE set. Each is drawn by flow/common/images.tcl as ``make images`` does.

@@ -172,7 +172,56 @@ The base channel's sign-off run passed 26 checks, among them routing, drc, lvs, 
     fail setup/func/SS: -0.003923 ns (at least 0), trace_ready to u_trace_log.log_count[7]_reg/D; 1 of 10401 endpoints miss, by 0.003923 ns in all
     fail slew/func/SS: 2 pins over; worst u_match.u_l2_gate.u_icg/SE 0.3263 ns (at most 0.32), u_match.u_l2_gate.u_icg_1/SE 0.3219 ns (at most 0.32)
 
-The setup miss is a port path. Its budget counts from the register at the mean clock arrival, which sign-off took as u_check.record[67]_reg at 283.9 ps and the flow's final report as u_check.u_crc.state[0]_reg at 275.6 ps, so the flow read the same path at +4.4 ps. The log count's leaf, clock_leaf_60, is among the earliest (220.3 ps with the early derate). The clock ECO round now gives every register that captures a channel input with under 10 ps of setup, and has 40 ps to spare on its own paths, a clock one buffer later. In the base channel that took the four upper log count registers, whose own paths have about 400 ps, and the rebuilt channel's slack check passed. The late clock came out at 282.7 ps, 45 ps after the leaf rather than the buffer's own 15 to 20 ps, and it sets the routed window's top (54.0 ps, registers 242.9 to 282.7 ps, SRAM pins 228.7 to 249.6 ps). The two SE pins hang on one net of 28 loads behind a BUFx16f that the rounds' repair had already added. The flow's own timing of the extraction read the same 326 ps with the case analysis lifted, so repair_design, which reads its own estimate of a net it has not touched, is no judge of that net. The slew round now gives scan enable pins over 288 ps a repeater of their own half way from their driver; on the base channel that is two nets with four pins each.
+The setup miss is a port path. Its budget counts from the register at the mean clock arrival, which sign-off took as u_check.record[67]_reg at 283.9 ps and the flow's final report as u_check.u_crc.state[0]_reg at 275.6 ps, so the flow read the same path at +4.4 ps. The log count's leaf, clock_leaf_60, is among the earliest (220.3 ps with the early derate). The clock ECO round now gives every register that captures a channel input with under 10 ps of setup, and has 40 ps to spare on its own paths, a clock one buffer later. In the base channel that took the four upper log count registers, whose own paths have about 400 ps, and the rebuilt channel's slack check passed. The late clock came out at 282.7 ps, 45 ps after the leaf rather than the buffer's own 15 to 20 ps, and it sets the routed window's top (54.0 ps, registers 242.9 to 282.7 ps, SRAM pins 228.7 to 249.6 ps). The two SE pins hang on one net of 28 loads behind a BUFx16f that the rounds' repair had already added. The flow's own timing of the extraction read the same 326 ps with the case analysis lifted, so repair_design, which reads its own estimate of a net it has not touched, is no judge of that net. The slew round now gives scan enable pins over 288 ps a repeater of their own half way from their driver. On the base channel it took one net with four pins (enable_repeater_0).
+
+The base channel built with both changes (flow of 677e0f9) reaches SIGNOFF PASS::
+
+    SIGNOFF PASS scb_channel: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+================================= ===================================
+figure (sign-off run)             base channel, flow of 677e0f9
+================================= ===================================
+setup, hold                       +11.8 ps, +8.5 ps
+clock latency, skew (sign-off)    261.5 ps, 39.8 ps
+clock slew                        50.4 ps
+power, of it the clock            49.19 mW, 2.35 mW
+IR drop                           0.55%
+placed cells                      24,375
+window, routed (6_final, slow)    54.0 ps: registers 242.9 to 282.7
+                                  ps, SRAM pins 228.7 to 249.6 ps
+window, routed (fast)             34.6 ps
+================================= ===================================
+
+The window's top is the four late log count registers, whose buffer came 40 ps after their leaf. scripts/clock_structure.tcl on this database::
+
+    depth role        cells masters                                         fanout    span(um) output arrival (ps)
+    1     root            1 BUFx12f_L 1                                     2-2     41.5-41.5      27.7-27.7    
+    2     SRAM tree       1 BUFx12f_L 1                                     2-2     76.7-76.7      58.2-58.2    
+    2     tree            1 BUFx12f_L 1                                     2-2    106.8-106.8     56.3-56.3    
+    3     SRAM tree       2 BUFx12f_L 2                                     2-2     39.6-40.2      87.9-88.8    
+    3     tree            2 BUFx12f_L 2                                     2-2     37.4-59.8     101.1-103.1   
+    4     SRAM tree       4 BUFx12f_L 4                                     2-2     15.3-25.6     109.7-111.4   
+    4     tree            4 BUFx12f_L 4                                     2-2     27.4-35.5     124.4-137.2   
+    5     SRAM tree       8 BUFx8_L 8                                       1-2      0.0-15.9     133.2-137.5   
+    5     tree            8 BUFx12f_L 8                                     2-2     14.9-33.4     145.1-159.4   
+    6     pad            10 BUFx2_L 10                                      1-1      0.0-0.0      151.3-157.1   
+    6     tree           16 BUFx12f_L 16                                    2-2     11.7-18.7     164.7-182.7   
+    7     pad            10 BUFx2_L 10                                      1-1      0.0-0.0      169.6-175.6   
+    7     tree           32 BUFx12f_L 32                                    2-2      3.8-17.9     182.2-200.7   
+    8     SRAM tap       10 BUFx8_L 10                                      2-2      0.9-1.8      196.7-202.8   
+    8     tree           64 BUFx8_L 28, BUFx10_L 14, BUFx4f_L 11, BUF...    4-5      2.9-25.5     206.6-232.7   
+    9     buffer          2 BUFx12f_L 2                                     1-1      0.0-0.0      216.9-217.1   
+    9     SRAM gate      10 ICGx8DC_L 10                                    1-1      0.0-0.0      229.8-235.9   
+    9     SRAM leaf       8 BUFx12f_L 8                                     1-1      0.0-0.0      225.9-231.9   
+    9     gate          204 ICGx4_L 56, ICGx2_L 48, ICGx3_L 38, ICGx6...    3-24     4.3-29.4     246.9-271.1   
+    9     leaf           65 BUFx4f_L 36, BUFx4_L 14, BUFx2_L 8, BUFx6...    3-24     4.8-29.1     242.7-269.0   
+    9     pad            10 BUFx2_L 10                                      1-1      0.0-0.0      231.8-250.3   
+    10    SRAM gate       2 ICGx8DC_L 2                                     1-1      0.0-0.0      247.1-247.7   
+    10    buffer          4 BUFx12f_L 4                                     1-1      0.0-0.0      282.1-282.6   
+    10    gate            8 ICGx1_L 5, ICGx2_L 2, ICGx4_L 1                 1-2      0.0-5.4      254.7-272.1   
+    10    leaf            2 BUFx2_L 2                                       1-2      0.0-5.3      249.5-271.1   
+
+The clock nets of this channel are in runs/scb_channel_clock.png.
 
 Top clock stage on this channel
 -------------------------------
@@ -218,6 +267,8 @@ WNS after the stage's repair        -55.5 ps                  -73.3 ps          
 =================================== ========================= ========================= =========================
 
 The worst path in all three is channel 1's scan_out[6] to the die's scan_out[18] in the functional mode (-55.5 to -73.3 ps), which crosses the die through four buffers. The top's ECO rounds time scan_out with 30 ps in hand and closed these paths in release 1.0; the top has not been routed on this channel. Measured by their latest register, port branches came later at their high end, and observed-port inputs then missed setup by up to 13.4 ps at the stage, so that variant was dropped.
+
+In the flow, on the base channel that reaches SIGNOFF PASS (window 54.0 ps), the stage on eight threads trimmed 17 pads and composed both levels to 495.9 to 583.2 ps (skew 87.4 ps) at the slow corner and 317.0 to 382.0 ps (65.0 ps) at the fast, with 448 pads in branches, 107 shared and 26 between the parts of wide gates. The channel pins spread over 267.2 to 290.2 ps, against 274.5 to 281.3 ps on the earlier channel, and the stage's WNS after repair is -58.4 ps on the same scan_out paths. The top's global route and later stages were still running when this record was written.
 
 The top's cells by origin (scripts/cell_classes.tcl) on the placement and on the trial with the trim, the start of the account of its growth from 14,406 synthesized cells (14,394 of them in the placed database) to release 1.0's 33,339 after routing; the routed account waits for the top's build:
 

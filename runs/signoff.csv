@@ -3,18 +3,18 @@ scb_channel,bench_beat_per_kcycle,1000
 scb_channel,bench_cycles,10281
 scb_channel,bench_insert_per_kcycle,1000
 scb_channel,bench_lookup_per_kcycle,501
-scb_channel,cell_area_um2,4199.49
+scb_channel,cell_area_um2,3985.36
 scb_channel,core_area_um2,11798
 scb_channel,die_area_um2,12376
 scb_channel,excepted_endpoints,0
 scb_channel,exceptions,3
-scb_channel,hold_slack_ns,0.008012
+scb_channel,hold_slack_ns,0.008537
 scb_channel,period_ns,1
-scb_channel,power_mw,48.9687
-scb_channel,setup_slack_ns,0.006822
-scb_channel,synth_cells,20704
-scb_channel,timed_endpoints,25557
-scb_channel,wire_length_um,254301
+scb_channel,power_mw,49.1941
+scb_channel,setup_slack_ns,0.01175
+scb_channel,synth_cells,20653
+scb_channel,timed_endpoints,26110
+scb_channel,wire_length_um,246536
 scb_channel_final,bench_beat_per_kcycle,1000
 scb_channel_final,bench_cycles,10281
 scb_channel_final,bench_insert_per_kcycle,1000
