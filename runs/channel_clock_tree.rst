@@ -161,11 +161,13 @@ figure                              base                      final
 window, clock tree stage            28.8 ps                   30.5 ps
 window, global route                49.9 ps                   42.8 ps
 WNS at global route                 -6.5 ps                   +3.9 ps
-window, routed (6_final)            43.5 ps: registers 239.4  
-                                    to 272.1, SRAM pins 228.6
-                                    to 250.0 ps
-window, fast corner, routed         33.6 ps
+window, routed (6_final)            43.5 ps: registers 239.4  36.2 ps (flow of 677e0f9):
+                                    to 272.1, SRAM pins 228.6 registers 232.0 to 263.8,
+                                    to 250.0 ps               SRAM pins 227.6 to 248.6 ps
+window, fast corner, routed         33.6 ps                   24.7 ps (flow of 677e0f9)
 =================================== ========================= =========================
+
+The clock tree stage and global route are the same in both flows, which differ only in the ECO rounds, so the final channel's first two rows hold for its build with the flow of 677e0f9, the only one of the final channel that was routed to the end.
 
 The base channel's sign-off run passed 26 checks, among them routing, drc, lvs, parasitics and clocks, so double spacing at minimum width routes clean where the wide wires did not. It failed two::
 
@@ -222,6 +224,13 @@ The window's top is the four late log count registers, whose buffer came 40 ps a
     10    leaf            2 BUFx2_L 2                                       1-2      0.0-5.3      249.5-271.1   
 
 The clock nets of this channel are in runs/scb_channel_clock.png.
+
+The final channel built with the same flow (four threads) reads a routed window of 36.2 ps (slow) and 24.7 ps (fast). Its slew round found no scan enable pin over 288 ps, and its clock round gave one register a late clock. Its sign-off run fails on one routing fault::
+
+    SIGNOFF FAIL scb_channel_final (not signed off): 28 passed; failed: routing; not applicable: antenna, rebuilt, levels, faults, record
+    fail rules/Metal_Spacing/M4: 1 in .../routing/violations.txt: inst:u_trace_log.u_ram_low.u_macro and net3873 at 154.613 14.412 um
+
+Everything else passes: slack (setup +10.7 ps, hold +8.1 ps), electrical, clocks, frozen, equiv, lvs and drc. The power is 49.09 mW. The fault is a wire of net3873 too close to the trace log's low SRAM, and the router's own check did not report it. It was not traced, and the ECO that would clear it was not written.
 
 Top clock stage on this channel
 -------------------------------

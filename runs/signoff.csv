@@ -19,18 +19,18 @@ scb_channel_final,bench_beat_per_kcycle,1000
 scb_channel_final,bench_cycles,10281
 scb_channel_final,bench_insert_per_kcycle,1000
 scb_channel_final,bench_lookup_per_kcycle,501
-scb_channel_final,cell_area_um2,4159.29
+scb_channel_final,cell_area_um2,3963.7
 scb_channel_final,core_area_um2,11835.1
 scb_channel_final,die_area_um2,12376
 scb_channel_final,excepted_endpoints,0
 scb_channel_final,exceptions,3
-scb_channel_final,hold_slack_ns,0.008052
+scb_channel_final,hold_slack_ns,0.008133
 scb_channel_final,period_ns,1
-scb_channel_final,power_mw,48.828
-scb_channel_final,setup_slack_ns,0.004967
-scb_channel_final,synth_cells,20704
-scb_channel_final,timed_endpoints,25557
-scb_channel_final,wire_length_um,243463
+scb_channel_final,power_mw,49.086
+scb_channel_final,setup_slack_ns,0.010724
+scb_channel_final,synth_cells,20653
+scb_channel_final,timed_endpoints,26062
+scb_channel_final,wire_length_um,238134
 scb_top,bench_beat_per_kcycle,1000
 scb_top,bench_cycles,10281
 scb_top,bench_insert_per_kcycle,1000

@@ -20,7 +20,7 @@ The routed top level (403 x 335 um) with its eight channels, the trunk up the sp
 | final | own checks | fail: flat timing, functional mode, clock window; scan shift, reset and targets pass | clock window |
 | final | outline targets | 8 of 8 met | \- |
 
-Since release 1.0 a disable no longer loses the check of a closed response whose lookup was decided (run record "Check across a disable"). The mend is in scb_check at `613fdac`, with a pairing proof of both queues and four rounds of disables in `+case=enable` that fail on the earlier RTL. The channel's clock tree is now designed in its clock tree stage (Plan, "Channel clock tree"; run record "Channel clock tree"): a tree of halves from the clk pin to 64 taps, clock gates split by location into copies at one depth with the ungated leaf drivers, a shorter SRAM tree with a gate or buffer at each macro pin, and the upper nets at minimum width with double spacing. On `613fdac` with the flow of `677e0f9`, the rebuilt base channel reads a routed window of 54.0 ps at the slow corner (228.7 to 282.7 ps, against its 60 ps share; release 1.0 read 169.6 ps) and reaches SIGNOFF PASS (28 passed: setup +11.8 ps, hold +8.5 ps, routing, drc, lvs and clocks clean, 49.19 mW). The final channel and both tops are being laid out again on it and have not been signed off. The top's clock tree stage on the rebuilt base channel composes both levels to 495.9 to 583.2 ps (skew 87.4 ps) at the slow corner with the stage's placement parasitics, inside the 595 and 100 ps of the die window; the top has not been routed on it. Release 1.1 is not made.
+Since release 1.0 a disable no longer loses the check of a closed response whose lookup was decided (run record "Check across a disable"). The mend is in scb_check at `613fdac`, with a pairing proof of both queues and four rounds of disables in `+case=enable` that fail on the earlier RTL. The channel's clock tree is now designed in its clock tree stage (Plan, "Channel clock tree"; run record "Channel clock tree"): a tree of halves from the clk pin to 64 taps, clock gates split by location into copies at one depth with the ungated leaf drivers, a shorter SRAM tree with a gate or buffer at each macro pin, and the upper nets at minimum width with double spacing. On `613fdac` with the flow of `677e0f9`, the rebuilt base channel reads a routed window of 54.0 ps at the slow corner (228.7 to 282.7 ps, against its 60 ps share; release 1.0 read 169.6 ps) and reaches SIGNOFF PASS (28 passed: setup +11.8 ps, hold +8.5 ps, routing, drc, lvs and clocks clean, 49.19 mW). The final channel, built the same way, reads 36.2 ps routed. Its sign-off run passes every check but routing, which finds one M4 spacing fault between a wire and the trace log's low SRAM (run record "Channel clock tree"). Both tops are being laid out again and have not been signed off. The top's clock tree stage on the rebuilt base channel composes both levels to 495.9 to 583.2 ps (skew 87.4 ps) at the slow corner with the stage's placement parasitics, inside the 595 and 100 ps of the die window; the top has not been routed on it. Release 1.1 is not made.
 
 A second build of release 1.0 on another machine of the same kind repeated the channels and not the tops, and its flat timing read -6.6 ps of setup and -3.9 ps of hold across the channel boundary (run record "Release run from an empty build folder", "Rebuild on a second machine"). The only step found whose result follows the thread count is the mirroring of placed cells, which every stage now runs on one thread; whether it is the whole cause was not checked on a second machine.
 
@@ -29,7 +29,7 @@ Open across the levels (signoff/pending):
 - The port registers at 514.6 to 569.9 ps (base) and 528.5 to 576.7 ps (final) in release 1.0, against the 560 to 590 ps planned below the neighbours' 595 ps (DR-15). The top's clock stage now pads them to 575 ps.
 - The channels' timing views carry no check at their scan_en pins (they are written in the functional mode), so only flat timing times scan_en into the channels (Integration notes, "Scan").
 
-Figures below are those of release 1.0, from its sign-off runs (`runs/signoff.csv` now holds the rebuilt base channel's figures in place of release 1.0's base channel) and from the own checks (`build/checks`, `build/checks/final`). Channel figures are from flow `e73ec20`, base top figures from flow `d5d7716`, final top figures from flow `a7c72e6`, all on RTL `71eef1e`. SRAM timing and power rest on the kit's typical-only SRAM view (10% derate) and are estimates.
+Figures below are those of release 1.0, from its sign-off runs (`runs/signoff.csv` now holds the rebuilt channels' figures in place of release 1.0's channels) and from the own checks (`build/checks`, `build/checks/final`). Channel figures are from flow `e73ec20`, base top figures from flow `d5d7716`, final top figures from flow `a7c72e6`, all on RTL `71eef1e`. SRAM timing and power rest on the kit's typical-only SRAM view (10% derate) and are estimates.
 
 Release 1.0: `make -j 4 signoff` from an empty build folder on commit `5fe351f` (run record "Release run from an empty build folder"). It ran in two parts with the same command in the same checkout, since the working session ended while the tops were in their ECO rounds; make built the two interrupted rounds again and went on. It gives SIGNOFF PASS on all four configurations, each with its record check met (the figures of `runs/signoff.csv`), the final outline targets met, and the own checks of both revisions failing on flat timing's clock window alone. On this machine every rebuilt database, view and extraction equals the recorded build (GDS and SPEF but for their dates, and a few flipped edge cells in the tops' placed databases that the clock tree stage places again); the second machine did not repeat the tops. In one piece the run takes about eight and a half hours on this machine's 15 cores, 6 h 46 min of it to the final top's GDS; each sign-off run starts as soon as its level is built.
 
