@@ -66,9 +66,15 @@ $(FINAL_CHANNEL)/5_2_eco.odb: $(FINAL_CHANNEL)/eco.digest
 
 $(eval $(call eco_rounds,$(FINAL_CHANNEL),scb_channel,$(final_channel_env)))
 
-$(FINAL_CHANNEL)/final.digest: $(FINAL_CHANNEL)/5_6_eco.odb flow/stages/final.tcl
+# the final channel's last round left one marker beside an SRAM, which a route with the spot kept
+# out clears (runs/channel_clock_tree.rst); the base channel's rounds end without a marker
+$(FINAL_CHANNEL)/eco_markers.digest: $(FINAL_CHANNEL)/5_6_eco.odb flow/stages/eco_markers.tcl
+$(FINAL_CHANNEL)/5_7_eco.odb: $(FINAL_CHANNEL)/eco_markers.digest
+	$(call run,$(final_channel_env) env SOURCE=5_6_eco TARGET=5_7_eco $(call openroad_corners,flow/stages/eco_markers.tcl))
+
+$(FINAL_CHANNEL)/final.digest: $(FINAL_CHANNEL)/5_7_eco.odb flow/stages/final.tcl
 $(FINAL_CHANNEL)/6_final.odb: $(FINAL_CHANNEL)/final.digest
-	$(call run,$(final_channel_env) env SOURCE=5_6_eco $(call openroad_corners,flow/stages/final.tcl))
+	$(call run,$(final_channel_env) env SOURCE=5_7_eco $(call openroad_corners,flow/stages/final.tcl))
 $(FINAL_CHANNEL)/6_final.def $(FINAL_CHANNEL)/6_final.v $(FINAL_CHANNEL)/6_final.spef $(FINAL_CHANNEL)/clock_tree.txt: $(FINAL_CHANNEL)/6_final.odb
 	@test -f $@
 
@@ -91,7 +97,7 @@ scb_channel_final-cts: $(FINAL_CHANNEL)/4_cts.odb
 scb_channel_final-grt: $(FINAL_CHANNEL)/5_1_grt.odb
 scb_channel_final-route: $(FINAL_CHANNEL)/5_route.odb
 scb_channel_final-eco: $(FINAL_CHANNEL)/5_2_eco.odb
-scb_channel_final-eco-rounds: $(FINAL_CHANNEL)/5_6_eco.odb
+scb_channel_final-eco-rounds: $(FINAL_CHANNEL)/5_7_eco.odb
 scb_channel_final-final: $(FINAL_CHANNEL)/6_final.odb
 scb_channel_final-gds: $(FINAL_CHANNEL)/6_final.gds
 
