@@ -230,7 +230,30 @@ The final channel built with the same flow (four threads) reads a routed window 
     SIGNOFF FAIL scb_channel_final (not signed off): 28 passed; failed: routing; not applicable: antenna, rebuilt, levels, faults, record
     fail rules/Metal_Spacing/M4: 1 in .../routing/violations.txt: inst:u_trace_log.u_ram_low.u_macro and net3873 at 154.613 14.412 um
 
-Everything else passes: slack (setup +10.7 ps, hold +8.1 ps), electrical, clocks, frozen, equiv, lvs and drc. The power is 49.09 mW. The fault is a wire of net3873 too close to the trace log's low SRAM, and the router's own check did not report it. It was not traced, and the ECO that would clear it was not written.
+Everything else passes: slack (setup +10.7 ps, hold +8.1 ps), electrical, clocks, frozen, equiv, lvs and drc. The power is 49.09 mW.
+
+Routing fault beside the trace log's SRAM
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The router did report this fault: the marker reports of the func, shift and slew rounds (5_4_eco to 5_6_eco) each hold the same Metal Spacing marker between net3873 and u_trace_log.u_ram_low.u_macro, 65 nm wide at (154.580, 14.400) um. The rounds route a net with a marker again, and it came back the same each time. net3873 is the wire from hold3873, a BUFx2 that hold repair set at (155.898, 13.500) um, 1.2 um east of the SRAM, to the SRAM's wdata_in[41] pin on its west side. The wire went up the first M5 track outside the SRAM (x = 154.668 um) and dropped to M4 beside it, where the via's M4 lies 65 nm from the SRAM's M4 obstruction, which ends 0.1 um inside the SRAM's outline. Three ECO trials on the routed database of the slew round (four threads, about 16 min each, nearly all of it the router's pass over the whole channel):
+
+=========================================== ==========================================
+trial                                       router's markers after it
+=========================================== ==========================================
+net3873 routed again                        the same marker
+M4 kept out over the marker, 0.2 um around  the same fault at y = 14.784 um, just
+                                            above the keep-out
+M4 kept out along the SRAM's east side,     4: net3873 shorted into the SRAM and VSS
+between the obstruction and the outline     at y = 20.304 um, and a spacing marker
+                                            of net4032 at the keep-out
+hold3873 moved beside the pin it drives     none
+=========================================== ==========================================
+
+The flow's stage flow/stages/eco_markers.tcl (5_7_eco, on the final channel only, since the base channel's rounds end without a marker) does the last: a buffer whose net alone carries a marker against an SRAM moves 1.5 um outside the SRAM's side that holds the pin, level with the pin, and is legalized with every other cell held; both its nets are routed again. hold3873 went to (144.558, 16.470) um, and the stage's timing at the slow corner is unchanged (setup +11.3 ps, hold +8.1 ps on the routed extraction). The final channel built through this stage reaches SIGNOFF PASS::
+
+    SIGNOFF PASS scb_channel_final: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+with setup +10.7 ps, hold +8.1 ps and 49.09 mW (runs/signoff.csv). Its timing views differ from those of the slew round's layout in about 1,840 values per corner, by at most 0.004 ps at the slow corner and 0.02 at the fast and typical, and its clock tree figures in the third decimal of a picosecond. The final top in "Routed tops" below was built on the earlier views and signed off against these.
 
 Top clock stage on this channel
 -------------------------------

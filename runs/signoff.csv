@@ -27,10 +27,10 @@ scb_channel_final,exceptions,3
 scb_channel_final,hold_slack_ns,0.008133
 scb_channel_final,period_ns,1
 scb_channel_final,power_mw,49.086
-scb_channel_final,setup_slack_ns,0.010724
+scb_channel_final,setup_slack_ns,0.010721
 scb_channel_final,synth_cells,20653
 scb_channel_final,timed_endpoints,26062
-scb_channel_final,wire_length_um,238134
+scb_channel_final,wire_length_um,238114
 scb_top,bench_beat_per_kcycle,1000
 scb_top,bench_cycles,10281
 scb_top,bench_insert_per_kcycle,1000
