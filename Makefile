@@ -35,14 +35,16 @@ gds: $(CHANNEL)/6_final.gds $(TOP)/6_final.gds
 	@{ md5sum $(filter-out FORCE,$^); echo "$(DIGEST)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-# run TOOL ARGS: log and time into the stage's logs/
+# run TOOL ARGS: log and time into the stage's logs/; the stream to GDS has logs of its own,
+# apart from those of the final stage's database
+log_name = $(basename $(notdir $@))$(if $(filter %.gds,$@),_gds)
 define run
 	@mkdir -p $(@D)/logs
 	@echo "$(notdir $@)"
-	@/usr/bin/time -f "%e s, %M kB" -o $(@D)/logs/$(basename $(notdir $@)).time \
-		$(1) > $(@D)/logs/$(basename $(notdir $@)).log 2>&1 \
-		|| { tail -n 20 $(@D)/logs/$(basename $(notdir $@)).log; exit 1; }
-	@cat $(@D)/logs/$(basename $(notdir $@)).time
+	@/usr/bin/time -f "%e s, %M kB" -o $(@D)/logs/$(log_name).time \
+		$(1) > $(@D)/logs/$(log_name).log 2>&1 \
+		|| { tail -n 20 $(@D)/logs/$(log_name).log; exit 1; }
+	@cat $(@D)/logs/$(log_name).time
 endef
 
 KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
