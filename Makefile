@@ -224,9 +224,17 @@ $(TOP)/eco_hold.digest: $(TOP)/5_7_eco.odb $(TOP)/5_7_eco.spef flow/stages/eco_r
 $(TOP)/5_8_eco.odb: $(TOP)/eco_hold.digest
 	$(call run,env STEP=hold SOURCE=5_7_eco TARGET=5_8_eco $(call openroad_corners,flow/stages/eco_round.tcl))
 
-$(TOP)/final.digest: $(TOP)/5_8_eco.odb flow/stages/final.tcl
+# delay cells on paths short of 10 ps of setup step down in size where hold allows
+# (runs/channel_clock_tree.rst)
+$(TOP)/5_8_eco.spef: $(TOP)/5_8_eco.odb
+	@test -f $@
+$(TOP)/eco_setup.digest: $(TOP)/5_8_eco.odb $(TOP)/5_8_eco.spef flow/stages/eco_setup.tcl
+$(TOP)/5_9_eco.odb: $(TOP)/eco_setup.digest
+	$(call run,env SOURCE=5_8_eco TARGET=5_9_eco $(call openroad_corners,flow/stages/eco_setup.tcl))
+
+$(TOP)/final.digest: $(TOP)/5_9_eco.odb flow/stages/final.tcl
 $(TOP)/6_final.odb: $(TOP)/final.digest
-	$(call run,env SOURCE=5_8_eco $(call openroad_corners,flow/stages/final.tcl))
+	$(call run,env SOURCE=5_9_eco $(call openroad_corners,flow/stages/final.tcl))
 $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef: $(TOP)/6_final.odb
 	@test -f $@
 
@@ -248,7 +256,7 @@ scb_top-cts: $(TOP)/4_cts.odb
 scb_top-grt: $(TOP)/5_1_grt.odb
 scb_top-route: $(TOP)/5_route.odb
 scb_top-eco: $(TOP)/5_2_eco.odb
-scb_top-eco-rounds: $(TOP)/5_8_eco.odb
+scb_top-eco-rounds: $(TOP)/5_9_eco.odb
 scb_top-final: $(TOP)/6_final.odb
 scb_top-gds: $(TOP)/6_final.gds
 

@@ -148,9 +148,15 @@ $(FINAL_TOP)/eco_hold.digest: $(FINAL_TOP)/5_7_eco.odb $(FINAL_TOP)/5_7_eco.spef
 $(FINAL_TOP)/5_8_eco.odb: $(FINAL_TOP)/eco_hold.digest
 	$(call run,$(final_top_env) env STEP=hold SOURCE=5_7_eco TARGET=5_8_eco $(call openroad_corners,flow/stages/eco_round.tcl))
 
-$(FINAL_TOP)/final.digest: $(FINAL_TOP)/5_8_eco.odb flow/stages/final.tcl
+$(FINAL_TOP)/5_8_eco.spef: $(FINAL_TOP)/5_8_eco.odb
+	@test -f $@
+$(FINAL_TOP)/eco_setup.digest: $(FINAL_TOP)/5_8_eco.odb $(FINAL_TOP)/5_8_eco.spef flow/stages/eco_setup.tcl
+$(FINAL_TOP)/5_9_eco.odb: $(FINAL_TOP)/eco_setup.digest
+	$(call run,$(final_top_env) env SOURCE=5_8_eco TARGET=5_9_eco $(call openroad_corners,flow/stages/eco_setup.tcl))
+
+$(FINAL_TOP)/final.digest: $(FINAL_TOP)/5_9_eco.odb flow/stages/final.tcl
 $(FINAL_TOP)/6_final.odb: $(FINAL_TOP)/final.digest
-	$(call run,$(final_top_env) env SOURCE=5_8_eco $(call openroad_corners,flow/stages/final.tcl))
+	$(call run,$(final_top_env) env SOURCE=5_9_eco $(call openroad_corners,flow/stages/final.tcl))
 $(FINAL_TOP)/6_final.def $(FINAL_TOP)/6_final.v $(FINAL_TOP)/6_final.spef: $(FINAL_TOP)/6_final.odb
 	@test -f $@
 
@@ -171,7 +177,7 @@ scb_top_final-cts: $(FINAL_TOP)/4_cts.odb
 scb_top_final-grt: $(FINAL_TOP)/5_1_grt.odb
 scb_top_final-route: $(FINAL_TOP)/5_route.odb
 scb_top_final-eco: $(FINAL_TOP)/5_2_eco.odb
-scb_top_final-eco-rounds: $(FINAL_TOP)/5_8_eco.odb
+scb_top_final-eco-rounds: $(FINAL_TOP)/5_9_eco.odb
 scb_top_final-final: $(FINAL_TOP)/6_final.odb
 scb_top_final-gds: $(FINAL_TOP)/6_final.gds
 

@@ -33,6 +33,8 @@ foreach inst [[ord::get_db_block] getInsts] {
         set class "clock gate copy"
     } elseif {[regexp {^(clock_|clkbuf_|clknet_|late_clock_)} $name]} {
         set class "clock tree"
+    } elseif {[regexp {^early_clock_} $name]} {
+        set class "port register clock buffer"
     } elseif {[regexp {^(hold|.*_hold)[0-9]} $name]} {
         set class "hold buffer"
     } elseif {[regexp {^(input|output)[0-9]+$} $name]} {
