@@ -1,11 +1,13 @@
 # the cells of a level's database by where they came from: synthesis (a name of its netlist) or
-# the flow's steps, told by the names they give. BUILD, LEVEL, STAGE and OUT
+# the flow's steps, told by the names they give. BUILD, LEVEL, STAGE and OUT, and BASE_BUILD for the final revision
 
 source flow/$::env(LEVEL)/setup.tcl
 read_db $build/$::env(STAGE).odb
 
 set synthesized {}
-set file [open $build/1_synth.v]
+# the final revision's levels are laid out from the base's netlist
+set netlist [expr {[info exists ::env(BASE_BUILD)] ? "$::env(BASE_BUILD)/1_synth.v" : "$build/1_synth.v"}]
+set file [open $netlist]
 while {[gets $file line] >= 0} {
     if {[regexp {^\s*(\S+)\s+(\\\S+|\S+)\s*\($} $line -> master name]} {
         dict set synthesized [string map {\\ {}} $name] 1
