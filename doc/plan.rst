@@ -443,7 +443,7 @@ targets                        5 of 9 met, channel spacing 14.99 to 15.04 um aga
 
 The placement figures are from the run records "Channel placement timing" and "Top placement and the strip fences". The targets check has no placement tolerance, and the snapped east column leaves a gap of 15.04 um. Its IR targets were not run, and its decision-bound target read an older bench run.
 
-The first full pass took both levels to GDS and a whole sign-off run in both modes (run records "Channel global and detailed routing" and "Top route and the first whole sign-off"). Both revisions have since been built from the second freeze and closed with a post-route ECO and three incremental ECO rounds (run record "Post-route ECO rounds"). The README gives the verdict of every level and revision, and signoff/pending lists each remaining miss with its figure.
+The first full pass took both levels to GDS and a whole sign-off run in both modes (run records "Channel global and detailed routing" and "Top route and the first whole sign-off"). Both revisions are built from the RTL freeze below and closed with a post-route ECO and incremental ECO rounds (run record "Post-route ECO rounds"). The final channel ends with a marker stage, which moves a buffer off an SRAM's edge when the rounds leave a router marker there. Both tops end with a setup stage, which steps delay cells down in size on paths short of 10 ps of setup where hold keeps 10 ps (run record "Channel clock tree"). The README gives the verdict of every level and revision, and signoff/pending lists each remaining miss with its figure.
 
 RTL freeze
 ----------

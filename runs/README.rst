@@ -556,6 +556,42 @@ Every run below is timed at the slow corner (SS, 0.63 V, 100 C) in the functiona
      - not routed
      - not run
      - 103,945
+   * - Base channel, designed clock tree, double spacing (613fdac, flow 677e0f9)
+     - scb_channel
+     - sign-off (PASS)
+     - 11.8
+     - 0
+     - 8.5
+     - 0
+     - 0 router markers, routing check met
+     - 6,898
+   * - Final channel, marker stage (613fdac, flow 22cbe7f)
+     - scb_channel
+     - sign-off (PASS)
+     - 10.7
+     - 0
+     - 8.1
+     - 0
+     - 0 router markers, routing check met
+     - 6,873
+   * - Base top on the designed channel tree, setup stage (613fdac, flow 0575dcd)
+     - scb_top
+     - sign-off (PASS)
+     - 1.8
+     - 0
+     - 6.0
+     - 0
+     - 0 router markers, routing check met
+     - 104,509
+   * - Final top on the designed channel tree (613fdac, flow 0575dcd)
+     - scb_top
+     - sign-off (PASS)
+     - 15.7
+     - 0
+     - 9.7
+     - 0
+     - 0 router markers, routing check met
+     - 104,347
 
 Records
 -------
@@ -581,11 +617,11 @@ Records
 - scan_enable.rst: the scan enable rebuilt as a tree, repair of the test_mode net with the case analysis lifted, the scan output margin, and both tops laid out with them, with their sign-off and own checks.
 - hold_round.rst: the final top's hold round against the channels' late single-delay arcs, its sign-off and own checks, and trials of the channel's clock tree stage against its clock window.
 - clock_balance.rst: trials of an ECO round that balances the routed channel's clock taps by its extraction, by gate group and by leaf.
-- channel_clock_tree.rst: the channel's designed clock tree, its trials at the clock tree stage, its routing with wide and double-spaced upper wires, the sign-off runs of both channels built with it, the top's clock tree stage on it and the placement's repeatability across thread counts.
+- channel_clock_tree.rst: the channel's designed clock tree, its trials at the clock tree stage, its routing with wide and double-spaced upper wires, the sign-off runs of both channels built with it, the final channel's routing fault beside an SRAM and its marker stage, the top's clock tree stage on it, both tops routed on it with their setup stage, sign-off runs, flat timing and cells by origin, and the placement's repeatability across thread counts.
 - disable_check.rst: the check kept across a disable, its proof, the testbench's disable rounds and their failure on the earlier RTL.
 - release.rst: release 1.0, make -j 4 signoff from an empty build folder on commit 5fe351f: the verdict of every configuration and own check, the run's times and the comparison of every rebuilt file with the recorded builds.
 
 Pictures
 --------
 
-``scb_channel_3_place.png`` shows the placed channel, with the ten macros along the south edge. ``scb_top_3_place.png`` shows the top with its eight channels, and ``scb_top_3_place_detail.png`` its north-west corner, where the port registers fill the west and north strips. ``scb_channel.png`` and ``scb_channel_final.png`` show both routed channels built with the tie cells and the reset margin (run record "Tie cells at the reserved inputs and the channels' reset margin"). ``scb_top.png`` shows the routed base top with the scan enable tree (run record "Scan enable tree"), ``scb_top_final.png`` the routed final top after its hold round (run record "Final top hold round"), and ``scb_top_base_final.png`` the two side by side, base on the left. ``scb_channel_clock.png`` shows the clock nets alone of the routed base channel with the designed clock tree and double-spaced upper wires, built on the RTL of 613fdac with the flow of 677e0f9 (run record "Channel clock tree"), drawn by flow/common/images.tcl with CLOCK_IMAGE set. Each is drawn by flow/common/images.tcl as ``make images`` does.
+``scb_channel_3_place.png`` shows the placed channel, with the ten macros along the south edge. ``scb_top_3_place.png`` shows the top with its eight channels, and ``scb_top_3_place_detail.png`` its north-west corner, where the port registers fill the west and north strips. ``scb_channel.png`` and ``scb_channel_final.png`` show both routed channels on the RTL of 613fdac with the designed clock tree, the final one through its marker stage (run record "Channel clock tree"). ``scb_top.png`` and ``scb_top_final.png`` show both routed tops on those channels, through the setup stage (run record "Channel clock tree", "Routed tops"), and ``scb_top_base_final.png`` the two side by side, base on the left. ``scb_top_clock.png`` shows the clock nets alone of the routed base top. ``scb_channel_clock.png`` shows the clock nets alone of the routed base channel with the designed clock tree and double-spaced upper wires, built on the RTL of 613fdac with the flow of 677e0f9 (run record "Channel clock tree"), drawn by flow/common/images.tcl with CLOCK_IMAGE set. Each is drawn by flow/common/images.tcl as ``make images`` does.

@@ -300,9 +300,9 @@ WNS after the stage's repair        -55.5 ps                  -73.3 ps          
 
 The worst path in all three is channel 1's scan_out[6] to the die's scan_out[18] in the functional mode (-55.5 to -73.3 ps), which crosses the die through four buffers. The top's ECO rounds time scan_out with 30 ps in hand and closed these paths in release 1.0; the top has not been routed on this channel. Measured by their latest register, port branches came later at their high end, and observed-port inputs then missed setup by up to 13.4 ps at the stage, so that variant was dropped.
 
-In the flow, on the base channel that reaches SIGNOFF PASS (window 54.0 ps), the stage on eight threads trimmed 17 pads and composed both levels to 495.9 to 583.2 ps (skew 87.4 ps) at the slow corner and 317.0 to 382.0 ps (65.0 ps) at the fast, with 448 pads in branches, 107 shared and 26 between the parts of wide gates. The channel pins spread over 267.2 to 290.2 ps, against 274.5 to 281.3 ps on the earlier channel, and the stage's WNS after repair is -58.4 ps on the same scan_out paths. The top's global route and later stages were still running when this record was written.
+In the flow, on the base channel that reaches SIGNOFF PASS (window 54.0 ps), the stage on eight threads trimmed 17 pads and composed both levels to 495.9 to 583.2 ps (skew 87.4 ps) at the slow corner and 317.0 to 382.0 ps (65.0 ps) at the fast, with 448 pads in branches, 107 shared and 26 between the parts of wide gates. The channel pins spread over 267.2 to 290.2 ps, against 274.5 to 281.3 ps on the earlier channel, and the stage's WNS after repair is -58.4 ps on the same scan_out paths. The routed tops on this channel are in "Routed tops" below.
 
-The top's cells by origin (scripts/cell_classes.tcl) on the placement and on the trial with the trim, the start of the account of its growth from 14,406 synthesized cells (14,394 of them in the placed database) to release 1.0's 33,339 after routing; the routed account waits for the top's build:
+The top's cells by origin (scripts/cell_classes.tcl) on the placement and on the trial with the trim, the start of the account of its growth from 14,406 synthesized cells (14,394 of them in the placed database) to release 1.0's 33,339 after routing; the routed account is in "Routed tops" below:
 
 =================== ============ ==================
 class               placement    clock tree stage
@@ -323,6 +323,117 @@ total               29,764       38,266
 =================== ============ ==================
 
 Hold repair at the clock tree stage is the largest addition, 6,497 buffers for the ports' minimum budgets counted from the mean clock arrival.
+
+Routed tops
+-----------
+
+Both tops were built on the RTL of 613fdac through routing, the ECO rounds and GDS, on eight threads: the base top on the base channel above (flow of 0d9e6cd for the clock stage, the same files since), the final top on the final channel. The final top started from the final channel's views of its slew round (5_6_eco), before the marker stage existed. The marker stage then changed those views by at most 0.02 ps (above), which make counts as a change of the final top's floorplan, place and clock stage inputs. The final top's last stages were therefore run with ``make -o`` on those three digests. A build from an empty folder lays the final top out again from its floorplan on the new views; that build has not been run.
+
+Clock after routing
+~~~~~~~~~~~~~~~~~~~
+
+The stages' own reports at the slow corner (the top's registers and the eight channel clock pins, midway arrivals; the flat figures include the channels' registers and SRAM pins):
+
+=========================== ============================== ==============================
+stage                       base top                       final top
+=========================== ============================== ==============================
+clock stage (4_1_cts),      both levels 495.9 to 583.2 ps, both levels 504.7 to 584.4 ps,
+composed                    skew 87.4 ps                   skew 79.7 ps
+global route (5_1_grt)      top registers 549.3 to 603.7   545.6 to 605.2 ps
+                            ps
+first routed extraction     528.9 to 627.5 ps              535.5 to 605.6 ps
+(5_3_eco)
+routed (6_final)            529.7 to 631.3 ps; channel     541.5 to 612.1 ps; channel
+                            pins 275.7 to 326.6 ps         pins 288.2 to 341.5 ps
+=========================== ============================== ==============================
+
+The clock stage balances on the placement's parasitics, and the routed tree of the base top ends 48 ps later at its top: 21 ps by global route and the rest with the detailed wires. The latest registers are the port registers that the stage pads to 575 ps. 2,255 of the base top's registers are past 595 ps after routing (1,543 in u_exp_ports, 560 in u_obs_ports, 145 in the trace merge), with u_obs_ports.channel_obs_valid[0]_reg at 631.3 ps. The padding chains of the port branches are placed at one point and cost more once routed than the placement estimate gives them. The clock stage does not yet aim below its target by the routed growth, and no post-route trim of the pads was written, so the clock window stays open (signoff/pending). The clock nets of the routed base top are in runs/scb_top_clock.png.
+
+Setup stage
+~~~~~~~~~~~
+
+The base top's first sign-off run, on its hold round (5_8_eco), failed slack on one endpoint::
+
+    fail setup/func/SS: -0.003289 ns (at least 0), obs_valid[2] to u_obs_ports.channel_obs_valid[2]_reg/D; 1 of 14831 endpoints miss
+
+The rounds read +3.2 ps on the same path. The input delay counts from the register nearest the mean clock arrival, and sign-off launched from u_trace_merge.g_slice[3].main_record[22]_reg at 630.2 ps where the rounds' register stood at 623.7 ps (late derate included). The path holds two HB4xp67 delay cells of 113 and 114 ps that the hold repair set for the port's minimum budget, and its hold slack at the fast corner is 50.4 ps. The rounds' setup repair cannot resize them, since the delay cells are kept out of it. The new stage flow/stages/eco_setup.tcl (5_9_eco, both tops) steps a delay cell on a path with less than 10 ps of setup down one size at a time, while every path through it keeps 10 ps of hold at both corners. A smaller delay cell fits its site, so only its nets are routed again. That run was stopped when the stage was written, with 24 checks passed, routing, lvs and gatesim among them, and drc and mutants not yet reported.
+
+================================== ============================= =============================
+5_9_eco                            base top                      final top
+================================== ============================= =============================
+endpoints under 10 ps of setup     8, all in u_obs_ports         none
+delay cells resized                5 HB4xp67 to HB3xp67          none
+WNS of the stage, slow corner      +3.2 to +8.3 ps               +13.0 ps
+obs_valid[2]                       +3.2 to +32.7 ps
+================================== ============================= =============================
+
+The final stage's own report reads its constraints before the extraction and picks another reference register: +10.3 ps on the base top and -4.4 ps on the final top, where the rounds read +8.3 and +13.0 ps.
+
+Sign-off and flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off runs of the routed tops (``signoff run --record -j 5``, figures in runs/signoff.csv)::
+
+    SIGNOFF PASS scb_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS scb_top_final: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+================================ ============================== ==============================
+figure (sign-off run)            base top                       final top
+================================ ============================== ==============================
+setup, hold                      +1.8 ps, +6.0 ps               +15.7 ps, +9.7 ps
+power, of it the clock           398.97 mW, 3.93 mW             397.60 mW, 3.43 mW
+IR drop                          0.79%                          0.85%
+port skew, functional            49.3 ps at most (50 ps)        42.0 ps at most
+placed cells                     34,058                         33,057
+DRC                              279 of 1,394 windows, clean    272 of 1,360 windows, clean
+mutants                          100% and 90%                   100% and 90%
+================================ ============================== ==============================
+
+The project's flat timing (``make own-checks``, build/checks and build/checks/final) times both levels in one netlist with one merged SPEF:
+
+================================ ============================== ==============================
+session                          base                           final
+================================ ============================== ==============================
+functional, slow: setup, hold    -2.2 ps, +16.1 ps              -14.0 ps, +11.9 ps
+functional, fast                 +177.8 ps, +8.5 ps             +150.4 ps, +6.5 ps
+shift, slow                      +305.3 ps, +16.1 ps            +190.5 ps, +11.9 ps
+shift, fast                      +546.0 ps, +6.0 ps             +464.9 ps, +6.4 ps
+insertion, slow                  497.7 to 631.3 ps, skew 133.6  509.0 to 612.1 ps, skew 103.0
+                                 ps                             ps
+insertion, fast                  317.7 to 427.0 ps, skew 109.3  327.1 to 413.9 ps, skew 86.8
+                                 ps                             ps
+port registers, slow             563.1 to 631.3 ps              560.3 to 612.1 ps
+================================ ============================== ==============================
+
+The base's setup miss runs from u_exp_ports.g_slice[7].main_entry[7]_reg into u_channel_7/u_ingest.head[7]_reg. The final's runs from u_channel_0/u_match.l3_entry[55]_reg to scan_out[10] in the functional mode. The tops meet both with the channels' views, and neither path was traced further. Scan shift of all 68 chains and the reset check pass in both revisions. The targets pass 9 of 9 in both revisions, and the final outline targets 8 of 8.
+
+Cells by origin
+~~~~~~~~~~~~~~~
+
+scripts/cell_classes.tcl on the routed databases (6_final), beside the base top's placement and clock stage above:
+
+============================ ============ ================ ============= ==============
+class                        placement    clock tree stage routed, base  routed, final
+============================ ============ ================ ============= ==============
+synthesized                  14,394       14,394           14,394        14,395
+tap and end cap              8,236        8,236            8,236         8,033
+hold buffer                                6,497           7,419         7,134
+repair: place                3,625        3,622            3,620         3,501
+port buffer                  2,360        2,360            2,360         2,546
+repair: wire                 795          799              1,617         1,281
+channel input buffer                                       1,308         1,351
+clock tree                                 974             986           971
+port register clock buffer                                 594           187
+scan enable tree                                           585           585
+clock padding                              582             581           516
+repair: clkload                            443             442           443
+tie                          132          132              132           128
+repair: load_slew            212          211              15            19
+other                        10           16               5             0
+total                        29,764       38,266           42,294        41,090
+============================ ============ ================ ============= ==============
+
+The routed totals count every cell but fill and the eight channels. Hold buffers remain the largest addition: 7,419 on the routed base top against 6,497 after the clock stage. The rounds add the channel input buffers, the scan enable tree, the early clock buffers of the port registers and about 800 cells of wire repair.
 
 Placement repeatability
 -----------------------

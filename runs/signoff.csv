@@ -35,35 +35,35 @@ scb_top,bench_beat_per_kcycle,1000
 scb_top,bench_cycles,10281
 scb_top,bench_insert_per_kcycle,1000
 scb_top,bench_lookup_per_kcycle,501
-scb_top,cell_area_um2,5208.43
+scb_top,cell_area_um2,5260.89
 scb_top,core_area_um2,133318
 scb_top,die_area_um2,135005
-scb_top,excepted_endpoints,436
+scb_top,excepted_endpoints,460
 scb_top,exceptions,13
-scb_top,hold_slack_ns,0.008175
+scb_top,hold_slack_ns,0.005991
 scb_top,max_delays_ns,1
 scb_top,multicycles,3
 scb_top,period_ns,1
-scb_top,power_mw,397.942
-scb_top,setup_slack_ns,0.006343
+scb_top,power_mw,398.97
+scb_top,setup_slack_ns,0.001752
 scb_top,synth_cells,14398
 scb_top,timed_endpoints,36234
-scb_top,wire_length_um,717933
+scb_top,wire_length_um,720880
 scb_top_final,bench_beat_per_kcycle,1000
 scb_top_final,bench_cycles,10281
 scb_top_final,bench_insert_per_kcycle,1000
 scb_top_final,bench_lookup_per_kcycle,501
-scb_top_final,cell_area_um2,5049.13
+scb_top_final,cell_area_um2,5104.97
 scb_top_final,core_area_um2,129330
 scb_top_final,die_area_um2,130985
-scb_top_final,excepted_endpoints,436
+scb_top_final,excepted_endpoints,460
 scb_top_final,exceptions,13
-scb_top_final,hold_slack_ns,0.00693
+scb_top_final,hold_slack_ns,0.009731
 scb_top_final,max_delays_ns,1
 scb_top_final,multicycles,3
 scb_top_final,period_ns,1
-scb_top_final,power_mw,396.409
-scb_top_final,setup_slack_ns,0.017059
+scb_top_final,power_mw,397.596
+scb_top_final,setup_slack_ns,0.015682
 scb_top_final,synth_cells,14398
 scb_top_final,timed_endpoints,36234
-scb_top_final,wire_length_um,704594
+scb_top_final,wire_length_um,707074
