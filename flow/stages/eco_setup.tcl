@@ -75,26 +75,71 @@ set fillers {}
 foreach vt $vt_list {
     lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
 }
-set nets {}
-if {[dict size $resized]} {
-    remove_fillers
-    global_route -start_incremental
-    dict for {name inst} $resized {
-        utl::report "$target: $name now [[$inst getMaster] getName]"
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} {
-                dict set nets [$net getName] $net
+# nets with a marker in the report given, for routing again
+proc marker_nets {report} {
+    set block [ord::get_db_block]
+    set nets {}
+    set handle [open $report]
+    foreach line [split [read $handle] \n] {
+        if {![regexp {^\s*srcs:(.*)} $line -> sources]} continue
+        foreach source $sources {
+            if {[regexp {^net:(.+)} $source -> name] && [set net [$block findNet $name]] ne "NULL" && ![$net isSpecial]} {
+                dict set nets $name $net
             }
         }
     }
-    dict for {name net} $nets {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
+    close $handle
+    return $nets
+}
+
+# this is the tops' last routed stage: the nets of the resized cells are routed again, and so are
+# the nets that the earlier round's route left with a marker, until none is left or three routes
+# have run. the hold round's route on the base top of 5f8efde ended with 75 spacing markers on M2
+# at the clock feeders' pins (runs/empty_folder_build.rst)
+set nets {}
+dict for {name inst} $resized {
+    utl::report "$target: $name now [[$inst getMaster] getName]"
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set nets [$net getName] $net
         }
     }
-    global_route -end_incremental -congestion_report_file $build/reports/${target}_congestion.rpt
-    detailed_route -output_drc $build/reports/${target}_drc.rpt -droute_end_iter 12 -verbose 1
+}
+set markers [marker_nets $build/reports/${source}_drc.rpt]
+utl::report "$target: [dict size $markers] nets with a marker in ${source}_drc.rpt"
+set nets [dict merge $nets $markers]
+set routed [dict size $nets]
+if {[dict size $nets]} {
+    remove_fillers
+    for {set attempt 1} {1} {incr attempt} {
+        global_route -start_incremental
+        dict for {name net} $nets {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        global_route -end_incremental -congestion_report_file $build/reports/${target}_congestion.rpt
+        # DRT-1231, a pin without an access point: that net is routed again too, as in the rounds
+        for {set retry 0} {1} {incr retry} {
+            utl::teeStringBegin
+            set failed [catch {detailed_route -output_drc $build/reports/${target}_drc.rpt -droute_end_iter 12 -verbose 1} message]
+            set text [utl::teeStringEnd]
+            if {!$failed} break
+            if {$retry == 3 || ![regexp {Pin (\S+)/(\S+) does not have access point} $text -> inst pin]} {
+                error $message
+            }
+            set net [[[$block findInst $inst] findITerm $pin] getNet]
+            utl::report "$target: no access point at $inst/$pin, net [$net getName] routed again"
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        set nets [marker_nets $build/reports/${target}_drc.rpt]
+        utl::report "$target: route $attempt leaves [dict size $nets] nets with a marker"
+        if {![dict size $nets] || $attempt == 3} break
+        incr routed [dict size $nets]
+    }
     filler_placement $fillers
     check_placement -verbose
     global_connect
@@ -102,7 +147,7 @@ if {[dict size $resized]} {
 } else {
     file copy -force $build/reports/${source}_drc.rpt $build/reports/${target}_drc.rpt
 }
-utl::report "$target: [dict size $resized] delay cells resized, [dict size $nets] nets routed again"
+utl::report "$target: [dict size $resized] delay cells resized, $routed nets routed again"
 
 write_db $build/$target.odb
 define_process_corner -ext_model_index 0 X
