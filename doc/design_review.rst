@@ -99,8 +99,8 @@ A second reading of the corrected plan gave six more cases.
    * - DR-15
      - No latency target is set for the port registers. Clocked early, they change outputs before the neighbours capture at 595 ps.
      - serious
-     - Core ports are timed against the neighbours' clock latency of 595 ps for setup and hold, and the port registers are balanced close below it (planned 560 to 590 ps). Open: on the routed layouts of RTL 613fdac flat timing puts the port registers at 563.1 to 631.3 ps in the base and 560.3 to 612.1 ps in the final revision (run record "Channel clock tree", "Routed tops"), past 590 ps at the late end. The tops' flow now routes the clock feeders on a spacing rule and pads the branches again on the routed extraction (run record "Channel clock tree", "Feeder spacing"); layouts on that flow are not yet finished.
-     - scripts/flat_timing.tcl on both revisions, which fails a port register past 590 ps (signoff/pending, port_latency), open
+     - Core ports are timed against the neighbours' clock latency of 595 ps for setup and hold, and the port registers are balanced close below it (planned 560 to 590 ps). The top's clock feeders are routed on a spacing rule and the clock round pads the branches again on the routed extraction (run record "Channel clock tree", "Feeder spacing"). On the routed base revision flat timing puts the port registers at 563.8 to 583.2 ps at the slow corner (run record "Build from an empty folder on the feeder rule"). The final revision is not yet laid out on that flow.
+     - scripts/flat_timing.tcl, which fails a port register past 590 ps: passes on the base revision; final revision open (signoff/pending, port_latency)
    * - DR-16
      - The drop along a channel's M5 straps between the top's via stacks is counted at neither level. The top treats the channel as fed at its pins, and the channel treats itself as fed along every strap.
      - serious

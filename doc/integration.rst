@@ -15,7 +15,7 @@ Both revisions are built from the synthesized netlists of the current RTL freeze
 Status
 ------
 
-Neither revision is signed off as a whole. Every level of both revisions is routed, streamed to GDS and judged by a whole sign-off run. All four configurations, both levels of both revisions, pass sign-off. The project's own flat timing across both levels meets setup and hold in every session of both revisions and fails on the clock window (insertion and skew with the SRAM pins, and the port registers' latency), and every miss is listed in signoff/pending with its figure. The README gives the verdict of each level and revision and the run of every figure. Release 1.0 is commit 5fe351f: its run of ``make -j 4 signoff`` from an empty build folder gives SIGNOFF PASS on all four configurations and meets the final outline targets, and the own checks of both revisions fail on flat timing's clock window alone (run record "Release run from an empty build folder"). The views below are those of that run. Figures that rest on the typical-only SRAM view (SRAM timing, SRAM power and with it the IR drop) are estimates.
+The base revision is signed off as a whole: both its levels, laid out from an empty build folder on the current flow, pass sign-off, and the project's own checks pass, flat timing across both levels among them, with the clock window met (run record "Build from an empty folder on the feeder rule"). The final revision is not signed off: its channel passes sign-off in the same build, and its top is not finished. Every open item is listed in signoff/pending with its figure. The README gives the verdict of each level and revision and the run of every figure. Figures that rest on the typical-only SRAM view (SRAM timing, SRAM power and with it the IR drop) are estimates.
 
 Pins
 ----
@@ -49,7 +49,7 @@ clk       100 MHz in shift  the chip's test clock                               
 ring_clk  100 MHz           the chip's register ring, asynchronous to clk            north
 ========= ================= ======================================================== ======
 
-With test_mode high the ring node runs on clk, and ring_clk is not used. The insertion delay from the clk pin to any flop or SRAM clock pin must be at most 595 ps, with skew within 100 ps. The planned latency is 550 ps at the channel flops and 560 to 590 ps at the port registers. Measured flat at the slow corner on the routed layouts of RTL 613fdac (tops of flow 0575dcd), every flop and SRAM clock pin lies between 497.7 and 631.3 ps in the base revision (skew 133.6 ps) and between 509.0 and 612.1 ps in the final revision (skew 103.0 ps); at the fast corner 317.7 to 427.0 ps (109.3 ps) and 327.1 to 413.9 ps (86.8 ps) (run record "Channel clock tree", "Routed tops"). Neither the cap nor the skew is met. The channels meet their 60 ps share, 54.0 ps (base) and 36.2 ps (final) routed. The late end is the top's port registers: the top's clock trunk ran beside signal wires, and once routed its stages came out up to 42.5 ps later than the clock tree stage's estimate. The tops' flow now routes the clock feeders on a spacing rule and pads the branches again on the routed extraction (run record "Channel clock tree", "Feeder spacing"); layouts on that flow are not yet finished, and the README gives their status.
+With test_mode high the ring node runs on clk, and ring_clk is not used. The insertion delay from the clk pin to any flop or SRAM clock pin must be at most 595 ps, with skew within 100 ps. The planned latency is 550 ps at the channel flops and 560 to 590 ps at the port registers. Measured flat on the routed base revision (RTL 613fdac, built from an empty folder on the flow of 82aa27d), every flop and SRAM clock pin lies between 503.8 and 583.2 ps at the slow corner (skew 79.4 ps) and between 311.3 and 382.4 ps at the fast corner (skew 71.1 ps), which meets the cap and the skew (run record "Build from an empty folder on the feeder rule"). The channel's routed window is 54.0 ps against its 60 ps share. The top's clock feeders are routed on a spacing rule with a free track each side, and the clock round pads each branch again on the routed extraction (run record "Channel clock tree", "Feeder spacing"). The final top on this flow is not finished, so the final revision's window is not measured.
 
 Neighbour clock latency
 -----------------------
@@ -76,7 +76,7 @@ scan_en, test_mode, scan_in, scan_out       both      400 ps                0
 
 In the functional mode scan_in is given two cycles, because scan_en holds every scan mux on its functional input there. rst_n and ring_rst_n are asynchronous and are only held to 1.0 ns to their first synchronizer stage.
 
-The 595 ps is a slow-corner figure. At the fast corner the neighbours' latency is taken to scale with the block's own. Measured flat at the slow corner on the routed layouts of RTL 613fdac, the port registers lie at 563.1 to 631.3 ps in the base revision (observed inputs 570.2 to 631.3 ps, expected inputs 591.6 to 628.3 ps, trace outputs 595.4 to 615.8 ps, status outputs 563.1 to 595.6 ps) and 560.3 to 612.1 ps in the final revision (run record "Channel clock tree", "Routed tops"), past the planned 590 ps and the neighbours' 595 ps at the late end. Flat timing fails a functional session at the slow corner when a port register is clocked after 590 ps.
+The 595 ps is a slow-corner figure. At the fast corner the neighbours' latency is taken to scale with the block's own. Measured flat at the slow corner on the routed base revision, the port registers lie at 563.8 to 583.2 ps (observed inputs 571.0 to 583.2 ps, expected inputs 568.9 to 582.5 ps, trace_ready 572.9 to 573.7 ps, exp_ready 573.2 to 578.8 ps, trace outputs 563.8 to 574.9 ps, status outputs 567.9 to 578.6 ps), within the planned 560 to 590 ps (run record "Build from an empty folder on the feeder rule"). Flat timing fails a functional session at the slow corner when a port register is clocked after 590 ps. The final revision's port registers are not measured on the current flow.
 
 Resets
 ------

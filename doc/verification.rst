@@ -170,7 +170,7 @@ targets         a copy of the top's 3_place database with u_channel_1 moved 5 um
 Latest results
 --------------
 
-Both revisions' checks ran on the routed layouts of RTL 613fdac: the base's on the channel of flow 677e0f9 and the top of flow 0575dcd (build/checks), the final revision's on the final channel of the same flow through its marker stage and the top of flow 0575dcd (build/checks/final); run record "Channel clock tree", "Routed tops". The flat timing check has since been given the 590 ps bound on the port registers; on the base top of these builds it fails that bound too (run record "Channel clock tree", "Feeder spacing").
+The base revision's checks ran on the routed layout of RTL 613fdac built from an empty folder on the flow of 82aa27d, with the commands of ``make own-checks`` on that build's databases (run record "Build from an empty folder on the feeder rule"). The final revision's top is not finished on that flow, so its checks have not run on it.
 
 .. list-table::
    :header-rows: 1
@@ -181,27 +181,23 @@ Both revisions' checks ran on the routed layouts of RTL 613fdac: the base's on t
      - base
      - final
    * - scan_shift
-     - channel: 8 chains of 591 to 592 flops, every pattern seen after exactly the chain's length with the predicted polarity, on 6_final.v
+     - 68 chains shifted on 6_final.v: 4 top chains of 1,500 flops and 64 channel chains of 591 to 592 flops, every pattern seen after exactly the chain's length with the predicted polarity, no flop off a chain
      - PASS
-     - PASS
-   * - scan_shift
-     - top: 4 chains of 1,500 flops and the 64 channel chains, no flop off a chain
-     - PASS
-     - PASS
+     - not run
    * - reset_xcheck
-     - RTL and final netlists: 72 control outputs over 361 core cycles, no unknown sample
+     - RTL and final netlist: 72 control outputs over 361 core cycles, no unknown sample
      - PASS
-     - PASS
+     - not run
    * - flat_timing
-     - base / final, func slow: setup -2.2 / -14.0 ps, hold +16.1 / +11.9 ps, insertion 497.7 to 631.3 / 509.0 to 612.1 ps, skew 133.6 / 103.0 ps; func fast: setup +177.8 / +150.4 ps, hold +8.5 / +6.5 ps, skew 109.3 / 86.8 ps; shift slow: setup +305.3 / +190.5 ps, hold +16.1 / +11.9 ps; shift fast: +546.0 / +464.9 ps, +6.0 / +6.4 ps; fails on one setup path in each revision and the clock window; no partially annotated driver
-     - FAIL
-     - FAIL
+     - func slow: setup +1.5 ps, hold +3.4 ps, insertion 503.8 to 583.2 ps, skew 79.4 ps, port registers 563.8 to 583.2 ps; func fast: setup +180.2 ps, hold +3.9 ps, 311.3 to 382.4 ps, skew 71.1 ps; shift slow: +319.2 / +3.4 ps; shift fast: +572.1 / +4.2 ps; no partially annotated driver
+     - PASS
+     - not run
    * - targets
-     - 9 of 9 met at each revision, read after the recorded sign-off runs
+     - 9 of 9 met, read after the base top's sign-off run of that build
      - PASS
-     - PASS
+     - not run
 
-Before the merged SPEF the session read each level's SPEF by instance path, and the 3,873 nets that cross a channel pin lost the top's part of the wire (run record "Top at the second freeze"). On the same databases the merge left no partially annotated driver, took the worst flat hold from -56.3 to -7.2 ps at the slow corner, and the trace path that had read 0.0 ps of top wire then read 39.4 ps over 18.9 fF. The 3,155 drivers still without parasitics then (3,162 before the port registers moved) drive no load: the tree builder's dummy clock loads, the SRAMs' unconnected read-data bits and the reserved header inputs. The latest sessions found 1,118 (base) and 1,115 (final) drivers without parasitics, none of them with a load, which the session checks. The check of the annotation was seen to fail on a channel SPEF cut short and on one with a net renamed.
+Before the merged SPEF the session read each level's SPEF by instance path, and the 3,873 nets that cross a channel pin lost the top's part of the wire (run record "Top at the second freeze"). On the same databases the merge left no partially annotated driver, took the worst flat hold from -56.3 to -7.2 ps at the slow corner, and the trace path that had read 0.0 ps of top wire then read 39.4 ps over 18.9 fF. The 3,155 drivers still without parasitics then (3,162 before the port registers moved) drive no load: the tree builder's dummy clock loads, the SRAMs' unconnected read-data bits and the reserved header inputs. The base revision's latest sessions found 1,118 drivers without parasitics, none of them with a load, which the session checks. The check of the annotation was seen to fail on a channel SPEF cut short and on one with a net renamed.
 
-scripts/final_targets.py passes 8 of 8 on the final revision.
+scripts/final_targets.py has not run on the final revision of the current flow.
 

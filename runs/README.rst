@@ -592,6 +592,33 @@ Every run below is timed at the slow corner (SS, 0.63 V, 100 C) in the functiona
      - 0
      - 0 router markers, routing check met
      - 104,347
+   * - Base channel, build from an empty folder on the feeder rule (82aa27d)
+     - scb_channel
+     - sign-off (PASS)
+     - 11.8
+     - 0
+     - 8.5
+     - 0
+     - 0 router markers, routing check met
+     - 6,898
+   * - Final channel, build from an empty folder on the feeder rule (82aa27d)
+     - scb_channel
+     - sign-off (PASS)
+     - 10.7
+     - 0
+     - 8.1
+     - 0
+     - 0 router markers, routing check met
+     - 6,873
+   * - Base top, build from an empty folder on the feeder rule (82aa27d)
+     - scb_top
+     - sign-off (PASS)
+     - 5.3
+     - 0
+     - 3.6
+     - 0
+     - 0 router markers, routing check met
+     - 104,475
 
 Records
 -------
@@ -619,9 +646,10 @@ Records
 - clock_balance.rst: trials of an ECO round that balances the routed channel's clock taps by its extraction, by gate group and by leaf.
 - channel_clock_tree.rst: the channel's designed clock tree, its trials at the clock tree stage, its routing with wide and double-spaced upper wires, the sign-off runs of both channels built with it, the final channel's routing fault beside an SRAM and its marker stage, the top's clock tree stage on it, both tops routed on it with their setup stage, sign-off runs, flat timing and cells by origin, the tops' clock feeders on a spacing rule and the padding on the routed extraction, and the placement's repeatability across thread counts.
 - disable_check.rst: the check kept across a disable, its proof, the testbench's disable rounds and their failure on the earlier RTL.
+- empty_folder_build.rst: both revisions laid out from an empty build folder on the clock feeder rule with make -j 4 signoff: how it ran, the markers that the hold round left and the setup stage's route of them, what each ECO stage changed, the verdicts, flat timing of the base revision with the clock window met, the times and the comparison with the working builds.
 - release.rst: release 1.0, make -j 4 signoff from an empty build folder on commit 5fe351f: the verdict of every configuration and own check, the run's times and the comparison of every rebuilt file with the recorded builds.
 
 Pictures
 --------
 
-``scb_channel_3_place.png`` shows the placed channel, with the ten macros along the south edge. ``scb_top_3_place.png`` shows the top with its eight channels, and ``scb_top_3_place_detail.png`` its north-west corner, where the port registers fill the west and north strips. ``scb_channel.png`` and ``scb_channel_final.png`` show both routed channels on the RTL of 613fdac with the designed clock tree, the final one through its marker stage (run record "Channel clock tree"). ``scb_top.png`` and ``scb_top_final.png`` show both routed tops on those channels, through the setup stage (run record "Channel clock tree", "Routed tops"), and ``scb_top_base_final.png`` the two side by side, base on the left. ``scb_top_clock.png`` shows the clock nets alone of the routed base top. ``scb_channel_clock.png`` shows the clock nets alone of the routed base channel with the designed clock tree and double-spaced upper wires, built on the RTL of 613fdac with the flow of 677e0f9 (run record "Channel clock tree"), drawn by flow/common/images.tcl with CLOCK_IMAGE set. Each is drawn by flow/common/images.tcl as ``make images`` does.
+``scb_channel_3_place.png`` shows the placed channel, with the ten macros along the south edge. ``scb_top_3_place.png`` shows the top with its eight channels, and ``scb_top_3_place_detail.png`` its north-west corner, where the port registers fill the west and north strips. ``scb_channel.png`` and ``scb_channel_final.png`` show both routed channels on the RTL of 613fdac with the designed clock tree, the final one through its marker stage (run record "Channel clock tree"). ``scb_top.png`` shows the routed base top of the build from an empty folder on the flow of 82aa27d (run record "Build from an empty folder on the feeder rule"). ``scb_top_final.png`` shows the routed final top of the flow of 0575dcd, through the setup stage (run record "Channel clock tree", "Routed tops"), and ``scb_top_base_final.png`` the two tops of that flow side by side, base on the left; ``scb_top_clock.png`` shows the clock nets alone of that flow's routed base top. ``scb_channel_clock.png`` shows the clock nets alone of the routed base channel with the designed clock tree and double-spaced upper wires, built on the RTL of 613fdac with the flow of 677e0f9 (run record "Channel clock tree"), drawn by flow/common/images.tcl with CLOCK_IMAGE set. Each is drawn by flow/common/images.tcl as ``make images`` does.

@@ -8,37 +8,32 @@ The routed top level (403 x 335 um) with its eight channels, the trunk up the sp
 
 ## Status
 
-**The layout of the RTL freeze at `613fdac` (doc/plan.rst, "RTL freeze") is complete in both revisions and every configuration reaches SIGNOFF PASS; the project's own flat timing fails in both revisions, so the design is not signed off as a whole.** The four levels were built in the working build folder with the flow of `0575dcd` (run record "Channel clock tree", sections "Rebuild on the RTL of 613fdac", "Routing fault beside the trace log's SRAM" and "Routed tops"). Since then the tops' flow routes the clock feeders on a spacing rule, pads the clock branches again on the routed extraction in the clock round, and flat timing fails a port register clocked after 590 ps (run record "Channel clock tree", "Feeder spacing"). Both revisions are being built on that flow from an empty build folder. So far it has built both channels (the base channel's database is byte for byte that of the working build), the base top through its clock round (5_3_eco), and the final top through routing. The build is not finished, so every figure below is still that of the flow of `0575dcd`, which the tops' flow no longer reproduces. Release 1.1 is not made. Release 1.0 (commit `5fe351f`, RTL of `71eef1e`) is no longer the layout of the current RTL.
+**The base revision of the RTL freeze at `613fdac` (doc/plan.rst, "RTL freeze") is signed off as a whole; the final revision is not finished.** Both revisions are being laid out from an empty build folder with `make -j 4 signoff` on the flow of `82aa27d` (run record "Build from an empty folder on the feeder rule"). In that build both base levels reach SIGNOFF PASS and the base revision's own checks pass, flat timing among them, with the clock window met. The final channel reaches SIGNOFF PASS; the final top was in its ECO rounds when this status was written, so its sign-off run and the final revision's own checks have not run.
 
 | revision | level or check | verdict | open |
 |---|---|---|---|
-| base | scb_channel | SIGNOFF PASS, 28 passed | \- |
-| base | scb_top | SIGNOFF PASS, 29 passed | \- |
-| base | own checks | fail: flat timing, functional mode at the slow corner (setup -2.2 ps into channel 7, clock window) and at the fast corner (clock skew 109.3 ps); scan shift, reset, the shift sessions and targets (9 of 9) pass | clock window, one setup path |
-| final | scb_channel | SIGNOFF PASS, 29 passed | \- |
-| final | scb_top | SIGNOFF PASS, 30 passed | \- |
-| final | own checks | fail: flat timing, functional mode at the slow corner (setup -14.0 ps from channel 0 to scan_out[10], clock window); scan shift, reset, the other three sessions and targets (9 of 9) pass | clock window, one setup path |
-| final | outline targets | 8 of 8 met | \- |
+| base | scb_channel | SIGNOFF PASS, 29 passed | \- |
+| base | scb_top | SIGNOFF PASS, 30 passed | \- |
+| base | own checks | pass: scan shift, reset, flat timing in all four sessions, targets (9 of 9) | \- |
+| final | scb_channel | SIGNOFF PASS, 30 passed | \- |
+| final | scb_top | not finished on the flow of `82aa27d` | layout, sign-off |
+| final | own checks | not run on the flow of `82aa27d` | flat timing, clock window, port registers |
+| final | outline targets | not run on the flow of `82aa27d` | \- |
 
 What changed since release 1.0:
 - A disable no longer loses the check of a closed response whose lookup was decided (run record "Check across a disable"). The mend is in scb_check at `613fdac`, with a pairing proof of both queues and four rounds of disables in `+case=enable` that fail on the earlier RTL.
 - The channel's clock tree is designed in its clock tree stage (Plan, "Channel clock tree"). The routed window is 54.0 ps on the base channel and 36.2 ps on the final channel at the slow corner, against their 60 ps share; release 1.0 read 169.6 ps.
+- The tops' clock feeders (the port net, the trunk, the channel branches and repeaters, the spine roots and spines) route on a spacing rule with one free track each side, since the trunk's coupling to signal wires beside it had made the routed port registers up to 48 ps late. The tops' clock round pads each branch again on the routed extraction (run record "Channel clock tree", "Feeder spacing").
 - The final channel's ECO rounds left one M4 spacing marker beside the trace log's low SRAM. A marker stage (5_7_eco) moves the hold buffer behind it next to the SRAM pin that it drives and routes it again.
-- Both tops end with a setup stage (5_9_eco) that steps delay cells down in size on paths short of 10 ps of setup, where hold keeps 10 ps.
+- Both tops end with a setup stage (5_9_eco) that steps delay cells down in size on paths short of 10 ps of setup, where hold keeps 10 ps, and routes again the nets that the hold round left with a marker.
 
-The final top started on the final channel's views from before the marker stage, which differ from the signed-off views by at most 0.02 ps. Its last stages were run with `make -o` on the three digests that read those views, and its sign-off reads the new views. A build from an empty folder lays the final top out again from its floorplan (run record "Routed tops").
+Every ECO stage of the flow changed the base layout of this build (run record "Build from an empty folder on the feeder rule", "ECO stages"), so no ECO script is out of the flow.
 
 Open across the levels (signoff/pending):
-- The clock window. The tops' clock stage composes both levels to 495.9 to 583.2 ps (base) and 504.7 to 584.4 ps (final) at the placement's parasitics. After routing, the port registers' padded branches end up to 48 ps later, 41 ps of it in three stages of the clock trunk, whose wires ran beside signal wires. On the feeder rule the base top's routed trunk stages come within 3.4 ps of the estimate (run record "Channel clock tree", "Feeder spacing"). Flat insertion is 497.7 to 631.3 ps, skew 133.6 ps (base), and 509.0 to 612.1 ps, skew 103.0 ps (final), at the slow corner, against 595 and 100 ps.
-- The port registers at 563.1 to 631.3 ps (base) and 560.3 to 612.1 ps (final), against the 560 to 590 ps planned below the neighbours' 595 ps (DR-15).
-- Flat setup at the slow corner in the functional mode:
-  - base: -2.2 ps from u_exp_ports.g_slice[7].main_entry[7]_reg into u_channel_7/u_ingest.head[7]_reg;
-  - final: -14.0 ps from u_channel_0/u_match.l3_entry[55]_reg to scan_out[10].
-
-  Both tops meet these paths with the channels' views.
+- The final revision: its top's layout and sign-off run, and its own checks (flat timing, the clock window and the port registers) on the current flow. On the flow of `0575dcd` its flat timing failed on the clock window (509.0 to 612.1 ps, skew 103.0 ps) and on -14.0 ps of setup to scan_out[10].
 - The channels' timing views carry no check at their scan_en pins (they are written in the functional mode), so only flat timing times scan_en into the channels (Integration notes, "Scan").
 
-Figures below are from the sign-off runs of these builds (`runs/signoff.csv`) and from the own checks (`build/checks`, `build/checks/final`), all on the RTL of `613fdac` with the flow of `0575dcd`. SRAM timing and power rest on the kit's typical-only SRAM view (10% derate) and are estimates.
+Figures below are from the sign-off runs of that build (`build/signoff`; each run's record check finds its figures within 2% of `runs/signoff.csv`) and from the base revision's own checks on it. SRAM timing and power rest on the kit's typical-only SRAM view (10% derate) and are estimates.
 
 Release 1.0: `make -j 4 signoff` from an empty build folder on commit `5fe351f` gave SIGNOFF PASS on all four configurations and failed flat timing on the clock window alone; its verdicts, times and the comparison of its files with the recorded builds are in run record "Release run from an empty build folder". That run takes about eight and a half hours on this machine's 15 cores.
 
@@ -46,26 +41,25 @@ Release 1.0: `make -j 4 signoff` from an empty build folder on commit `5fe351f` 
 
 | target | specification | base | final | source |
 |---|---|---|---|---|
-| clock, slow corner | 1.0 GHz, setup uncertainty 30 ps, hold 8 ps, 5% OCV | channel setup +11.8 ps, hold +8.5 ps; top setup +1.8 ps, hold +6.0 ps; flat setup -2.2 ps, hold +16.1 ps (func, slow), +305.3 ps (shift, slow) | channel setup +10.7 ps, hold +8.1 ps; top setup +15.7 ps, hold +9.7 ps; flat setup -14.0 ps, hold +11.9 ps (func, slow), +190.5 ps (shift, slow) | `signoff run`, `make flat-timing` |
-| insertion delay, skew | at most 595 ps, 100 ps, SRAM pins included | flat 497.7 to 631.3 ps, skew 133.6 ps (slow) | flat 509.0 to 612.1 ps, skew 103.0 ps (slow) | `make flat-timing` |
+| clock, slow corner | 1.0 GHz, setup uncertainty 30 ps, hold 8 ps, 5% OCV | channel setup +11.8 ps, hold +8.5 ps; top setup +5.3 ps, hold +3.6 ps; flat setup +1.5 ps, hold +3.4 ps (func, slow), +319.2 / +3.4 ps (shift, slow) | channel setup +10.7 ps, hold +8.1 ps; top not finished | `signoff run`, `make flat-timing` |
+| insertion delay, skew | at most 595 ps, 100 ps, SRAM pins included | flat 503.8 to 583.2 ps, skew 79.4 ps (slow); 311.3 to 382.4 ps, skew 71.1 ps (fast) | not measured on the current flow | `make flat-timing` |
 | channel clock window | 60 ps share of the skew | 54.0 ps routed (228.7 to 282.7 ps after the pin) | 36.2 ps routed | `build/*/clock_tree.txt` |
-| port registers | under the neighbours' 595 ps (plan 560 to 590 ps) | flat 563.1 to 631.3 ps; sign-off port skew 49.3 ps at most against 50 | flat 560.3 to 612.1 ps; sign-off port skew 42.0 ps at most | `make flat-timing`, `signoff run` |
+| port registers | under the neighbours' 595 ps (plan 560 to 590 ps) | flat 563.8 to 583.2 ps; sign-off port skew 30.6 ps at most against 50 | not measured on the current flow | `make flat-timing`, `signoff run` |
 | partition utilization | 54% | channel 53.5% at the floorplan, 57.6% after routing | channel 53.3% at the floorplan, 57.2% after routing | `scripts/targets.py` |
-| channel spacing | at most 15 um (base), 11 um (final) | 14.99 um | 10.98 um | `scripts/targets.py`, `scripts/final_targets.py` |
-| final outline | 391 um wide, east pins 12 um west, others unchanged, channel area equal | \- | 391.0 x 335.0 um; 170 east pins at x - 12 um with the same y, layer and order; 2,568 other pins unchanged; 176.8 x 70.0 um = 12,376 um2; chains in the base's order | `scripts/final_targets.py` |
-| SLVT share | at most 32% of cells | channel 0.2%, top 1.1% | channel 0.2%, top 2.1% | `scripts/targets.py`, stage reports |
-| layers | partitions M1-M5, top to M7, power M8-M9 | held | held | `signoff run` |
-| static IR drop | 1.0% channel, 1.5% top | channel 0.55%; top 0.79% | channel 0.55%; top 0.85% | `signoff run` |
-| power | (estimate) | channel 49.19 mW, top 399.0 mW | channel 49.09 mW, top 397.6 mW | `signoff run` |
-| scan | 8 chains per channel, 4 at the top, within 10% | 8 x 591-592, 4 x 1,500; shift simulation of all 68 chains passes | 8 x 591-592, 4 x 1,500, in the base's order; shift simulation of all 68 chains passes | `scripts/scan_shift.py` |
-| reset | no control output unknown after reset | 72 outputs, none unknown, RTL and final netlist | 72 outputs, none unknown, RTL and final netlist | `scripts/reset_xcheck.py` |
+| channel spacing | at most 15 um (base), 11 um (final) | 14.99 um | not measured on the current flow | `scripts/targets.py`, `scripts/final_targets.py` |
+| final outline | 391 um wide, east pins 12 um west, others unchanged, channel area equal | \- | not measured on the current flow | `scripts/final_targets.py` |
+| SLVT share | at most 32% of cells | channel 0.2%, top 2.6% | channel 0.2%, top not finished | `scripts/targets.py`, stage reports |
+| layers | partitions M1-M5, top to M7, power M8-M9 | held | channel held | `signoff run` |
+| static IR drop | 1.0% channel, 1.5% top | channel 0.55%; top 0.79% | channel 0.55%; top not finished | `signoff run` |
+| power | (estimate) | channel 49.19 mW, top 398.8 mW | channel 49.09 mW, top not finished | `signoff run` |
+| scan | 8 chains per channel, 4 at the top, within 10% | 8 x 591-592, 4 x 1,500; shift simulation of all 68 chains passes | channel 8 x 591-592 in the base's order; top not finished | `scripts/scan_shift.py` |
+| reset | no control output unknown after reset | 72 outputs, none unknown, RTL and final netlist | not run on the current flow | `scripts/reset_xcheck.py` |
 | throughput per channel | 1,000 inserts, 500 lookups, 1,000 beats per 1,000 cycles | 1,000, 501, 1,000 | same RTL | bench run `+case=workload` |
 | channel size | about 23,000 cells, 10 SRAMs | 20,653 synthesized, 24,375 after routing and repair | 24,221 after routing and repair | `signoff run` |
-| top size | about 14,000 cells of its own | 14,398 synthesized, 34,058 after routing and repair | 33,057 after routing and repair | `signoff run` |
-| die | 198,000 placed cells, 80 macros | 229,058 placed cells (8 x 24,375 + 34,058), 80 SRAMs, 403 x 335 um | 226,825 placed cells (8 x 24,221 + 33,057), 80 SRAMs, 391 x 335 um | `signoff run` |
+| top size | about 14,000 cells of its own | 14,398 synthesized, 33,535 after routing and repair | not finished | `signoff run` |
+| die | 198,000 placed cells, 80 macros | 228,535 placed cells (8 x 24,375 + 33,535), 80 SRAMs, 403 x 335 um | not finished | `signoff run` |
 | testbench | passes, coverage 90%, mutants 85% and 70% | every run passes; top lines 99.7%, branches 99.7%, mutants 100% and 90%; channel lines 100%, branches 99.3% (the arm left is unreachable, run record "Check across a disable"), mutants 100% and 95% | same RTL | `signoff run` |
-| DRC, LVS, antenna | clean | channel and top DRC and LVS clean, routing check met; the kit has no antenna rules | channel and top DRC and LVS clean, routing check met | `signoff run` |
-
+| DRC, LVS, antenna | clean | channel DRC and LVS clean, routing check met; top DRC and LVS clean, routing check met; the kit has no antenna rules | channel DRC and LVS clean, routing check met; top not finished | `signoff run` |
 ## Use
 
 | command | what it does |
