@@ -291,7 +291,8 @@ ci: ci-function ci-flow ci-top
 
 ci-function:
 	signoff run signoff/scb_channel.toml --only lock,design,bench
-	signoff run signoff/scb_top.toml --only lock,design,bench,coverage,mutants
+	signoff run signoff/scb_top.toml --only lock,design,bench,coverage,mutants,faults
+	python3 scripts/reset_xcheck.py --netlist none --out $(CHECKS)/ci_reset
 
 # ordering models (rumur), outside CI
 model:

@@ -404,7 +404,7 @@ run                stimulus
 +case=enable       four rounds of disables falling at every edge from the first beat to past the check of one-, two- and four-beat matched responses and of responses cut by a first beat, with right and wrong signatures, each response left live or checked, two disables in a row with a matched response open, then a disable in mid-response and enable again with beats dropped and counted until the next first beat, disable in mid-stream discarding every lookup decided after the enable falls
 +case=trace_stall  random trace_ready stalls with many records on every channel, each record exactly once, a full trace log with drops counted, round-robin order at the export, all eight channels logging at once and without a pause, first with trace_ready toggling every cycle and then with it held high
 +case=one_beat     one-beat responses every cycle, legal one-beat lookups every other cycle while entries time out, truncations, framing beats, lookups and timeouts crowding the event queue, the queue's priority within one edge
-+case=resets       a core reset in mid-traffic and mid-response, the first cycles after it, 4 ns core resets between two ring_clk edges while a write is open, pairs of core resets of 4 ns and of 1, 2, 5, 10 and 20 cycles spaced by 1 to 20 cycles and runs of eight, with a SCRATCH write arriving before, during, between and after the pulses, a ring reset ending inside a core reset with a request waiting and a second core reset, ring resets during accesses with traffic on every channel, a core reset seen by the ring side while it answers an IDENTITY read and drops a second request
++case=resets       a core reset in mid-traffic and mid-response, the first cycles after it, a core reset with every channel disabled and its expected stream held at the head, in the skid buffer and in the top's slice, 4 ns core resets between two ring_clk edges while a write is open, pairs of core resets of 4 ns and of 1, 2, 5, 10 and 20 cycles spaced by 1 to 20 cycles and runs of eight, with a SCRATCH write arriving before, during, between and after the pulses, a ring reset ending inside a core reset with a request waiting and a second core reset, ring resets during accesses with traffic on every channel, a core reset seen by the ring side while it answers an IDENTITY read and drops a second request
 +case=timeout_cap  TIMEOUT written above the clamp, two channels with every slot full expiring together across the timestamp wrap, an older same-key entry still oldest just before it expires, a new entry of a key after the whole table expired
 +case=powerup      every register at a random power-up value (the run adds +verilator+rand+reset+2 +verilator+seed+15), ring_rst_n high until rst_n is released, ACCESSES and SCRATCH from the first request on, traffic on every channel, then both resets falling together in operation and released core first, ring first and together, and a ring reset falling between the sampling of a write's word 3 and its request
 ================== ==============================================================================

@@ -104,6 +104,8 @@ A request answered with the error flag must have no effect once the run is over.
 
 Outside the trains, a request that a core reset overlaps may be answered either way, and a normal answer to a read of IDENTITY must still carry its value, since no reset changes it. The case places two such reads so that the ring side sees the reset while it sends the answer, between the error flag and the data, in the ring cycle that ends a second request to the node, which the node drops.
 
+The case also resets the core while every channel is disabled and holds three inserts: one at the head of its ingest stage, one in its skid buffer and one in the top's expected-stream slice. status_backpressure must rise on every channel before the reset, which shows that the skid buffer is full. The reset drops all three inserts. Once the channels are enabled again, each held key is answered once and must give an unmatched record, and INSERTS, MATCHES and UNMATCHED of every channel are read against the reference model. An insert that outlived the reset would be written and would match its key, which shows at trace_data and in the counts.
+
 In +case=powerup every register starts at a random value, from Verilator's random reset with the seed given in the run's plusargs. ring_rst_n is high at power-up and falls as rst_n is released, which is the latest that Interface ("Clocks and resets") allows. The bench ignores ring_out until ring_rst_n has first been released, and the first ACCESSES read must return 0. Both resets then fall together three times in operation, released core first, ring first and together, and each time SCRATCH and ACCESSES must fit the accesses answered since the reset. Last, ring_rst_n falls 3 ns after word 3 of a SCRATCH write is sampled. A request that the ring node raises two clk periods or more after ring_rst_n falls must not be performed, which the bench applies to every request cut off by a ring reset, so the SCRATCH read that follows must return the value written before.
 
 +case=enable begins with four rounds in which a disable falls inside a stream of matched responses on each channel. Every response of a stream has its own entry and one shape: one, two or four beats with the right or a wrong signature, or two beats of a four-beat entry cut short by the first beat of a one-beat response. The testbench takes the edge E at which the effective enable falls from status_enabled (three edges before it is seen there), and judges each response by its first beat, sampled at the pins at edge t, and by its closing beat (the last beat, or the first beat that cuts it), sampled at edge c. A beat is taken only if it reaches the channel's ports before E, that is if c + 1 < E.
@@ -139,6 +141,8 @@ the register master takes a request before the echo matches        FAIL, SCRATCH
 the ring node keeps an access open across a core reset             FAIL, ring request with no response in 400 ring cycles
 the ring node's failure term taken in every state                  FAIL, ring read of IDENTITY answered normally across a core reset
                                                                    gave 00000000, expected 5cb00008
+the skid buffer's valid bit kept through a core reset              FAIL on every channel, unexpected trace record, INSERTS 1, MATCHES 1 and
+                                                                   UNMATCHED 2 against 0, 0 and 3
 ring reset seen by the core only through the ring node (f95075b)   FAIL, ACCESSES read 00000001 fits no history of performed accesses
                                                                    (first candidate 00000000), and SCRATCH read 770000ff, the write
                                                                    cut off by the ring reset, in +case=powerup
@@ -148,6 +152,8 @@ scb_check.sv of 73b6091, which drops a decided check at a disable  FAIL in +case
                                                                    MATCHES 75 against 76 on a channel of four-beat responses with the
                                                                    right signature
 ================================================================= =========================================================================
+
+The skid buffer's fault is kept as tests/faults/skid_valid_reset.patch and declared as a fault of the top configuration, so the sign-off's faults check plants it in a copy of the project and passes only if +case=resets then fails. ``make ci`` runs that check, and the four-state reset check of the RTL, which also fails on this fault.
 
 Failure on a bad input
 ----------------------

@@ -647,6 +647,7 @@ Records
 - channel_clock_tree.rst: the channel's designed clock tree, its trials at the clock tree stage, its routing with wide and double-spaced upper wires, the sign-off runs of both channels built with it, the final channel's routing fault beside an SRAM and its marker stage, the top's clock tree stage on it, both tops routed on it with their setup stage, sign-off runs, flat timing and cells by origin, the tops' clock feeders on a spacing rule and the padding on the routed extraction, and the placement's repeatability across thread counts.
 - disable_check.rst: the check kept across a disable, its proof, the testbench's disable rounds and their failure on the earlier RTL.
 - empty_folder_build.rst: both revisions laid out from an empty build folder on the clock feeder rule with make -j 4 signoff: how it ran, the markers that the hold round left and the setup stage's route of them, what each ECO stage changed, the verdicts, flat timing of the base revision with the clock window met, the times and the comparison with the working builds.
+- skid_reset.rst: the skid buffer's valid bit kept through a core reset, which no case reached, the core reset with the expected stream held that now catches it, and the planted fault that keeps it caught.
 - release.rst: release 1.0, make -j 4 signoff from an empty build folder on commit 5fe351f: the verdict of every configuration and own check, the run's times and the comparison of every rebuilt file with the recorded builds.
 
 Pictures

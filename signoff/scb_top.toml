@@ -86,3 +86,7 @@ scheme = "qualified"
 from = ["u_ring_node.data_high[*]_reg", "u_ring_node.data_low[*]_reg", "u_ring_node.header[*]_reg"]
 to = ["u_reg_master.reg_write_data[*]_reg", "u_reg_master.access_top_reg", "u_reg_master.channel_select[*]_reg", "u_reg_master.reg_address[*]_reg", "u_reg_master.reg_write_reg"]
 reason = "held by the ring node while its request is set; the register master loads them on the synchronized request"
+
+[[fault]]
+patch = "tests/faults/skid_valid_reset.patch"
+fails = "bench:run/case=resets"

@@ -1294,6 +1294,30 @@ def resets(seed):
     case.read(2, TOP_TARGET, ACCESSES, check=CHECK_ACCESSES)
     case.barrier(60, extra=10, trace_quiet=40)
 
+    # core reset with the expected stream held: each disabled channel holds one insert at its head, one
+    # in its skid buffer and one in the top's slice, all lost in the reset, so once enabled again every
+    # key held then finds no entry
+    for channel in range(8):
+        case.write(2, channel, CONTROL, 0)
+    case.barrier(2, extra=10)
+    held = {}
+    for channel in range(8):
+        held[channel] = [(case.fresh_key(), case.transaction()) for _ in range(3)]
+        for position, (k, item) in enumerate(held[channel]):
+            case.expect(2 + position, channel, k, item)
+        case.status_change(2, channel, "backpressure", 1, 30)
+    case.core_reset(40)
+    case.read(2, TOP_TARGET, SCRATCH, check=CHECK_SCRATCH, may_error=True)
+    for channel in range(8):
+        case.write(2, channel, CONTROL, 1)
+    case.barrier(2, extra=10)
+    for channel in range(8):
+        for position, (k, item) in enumerate(held[channel]):
+            case.observe(10 + 4 * position, channel, k, item)
+    case.barrier(40, extra=10, trace_quiet=40)
+    case.counters(2, indices=[INSERTS, MATCHES, UNMATCHED])
+    case.barrier(2, extra=10)
+
     # 4 ns core resets between two ring_clk edges while a SCRATCH write is open
     for attempt, ring_cycles in enumerate((0, 1, 2, 3, 5)):
         case.write(2, TOP_TARGET, SCRATCH, RESET_SCRATCH[attempt],

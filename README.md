@@ -33,6 +33,8 @@ Open across the levels (signoff/pending):
 - The final revision: its top's layout and sign-off run, and its own checks (flat timing, the clock window and the port registers) on the current flow. On the flow of `0575dcd` its flat timing failed on the clock window (509.0 to 612.1 ps, skew 103.0 ps) and on -14.0 ps of setup to scan_out[10].
 - The channels' timing views carry no check at their scan_en pins (they are written in the functional mode), so only flat timing times scan_en into the channels (Integration notes, "Scan").
 
+The sign-off runs of that build ran +case=resets before it gained a core reset with every channel's expected stream held (run record "Skid buffer reset"). On the current case the checks that need no layout pass in both configurations (bench, coverage, mutants, and at the top the planted fault); the gate-level runs of the layouts have not run it.
+
 Figures below are from the sign-off runs of that build (`build/signoff`; each run's record check finds its figures within 2% of `runs/signoff.csv`) and from the base revision's own checks on it. SRAM timing and power rest on the kit's typical-only SRAM view (10% derate) and are estimates.
 
 Release 1.0: `make -j 4 signoff` from an empty build folder on commit `5fe351f` gave SIGNOFF PASS on all four configurations and failed flat timing on the clock window alone; its verdicts, times and the comparison of its files with the recorded builds are in run record "Release run from an empty build folder". That run takes about eight and a half hours on this machine's 15 cores.
@@ -64,7 +66,7 @@ Release 1.0: `make -j 4 signoff` from an empty build folder on commit `5fe351f` 
 
 | command | what it does |
 |---|---|
-| `make ci` | the continuous-integration checks (`.ci/run` runs its three parts, ci-function, ci-flow and ci-top, in turn): function checks of both levels, the channel through placement with the floorplan check and `signoff run --early`, and the top's early check |
+| `make ci` | the continuous-integration checks (`.ci/run` runs its three parts, ci-function, ci-flow and ci-top, in turn): function checks of both levels with the top's planted fault and the four-state reset check of the RTL, the channel through placement with the floorplan check and `signoff run --early`, and the top's early check |
 | `make channel`, `make top` | one level of the base revision to GDS (`make scb_channel-cts` and so on stop at a stage) |
 | `make final-channel`, `make final-top` | the final revision's levels, laid out again from the base's synthesized netlists and chain order (`make scb_top_final-place` and so on) |
 | `make views`, `make final-views` | each revision's hand-off views in `build/handoff/base` and `build/handoff/final` |
