@@ -44,6 +44,9 @@ scb_channel, lock to mutants                   SIGNOFF PARTIAL, 5 passed; lines 
 scb_top, faults                                SIGNOFF PARTIAL, 1 passed, 115 s
 reset check, RTL with the fault                FAIL reset rtl, 72 control outputs, 9 unknown samples
 reset check, RTL                               PASS reset rtl, 72 control outputs, 0 unknown samples, 10 s
+scb_channel, gatesim                           synthesized netlist: 11 of 11 runs pass from three random starts and all ones;
+                                               final netlist: error, no layout built
+make ci, clean clone of 1915c18, empty HOME    ci: 3 passed, 0 failed (faults 58 s, mutants 382 s in its function part)
 ============================================== ====================================================================
 
 The lock-to-mutants runs are ``signoff run CONFIG --only lock,design,bench,coverage,mutants``, and the faults run is ``signoff run signoff/scb_top.toml --only faults``, each with ``--out`` in a scratch folder.
@@ -51,4 +54,4 @@ The lock-to-mutants runs are ``signoff run CONFIG --only lock,design,bench,cover
 Not run
 -------
 
-The sign-off runs of the layouts in the README predate this case. Their gate-level runs (gatesim) and the scan shift simulation ran the earlier +case=resets, and the layouts were not built again for this change.
+The sign-off runs of the layouts in the README predate this case. Their gate-level runs (gatesim) ran the earlier +case=resets, and the layouts were not built again for this change. The channel's gatesim was run on its synthesized netlist alone (``signoff run signoff/scb_channel.toml --only gatesim``, which fails its final-netlist item for want of a layout). The top's gatesim was not run, since it needs the channel's timing views, which come from the channel's layout.

@@ -33,7 +33,7 @@ Open across the levels (signoff/pending):
 - The final revision: its top's layout and sign-off run, and its own checks (flat timing, the clock window and the port registers) on the current flow. On the flow of `0575dcd` its flat timing failed on the clock window (509.0 to 612.1 ps, skew 103.0 ps) and on -14.0 ps of setup to scan_out[10].
 - The channels' timing views carry no check at their scan_en pins (they are written in the functional mode), so only flat timing times scan_en into the channels (Integration notes, "Scan").
 
-The sign-off runs of that build ran +case=resets before it gained a core reset with every channel's expected stream held (run record "Skid buffer reset"). On the current case the checks that need no layout pass in both configurations (bench, coverage, mutants, and at the top the planted fault); the gate-level runs of the layouts have not run it.
+The sign-off runs of that build ran +case=resets before it gained a core reset with every channel's expected stream held (run record "Skid buffer reset"). On the current case the checks that need no layout pass in both configurations (bench, coverage, mutants, and at the top the planted fault); of the gate-level runs only the channel's on its synthesized netlist has run it, and passed.
 
 Figures below are from the sign-off runs of that build (`build/signoff`; each run's record check finds its figures within 2% of `runs/signoff.csv`) and from the base revision's own checks on it. SRAM timing and power rest on the kit's typical-only SRAM view (10% derate) and are estimates.
 
