@@ -7,8 +7,8 @@ set eco_late_clock_pins {
 
 # registers that capture a path from a channel input with less than 10 ps of setup, and whose own
 # paths have 40 ps to spare, take their clock one buffer later. the port budgets count from the
-# mean clock arrival, and the register at the mean that sign-off takes came 8 ps after the flow's,
-# so trace_ready into the log count missed by 3.9 ps at an early leaf that the flow read as met
+# register nearest the mean clock arrival, which sign-off can pick some ps after the flow's, so an
+# early leaf on a port path keeps that much in hand (runs/channel_clock_tree.rst)
 sta::worst_slack_cmd max
 set registers {}
 foreach end [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count 200 \

@@ -8,17 +8,16 @@ set_kit_rc
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_kit_dont_use
 
-# later rounds on the routed database, each timed by the last extraction, and only the nets that
-# a round touches are routed again: the first round's full reroute moved the worst slack by 14 ps
-# on the channel. a moved clock buffer keeps its old parasitics until routed, so the clock changes
-# come first and the repairs in a round of their own.
+# later rounds on the routed database, each timed by the last extraction. only the nets that a
+# round touches are routed again, since a full reroute moves the worst slack (runs/eco_rounds.rst).
+# a moved clock buffer keeps its old parasitics until routed, so the clock changes come first and
+# the repairs follow in rounds of their own.
 foreach corner $::env(CORNERS) {
     read_spef -corner $corner $build/$source.spef
 }
 
 # the port budgets count from the register nearest the mean clock arrival, which the constraints
-# pick when they are read. read before the extraction, they picked it from arrivals without wires,
-# and the top read +5.5 ps where sign-off read -23.4 ps (runs/port_strip.rst)
+# pick when they are read, so they are read after the extraction (runs/port_strip.rst)
 read_sdc_checked [expr {$step eq "shift" ? $shift_sdc : $sdc}]
 report_stage ${target}_start
 
@@ -32,11 +31,10 @@ foreach vt $vt_list {
     lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
 }
 
-# the scan enable as a tree. repair alone chained 65 repeaters along one steiner tree over the
-# die, and flat timing in the shift mode read scan_en 4.3 ns from its pin to channel 1, -557.1 ps at
-# the channel's scan enables, which the channel's views hold by case analysis and the top cannot
-# see (runs/scan_enable.rst). every buffer behind the pin goes before the incremental route starts,
-# since removed there they stopped it on GRT-0703, and the pin's net is routed again
+# the scan enable as a tree. repair alone strings repeaters along one steiner tree over the die,
+# and the channels' views hold their scan enables by case analysis, so the top cannot see that
+# delay (runs/scan_enable.rst). every buffer behind the pin goes before the incremental route
+# starts, since removing them inside it stops it on GRT-0703, and the pin's net is routed again
 proc remove_enable_buffers {port} {
     set block [ord::get_db_block]
     set buffers {}
@@ -134,11 +132,11 @@ if {$step eq "clock"} {
         }
     }
 
-    # clock leaves whose buffer stands far from its registers: the tree builder left some leaf
-    # buffers at the branch point of their level, up to 67 um away, and their routed leaves read
-    # twice the slew of the placement estimate. a leaf over 45 ps whose buffer is more than 8 um
-    # from the centre of its registers gets the buffer moved there, so the long wire feeds one
-    # buffer input instead of the registers
+    # clock leaves whose buffer stands far from its registers. the tree builder can leave a leaf
+    # buffer at the branch point of its level, and the routed leaf then reads far more slew than
+    # the placement estimate. a leaf over 45 ps whose buffer is more than 8 um from the centre of
+    # its registers gets the buffer moved there, so the long wire feeds one buffer input instead
+    # of the registers
     proc drives_net {inst} {
         foreach output [$inst getITerms] {
             if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
@@ -196,9 +194,9 @@ if {$step eq "clock"} {
 }
 
 # the channel's timing views hold its setup and hold at a sharp input edge and bound no input
-# slew, so the top's repair never sees a slow edge at a channel pin. in flat timing one such edge
-# put a hold buffer inside channel 6 at 644.6 ps (runs/port_strip.rst). every channel input whose
-# edge is over 60 ps gets, at the pin, the BUFx4 that the channel's own constraints assume there
+# slew, so the top's repair never sees a slow edge at a channel pin, which flat timing reads inside
+# the channel (runs/port_strip.rst). every channel input whose edge is over 60 ps gets, at the pin,
+# the BUFx4 that the channel's own constraints assume there
 proc buffer_channel_inputs {limit} {
     set count 0
     foreach inst [[ord::get_db_block] getInsts] {
@@ -218,23 +216,20 @@ proc buffer_channel_inputs {limit} {
 }
 
 # scan_en and test_mode are held by case analysis in the functional mode, which hides their
-# nets from repair: the test_mode net of the east column's channel inputs read 1.131 ns once routed,
-# and in the channel two gate copies' SE pins read 326 ps against 320
+# nets from repair, so slew is repaired with the case analysis lifted
 proc repair_design_lifted {} {
     unset_case_analysis [get_ports {scan_en test_mode}]
     repair_design -slew_margin 20 -cap_margin 10
     set_case_analysis 0 [get_ports {scan_en test_mode}]
 }
 
-# the channels' reset input keeps 30 ps in hand. behind rst_n the channel has 215 ps of hold
-# buffers against 262 ps of clock, which its view holds without derates, so flat timing read
-# -8.9 ps on a path that the top met (runs/tie_cells.rst), and -6.6 ps in a rebuild with 20 ps in
-# hand. with propagated clocks a max delay of one period times exactly as the clock does, and
-# the round's own reports use it too
+# the channels' reset input keeps 30 ps in hand. behind rst_n the channel's hold buffers and
+# clock are held in its view without derates, which flat timing applies (runs/tie_cells.rst).
+# with propagated clocks a max delay of one period times exactly as the clock does, and the
+# round's own reports use it too
 proc top_setup_margins {} {
     set_max_delay 970 -to [get_pins u_channel_*/rst_n]
-    # the scan outputs keep 30 ps in hand for the same reason: flat timing read -9.4 ps from
-    # the last flop of a channel 0 chain to scan_out[8], which the top met (runs/scan_enable.rst)
+    # the scan outputs keep 30 ps in hand for the same reason (runs/scan_enable.rst)
     set_output_delay {*}[at_mean_arrival clk] -max 430 [get_ports scan_out*]
 }
 
@@ -264,11 +259,10 @@ if {$step eq "shift"} {
     repair_hold_routed 5 5
 }
 
-# slew once more, on the extraction of every net: the func round times its new buffers by the
-# placement estimate, and one of them drove a 99 um wire at 345 ps once routed (runs/eco_rounds.rst)
-# scan enable pins over 90% of the 320 ps limit on the extraction get a repeater of their own,
-# half way from their driver. repair_design reads its own estimate of nets that it has not
-# touched, and in the channel left two SE pins at 326 ps behind a BUFx16f over 28 loads
+# slew once more, on the extraction of every net, since the func round times its new buffers by
+# the placement estimate (runs/eco_rounds.rst). scan enable pins over 90% of the 320 ps limit on
+# the extraction get a repeater of their own, half way from their driver, because repair_design
+# reads its own estimate of nets that it has not touched
 proc split_slow_enables {limit} {
     set block [ord::get_db_block]
     unset_case_analysis [get_ports {scan_en test_mode}]
@@ -310,14 +304,13 @@ if {$step eq "slew"} {
 }
 
 # hold on the channels' outputs as flat timing reads it. the view holds one clock-to-output delay
-# an arc, taken late, and flat timing read channel 4's trace_data[117] 13.5 ps sooner than the top
-# did with its view: -1.3 ps of hold into the trace merge where the top read +12.2 ps. at 0.92 in
-# place of 0.95 the channels' early arcs read as flat timing does on that path (runs/hold_round.rst)
+# an arc, taken late, which flat timing reads sooner. at 0.92 in place of 0.95 the channels' early
+# arcs read as flat timing does (runs/hold_round.rst)
 if {$step eq "hold"} {
     top_setup_margins
     set_timing_derate -early -cell_delay 0.92 [get_cells u_channel_*]
     # without repair_design, which stopped on RSZ-0074 here as in the shift round. 10 ps, the
-    # margin that the boundary keeps in both revisions (Plan, "Interface closure")
+    # margin that the boundary keeps in both revisions (Plan, "Timing budget")
     repair_hold_routed 10 2
 }
 
