@@ -78,9 +78,8 @@ $(1)/eco_$(4).digest: $(1)/$(3).odb $(1)/$(3).spef flow/stages/eco_round.tcl $(w
 $(1)/$(5).odb: $(1)/eco_$(4).digest
 	$$(call run,$(6) env STEP=$(4) SOURCE=$(3) TARGET=$(5) $$(call openroad_corners,flow/stages/eco_round.tcl))
 endef
-# at the top the func round runs once more on the slew round's extraction. the first times the wires
-# behind its new channel-input buffers by the placement estimate, and they read up to 126 ps of setup
-# miss once routed (runs/channel_inputs.rst)
+# at the top the func round runs once more on the slew round's extraction, since the first times
+# the wires behind its new channel-input buffers by the placement estimate (runs/channel_inputs.rst)
 define repair_round
 $(1)/5_6_eco.spef: $(1)/5_6_eco.odb
 	@test -f $$@

@@ -66,8 +66,9 @@ $(FINAL_CHANNEL)/5_2_eco.odb: $(FINAL_CHANNEL)/eco.digest
 
 $(eval $(call eco_rounds,$(FINAL_CHANNEL),scb_channel,$(final_channel_env)))
 
-# the final channel's last round left one marker beside an SRAM, which a route with the spot kept
-# out clears (runs/channel_clock_tree.rst); the base channel's rounds end without a marker
+# the final channel's last round leaves one marker beside an SRAM, which the marker stage clears
+# by moving the buffer behind it (runs/channel_clock_tree.rst). the base channel's rounds end
+# without a marker
 $(FINAL_CHANNEL)/eco_markers.digest: $(FINAL_CHANNEL)/5_6_eco.odb flow/stages/eco_markers.tcl
 $(FINAL_CHANNEL)/5_7_eco.odb: $(FINAL_CHANNEL)/eco_markers.digest
 	$(call run,$(final_channel_env) env SOURCE=5_6_eco TARGET=5_7_eco $(call openroad_corners,flow/stages/eco_markers.tcl))

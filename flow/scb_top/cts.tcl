@@ -29,8 +29,8 @@ foreach iterm [$port_net getITerms] {
 }
 set channels [lsort -dictionary $channels]
 
-# trunk. the north row's pins lie 420 um of wire away and must see the clock by 288.6 ps, since
-# the channel's flops follow up to 306.4 ps later. LVT buffers took 322 ps, so the path is SLVT.
+# trunk. the north row's pins lie 420 um of wire away and must see the clock early enough for the
+# channel's own insertion behind them, which LVT buffers miss, so the path is SLVT.
 set box [$port getBBox]
 set trunk_x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
 set clock_buffer BUFx24_ASAP7_75t_SL
@@ -47,7 +47,7 @@ foreach y [lsort -real [dict keys $rows]] {
 }
 
 # channel branches. the repeater stands right above the pin, because the pin loads 15 fF and a
-# repeater halfway left 45 um of wire in front of it (24 ps).
+# repeater halfway would leave tens of um of wire in front of it.
 foreach tap [lrange $taps 1 end] {
     lassign $tap y trunk
     foreach name [dict get $rows $y] {
@@ -163,9 +163,8 @@ dict for {key members} $drops {
 }
 
 # the port net and the feeders run up to 83 um beside signal wires. at the default spacing their
-# coupling made each routed trunk stage 14 ps slower than the placement estimate, and the port
-# registers ended up to 48 ps late; with one free track each side the routed trunk came within
-# 2 ps of the estimate (runs/channel_clock_tree.rst, "Feeder spacing")
+# coupling makes the routed trunk far slower than the placement estimate, and one free track each
+# side keeps it at the estimate (runs/channel_clock_tree.rst, "Feeder spacing")
 create_ndr -name clock_feeder -spacing {M2 0.054 M3 0.054 M4 0.072 M5 0.072 M6 0.096 M7 0.096}
 set feeder_rule [$block findNonDefaultRule clock_feeder]
 foreach net [$block getNets] {
@@ -174,8 +173,8 @@ foreach net [$block getNets] {
     }
 }
 
-# wide gates. the tree builder spread the registers of a gate that spans a channel over up to
-# 63 ps, so its registers are split by band and 60 um of x, each part behind a buffer.
+# wide gates. the tree builder spreads the registers of a gate that spans a channel widely, so
+# its registers are split by band and 60 um of x, each part behind a buffer.
 set parts {}
 dict for {name branch} $branches {
     lassign $branch input leaves
@@ -433,8 +432,8 @@ detailed_placement -max_displacement $displacement
 estimate_parasitics -placement
 
 # trim: the chains placed at one point before legalizing read short, so long chains overshoot
-# once spread (port branches ended 8 to 16 ps past their target). a branch more than 6 ps past
-# its target loses pads from its chain, at least one, as many as its unit delay covers.
+# once spread. a branch more than 6 ps past its target loses pads from its chain, at least one,
+# as many as its unit delay covers.
 proc remove_pad {inst} {
     set input [[$inst findITerm A] getNet]
     set output [[$inst findITerm Y] getNet]
@@ -542,9 +541,8 @@ report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -d
 repair_timing -setup -setup_margin 10
 repair_hold -hold_margin 10 -max_buffer_percent 30
 detailed_placement -max_displacement $displacement
-# mirroring on one thread: with more, its choice between equal flips followed the thread count
-# (two buffers flipped between runs on 3 and 8 threads, and edge cells between runs of the
-# release build), and the stages after it differed
+# mirroring on one thread, since with more its choice between equal flips follows the thread
+# count
 set_thread_count 1
 optimize_mirroring
 set_thread_count $::env(THREADS)

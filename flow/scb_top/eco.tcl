@@ -4,7 +4,7 @@ set eco_touched_nets {}
 
 # port registers clocked far after the mean of the port registers move up their own gated tree
 # to the latest net that is early enough. the column stage of the trace merge spreads over
-# 200 um, and one of its registers sat 63 ps after the mean behind the tree's delay pads.
+# 200 um, and the tree's delay pads can leave one of its registers far after the mean.
 set block [ord::get_db_block]
 set registers {}
 set queue {}
@@ -45,8 +45,8 @@ while {[llength $queue]} {
     }
 }
 # padding on the routed extraction. the clock stage pads each branch to its target on the
-# placement's parasitics; routed on the feeder rule, the base top's branches read 509.7 to 570.0 ps
-# where it aimed at 545 and 575 ps. each padded branch moves its pads one threshold voltage at a
+# placement's parasitics, which the routed branches miss (runs/channel_clock_tree.rst). each
+# padded branch moves its pads one threshold voltage at a
 # time (SL, L, R), which keeps footprint, pins and wires, so the round counts them as routed and
 # does not route them again
 set file [open $channel_build/clock_tree.txt]
@@ -240,8 +240,8 @@ utl::report [format "eco: %d port registers, mean clock arrival %.1f ps slow, %.
     [dict size $clock_pins] $mean $fast_mean]
 
 # port registers clocked far before the mean at either corner get one buffer ahead of their clock
-# pin. the skew to the mean grows from the slow to the fast corner: the west strip's observed
-# registers were within 40 ps at the slow corner and 53.1 ps early at the fast one (runs/port_strip.rst)
+# pin. the skew to the mean grows from the slow to the fast corner, so a register within the
+# limit at the slow corner can be early at the fast one (runs/port_strip.rst)
 dict for {name arrival} $clock_pins {
     set fast [dict get $fast_pins $name]
     if {$arrival >= $mean - 40.0 && $fast >= $fast_mean - 38.0} continue

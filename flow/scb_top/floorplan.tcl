@@ -22,9 +22,9 @@ source $platform_dir/openRoad/make_tracks.tcl
 swap_scan_flops scan_en
 
 # channel c sits in row c / 2 from the north edge, even channels west. place_macro rounds a corner
-# up onto the pin tracks (M5 across, M4 up), which widened gaps past the spacing. the corners are
-# therefore put on those tracks here: the south-west one rounded up, every next one east or north
-# rounded down from the last corner plus the pitch, so a gap can only shrink.
+# up onto the pin tracks (M5 across, M4 up), which can widen a gap past the spacing. the corners
+# are therefore put on those tracks here: the south-west one rounded up, every next one east or
+# north rounded down from the last corner plus the pitch, so a gap can only shrink.
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set x_pitch [lindex [[$block findTrackGrid [$tech findLayer M5]] getGridPatternX 0] 2]
@@ -80,7 +80,7 @@ place_edge_pins east [ports_by_pattern {trace_valid trace_ready trace_data* stat
 
 # south: clock in the spacing between the columns, then reset and scan. 3.5 um east of the
 # west column keeps it inside the spacing of the final revision too, where the channels are
-# 178 um wide and 11 um apart.
+# 176.8 um wide and 10.98 um apart.
 set clock_x [expr {$west + $channel_width + 3.5}]
 place_edge_pins south {clk} $clock_x $clock_x
 place_edge_pins south [ports_by_pattern {rst_n scan_en test_mode scan_in*}] [expr {$west + 1.0}] [expr {$clock_x - 2.0}]

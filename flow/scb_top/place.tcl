@@ -14,10 +14,10 @@ if {[info exists ::env(SCAN_ORDER)]} {
 }
 
 # observed port registers at their pins in the west strip (Plan, "Floorplan"), held there through
-# global placement. placed freely, the east column's slices sat at their channel, 200 um from the
-# pins: the input took the whole wire and the ECO's hold buffers drove it. moved after global
-# placement, they left its buffers behind at the channel. each gate goes to the middle of its
-# registers, and so does its valid register, whose input the gate's enable shares.
+# global placement, since placed freely the east column's slices sit at their channel and the
+# input takes the whole wire, and moved after global placement they leave its buffers behind.
+# each gate goes to the middle of its registers, and so does its valid register, whose input the
+# gate's enable shares.
 set block [ord::get_db_block]
 set targets {}
 set gates {}
@@ -119,9 +119,9 @@ foreach inst $held {
     $inst setPlacementStatus PLACED
 }
 
-# synchronizer stages side by side. the placer put the core reset's second stage at the middle
-# of its fan-out, 240 um from the first and behind three of its buffers; those buffers go and
-# the second stage joins the first
+# synchronizer stages side by side. the placer puts the core reset's second stage at the middle
+# of its fan-out, far from the first and behind buffers, so those buffers go and the second
+# stage joins the first
 set removed {}
 set joined 0
 foreach inst [$block getInsts] {
@@ -161,8 +161,8 @@ if {[llength $removed]} {
 utl::report "place: $joined synchronizers joined, [llength $removed] buffers between their stages removed"
 
 # a tie cell at each tied pin. synthesis leaves one TIELOx1 for every tied input of the design,
-# and its net spans the die to the reserved header inputs of all eight channels; the ECO rounds'
-# channel-input buffers then took a 2.158 ns edge from it (runs/channel_inputs.rst)
+# and its net would span the die to the reserved header inputs of all eight channels
+# (runs/channel_inputs.rst)
 foreach {cell port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
     set lib_cell [lindex [get_lib_cells */$cell] 0]
     repair_tie_fanout -separation 1.0 [get_name [get_property $lib_cell library]]/$cell/$port
@@ -182,8 +182,8 @@ if {![info exists ::env(SCAN_ORDER)]} {
     stitch_scan_chains [order_scan_chains 4] $build/scan_chains.txt
 }
 
-# a buffer at every data port, placed at its pin. without it the outside driver took the whole
-# wire across the west channel, 94 ps on obs_valid, and the ECO's port check saw a buffer far away
+# a buffer at every data port, placed at its pin, so that the outside driver does not take the
+# whole wire across the west channel
 buffer_ports -inputs -outputs -buffer_cell BUFx4f_ASAP7_75t_R
 detailed_placement -max_displacement $displacement
 estimate_parasitics -placement
@@ -195,9 +195,8 @@ repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup
 detailed_placement -max_displacement $displacement
-# mirroring on one thread: with more, its choice between equal flips followed the thread count
-# (two buffers flipped between runs on 3 and 8 threads, and edge cells between runs of the
-# release build), and the stages after it differed
+# mirroring on one thread, since with more its choice between equal flips follows the thread
+# count
 set_thread_count 1
 optimize_mirroring
 set_thread_count $::env(THREADS)

@@ -7,12 +7,12 @@ read_sdc_checked $sdc
 set_kit_rc
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# a marker that the last round's router left between a wire and an SRAM's obstruction. the rounds
-# route such a net again and it comes back the same: its driver stands just outside the SRAM,
-# between the SRAM and the power straps, and the router drops to the obstruction's layer on the
-# one free track beside the SRAM's edge. with that strip kept out the router shorted the net into
-# the SRAM instead (runs/channel_clock_tree.rst). a buffer that drives such a net alone therefore
-# moves beside the SRAM pin it drives, and both its nets are routed again
+# a marker that the last round's router left between a wire and an SRAM's obstruction. routed
+# again, such a net comes back the same, since its driver stands between the SRAM and the power
+# straps and the router drops to the obstruction's layer on the one free track beside the SRAM's
+# edge. a keep-out on that strip makes the router short the net into the SRAM instead
+# (runs/channel_clock_tree.rst). a buffer that drives such a net alone moves beside the SRAM pin
+# it drives, and both its nets are routed again
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set moved {}

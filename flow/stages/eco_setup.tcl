@@ -12,11 +12,11 @@ read_sdc_checked $sdc
 report_stage ${target}_start
 
 # delay cells on paths with less than 10 ps of setup step down in size, one size at a time, while
-# every path through the cell keeps 10 ps of hold at both corners. the hold rounds set them at the
-# ports' minimum budgets, counted from the register nearest the mean clock arrival, and sign-off
-# read that register 6.5 ps later than the rounds did: -3.3 ps on obs_valid[2] of the base top,
-# behind two HB4xp67 (runs/channel_clock_tree.rst). a smaller delay cell fits its site, so nothing
-# moves; only the nets of the resized cells are routed again
+# every path through the cell keeps 10 ps of hold at both corners. the hold rounds size them for
+# the ports' minimum budgets, which count from the register nearest the mean clock arrival, and
+# sign-off can pick a later register than the rounds do (runs/channel_clock_tree.rst). the
+# setup repair does not resize delay cells. a smaller delay cell fits its site, so nothing moves
+# and only the nets of the resized cells are routed again
 set setup_margin 10.0
 set hold_margin 10.0
 set sizes {HB4xp67 HB3xp67 HB2xp67 HB1xp67}
@@ -94,8 +94,8 @@ proc marker_nets {report} {
 
 # this is the tops' last routed stage: the nets of the resized cells are routed again, and so are
 # the nets that the earlier round's route left with a marker, until none is left or three routes
-# have run. the hold round's route on the base top of 5f8efde ended with 75 spacing markers on M2
-# at the clock feeders' pins (runs/empty_folder_build.rst)
+# have run. the hold round can leave spacing markers on M2 at the clock feeders' pins
+# (runs/empty_folder_build.rst)
 set nets {}
 dict for {name inst} $resized {
     utl::report "$target: $name now [[$inst getMaster] getName]"

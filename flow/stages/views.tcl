@@ -14,8 +14,8 @@ read_sdc $sdc
 rename set_driving_cell {}
 rename set_driving_cell_kept set_driving_cell
 
-# the view holds one delay an arc, taken late. with the SDC's derates in it the top derates
-# the block twice, and its hold saw the block's outputs 28 ps later than flat timing did
+# the view holds one delay an arc, taken late. with the SDC's derates in it the top would derate
+# the block twice and read its outputs late for hold
 unset_timing_derate
 
 set_kit_rc
