@@ -327,6 +327,8 @@ include flow/final.mk
 # its levels check reads, and each revision's checks after its top's run. each writes its exit
 # status under build/signoff/status, so that make -j runs them beside the builds still going on.
 SIGNOFF_JOBS ?= 4
+# SIGNOFF_ARGS=--record writes each run's figures into runs/signoff.csv
+SIGNOFF_ARGS ?=
 STATUS := build/signoff/status
 BASE_CHECKS := $(MAKE) own-checks
 FINAL_CHECKS := $(MAKE) own-checks CHECK_BUILD=$(FINAL_LEVELS) CHECKS=build/checks/final TARGET_ARGS=--suffix=_final
@@ -334,13 +336,13 @@ SIGNOFF_ITEMS := scb_channel scb_top scb_channel_final scb_top_final checks chec
 status = @mkdir -p $(@D); { $(1); echo $$? > $@; }
 
 $(STATUS)/scb_channel: $(CHANNEL)/1_synth.v $(CHANNEL)/6_final.odb $(CHANNEL)/6_final.gds FORCE
-	$(call status,signoff run signoff/scb_channel.toml -j $(SIGNOFF_JOBS))
+	$(call status,signoff run signoff/scb_channel.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS))
 $(STATUS)/scb_top: $(TOP)/6_final.odb $(TOP)/6_final.gds $(CHANNEL_VIEWS) $(STATUS)/scb_channel FORCE
-	$(call status,signoff run signoff/scb_top.toml -j $(SIGNOFF_JOBS))
+	$(call status,signoff run signoff/scb_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS))
 $(STATUS)/scb_channel_final: $(FINAL_CHANNEL)/6_final.odb $(FINAL_CHANNEL)/6_final.gds FORCE
-	$(call status,signoff run signoff/scb_channel_final.toml -j $(SIGNOFF_JOBS))
+	$(call status,signoff run signoff/scb_channel_final.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS))
 $(STATUS)/scb_top_final: $(FINAL_TOP)/6_final.odb $(FINAL_TOP)/6_final.gds $(FINAL_CHANNEL_VIEWS) $(STATUS)/scb_channel_final FORCE
-	$(call status,signoff run signoff/scb_top_final.toml -j $(SIGNOFF_JOBS))
+	$(call status,signoff run signoff/scb_top_final.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS))
 $(STATUS)/checks: $(STATUS)/scb_top FORCE
 	$(call status,$(BASE_CHECKS))
 $(STATUS)/checks_final: $(STATUS)/scb_top_final $(FINAL_LEVELS) FORCE
