@@ -8,7 +8,7 @@ The routed top level (403 x 335 um) with its eight channels, the trunk up the sp
 
 ## Status
 
-**The base revision of the RTL freeze at `613fdac` (doc/plan.rst, "RTL freeze") is signed off as a whole; the final revision is not finished.** Both revisions are being laid out from an empty build folder with `make -j 4 signoff` on the flow of `82aa27d` (run record "Build from an empty folder on the feeder rule"). In that build both base levels reach SIGNOFF PASS and the base revision's own checks pass, flat timing among them, with the clock window met. The final channel reaches SIGNOFF PASS; the final top was in its ECO rounds when this status was written, so its sign-off run and the final revision's own checks have not run.
+**The base revision of the RTL freeze at `613fdac` (doc/plan.rst, "RTL freeze") is signed off as a whole; the final revision is not finished.** Both revisions are built from an empty build folder with `make -j 4 signoff` (run record "Build from an empty folder on the feeder rule"). In that build both base levels reach SIGNOFF PASS and the base revision's own checks pass, flat timing among them, with the clock window met. The final channel reaches SIGNOFF PASS; the final top was in its ECO rounds when this status was written, so its sign-off run and the final revision's own checks have not run.
 
 | revision | level or check | verdict | open |
 |---|---|---|---|
@@ -20,39 +20,28 @@ The routed top level (403 x 335 um) with its eight channels, the trunk up the sp
 | final | own checks | not run on the flow of `82aa27d` | flat timing, clock window, port registers |
 | final | outline targets | not run on the flow of `82aa27d` | \- |
 
-What changed since release 1.0:
-- A disable no longer loses the check of a closed response whose lookup was decided (run record "Check across a disable"). The mend is in scb_check at `613fdac`, with a pairing proof of both queues and four rounds of disables in `+case=enable` that fail on the earlier RTL.
-- The channel's clock tree is designed in its clock tree stage (Plan, "Channel clock tree"). The routed window is 54.0 ps on the base channel and 36.2 ps on the final channel at the slow corner, against their 60 ps share; release 1.0 read 169.6 ps.
-- The tops' clock feeders (the port net, the trunk, the channel branches and repeaters, the spine roots and spines) route on a spacing rule with one free track each side, since the trunk's coupling to signal wires beside it had made the routed port registers up to 48 ps late. The tops' clock round pads each branch again on the routed extraction (run record "Channel clock tree", "Feeder spacing").
-- The final channel's ECO rounds left one M4 spacing marker beside the trace log's low SRAM. A marker stage (5_7_eco) moves the hold buffer behind it next to the SRAM pin that it drives and routes it again.
-- Both tops end with a setup stage (5_9_eco) that steps delay cells down in size on paths short of 10 ps of setup, where hold keeps 10 ps, and routes again the nets that the hold round left with a marker.
-
-Every ECO stage of the flow changed the base layout of this build (run record "Build from an empty folder on the feeder rule", "ECO stages"), so no ECO script is out of the flow.
-
 Open across the levels (signoff/pending):
 - The final revision: its top's layout and sign-off run, and its own checks (flat timing, the clock window and the port registers) on the current flow. On the flow of `0575dcd` its flat timing failed on the clock window (509.0 to 612.1 ps, skew 103.0 ps) and on -14.0 ps of setup to scan_out[10].
 - The channels' timing views carry no check at their scan_en pins (they are written in the functional mode), so only flat timing times scan_en into the channels (Integration notes, "Scan").
 
-The sign-off runs of that build ran +case=resets before it gained a core reset with every channel's expected stream held (run record "Skid buffer reset"). On the current case the checks that need no layout pass in both configurations (bench, coverage, mutants, and at the top the planted fault); of the gate-level runs only the channel's on its synthesized netlist has run it, and passed.
+The sign-off runs of that build ran an earlier +case=resets, without the core reset that holds every channel's expected stream (run record "Skid buffer reset"). The current case passes in both configurations in the checks that need no layout (bench, coverage, mutants, and at the top the planted fault) and in the channel's gate-level run of its synthesized netlist. The other gate-level runs have not run it.
 
 Figures below are from the sign-off runs of that build (`build/signoff`; each run's record check finds its figures within 2% of `runs/signoff.csv`) and from the base revision's own checks on it. SRAM timing and power rest on the kit's typical-only SRAM view (10% derate) and are estimates.
-
-Release 1.0: `make -j 4 signoff` from an empty build folder on commit `5fe351f` gave SIGNOFF PASS on all four configurations and failed flat timing on the clock window alone; its verdicts, times and the comparison of its files with the recorded builds are in run record "Release run from an empty build folder". That run takes about eight and a half hours on this machine's 15 cores.
 
 ## Targets and results
 
 | target | specification | base | final | source |
 |---|---|---|---|---|
 | clock, slow corner | 1.0 GHz, setup uncertainty 30 ps, hold 8 ps, 5% OCV | channel setup +11.8 ps, hold +8.5 ps; top setup +5.3 ps, hold +3.6 ps; flat setup +1.5 ps, hold +3.4 ps (func, slow), +319.2 / +3.4 ps (shift, slow) | channel setup +10.7 ps, hold +8.1 ps; top not finished | `signoff run`, `make flat-timing` |
-| insertion delay, skew | at most 595 ps, 100 ps, SRAM pins included | flat 503.8 to 583.2 ps, skew 79.4 ps (slow); 311.3 to 382.4 ps, skew 71.1 ps (fast) | not measured on the current flow | `make flat-timing` |
-| channel clock window | 60 ps share of the skew | 54.0 ps routed (228.7 to 282.7 ps after the pin) | 36.2 ps routed | `build/*/clock_tree.txt` |
-| port registers | under the neighbours' 595 ps (plan 560 to 590 ps) | flat 563.8 to 583.2 ps; sign-off port skew 30.6 ps at most against 50 | not measured on the current flow | `make flat-timing`, `signoff run` |
-| partition utilization | 54% | channel 53.5% at the floorplan, 57.6% after routing | channel 53.3% at the floorplan, 57.2% after routing | `scripts/targets.py` |
+| insertion delay, skew | Plan, "Timing budget", SRAM pins included | flat 503.8 to 583.2 ps, skew 79.4 ps (slow); 311.3 to 382.4 ps, skew 71.1 ps (fast) | not measured on the current flow | `make flat-timing` |
+| channel clock window | its share of the skew (Plan, "Clock tree") | 54.0 ps routed (228.7 to 282.7 ps after the pin) | 36.2 ps routed | `build/*/clock_tree.txt` |
+| port registers | below the neighbours' clock latency (Plan, "Clock tree") | flat 563.8 to 583.2 ps; sign-off port skew 30.6 ps at most against 50 | not measured on the current flow | `make flat-timing`, `signoff run` |
+| partition utilization | Plan, "Floorplan" | channel 53.5% at the floorplan, 57.6% after routing | channel 53.3% at the floorplan, 57.2% after routing | `scripts/targets.py` |
 | channel spacing | at most 15 um (base), 11 um (final) | 14.99 um | not measured on the current flow | `scripts/targets.py`, `scripts/final_targets.py` |
 | final outline | 391 um wide, east pins 12 um west, others unchanged, channel area equal | \- | not measured on the current flow | `scripts/final_targets.py` |
-| SLVT share | at most 32% of cells | channel 0.2%, top 2.6% | channel 0.2%, top not finished | `scripts/targets.py`, stage reports |
+| SLVT share | Plan, "Timing budget" | channel 0.2%, top 2.6% | channel 0.2%, top not finished | `scripts/targets.py`, stage reports |
 | layers | partitions M1-M5, top to M7, power M8-M9 | held | channel held | `signoff run` |
-| static IR drop | 1.0% channel, 1.5% top | channel 0.55%; top 0.79% | channel 0.55%; top not finished | `signoff run` |
+| static IR drop | the levels' shares (Plan, "Power grid") | channel 0.55%; top 0.79% | channel 0.55%; top not finished | `signoff run` |
 | power | (estimate) | channel 49.19 mW, top 398.8 mW | channel 49.09 mW, top not finished | `signoff run` |
 | scan | 8 chains per channel, 4 at the top, within 10% | 8 x 591-592, 4 x 1,500; shift simulation of all 68 chains passes | channel 8 x 591-592 in the base's order; top not finished | `scripts/scan_shift.py` |
 | reset | no control output unknown after reset | 72 outputs, none unknown, RTL and final netlist | not run on the current flow | `scripts/reset_xcheck.py` |
@@ -62,6 +51,7 @@ Release 1.0: `make -j 4 signoff` from an empty build folder on commit `5fe351f` 
 | die | 198,000 placed cells, 80 macros | 228,535 placed cells (8 x 24,375 + 33,535), 80 SRAMs, 403 x 335 um | not finished | `signoff run` |
 | testbench | passes, coverage 90%, mutants 85% and 70% | every run passes; top lines 99.7%, branches 99.7%, mutants 100% and 90%; channel lines 100%, branches 99.3% (the arm left is unreachable, run record "Check across a disable"), mutants 100% and 95% | same RTL | `signoff run` |
 | DRC, LVS, antenna | clean | channel DRC and LVS clean, routing check met; top DRC and LVS clean, routing check met; the kit has no antenna rules | channel DRC and LVS clean, routing check met; top not finished | `signoff run` |
+
 ## Use
 
 | command | what it does |
