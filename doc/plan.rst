@@ -3,23 +3,23 @@ Plan
 
 Chalcedony-SCB is an eight-channel transaction scoreboard in ASAP7 at 1.0 GHz. Each channel holds the transactions that the hardware reference model expects, matches every response that a bus monitor observes against the oldest expected transaction with the same key, and logs each mismatch, unmatched response and timeout. The channel is hardened once as ``scb_channel`` and placed eight times in ``scb_top``. Figures are at the slow corner (SS, 0.63 V, 100 C) unless a corner is named. The ports, registers, record formats and the behaviour seen at them are specified in Interface and are not repeated here.
 
-The outlines and the die are derived from the synthesized area. Figures that rest on the typical-only SRAM view (macro timing and power) remain estimates, and so do the clock-tree and IR figures below until those stages have been run.
+The outlines and the die are derived from the synthesized area. Figures that rest on the typical-only SRAM view (macro timing, power and IR drop) are estimates.
 
 Levels and revisions
 --------------------
 
-============ ========================== ======================================= ======================= ==========================
-level        instances                  cells                                   macros                  sign-off configuration
-============ ========================== ======================================= ======================= ==========================
-scb_channel  u_channel_0 to u_channel_7 20,716 synthesized, 22,153 placed       10 fakeregfile_128x64   signoff/scb_channel.toml
-scb_top      the die                    13,661 synthesized, own logic only      8 scb_channel           signoff/scb_top.toml
-============ ========================== ======================================= ======================= ==========================
+============ ========================== ======================= ==========================
+level        instances                  macros                  sign-off configuration
+============ ========================== ======================= ==========================
+scb_channel  u_channel_0 to u_channel_7 10 fakeregfile_128x64   signoff/scb_channel.toml
+scb_top      the die                    8 scb_channel           signoff/scb_top.toml
+============ ========================== ======================= ==========================
 
-The synthesized count of the channel is from the bank comparison and the placed count from the placement on the latest RTL (run records "Channel cell count against NUM_BANKS" and "Channel placement timing"). The top's count is from its synthesis with the channel as a black box (run record "Top placement and the strip fences").
+The cell counts of both levels are given in the README ("Targets and results").
 
-Two revisions of the layout are built from the same RTL and the same synthesized netlists. The base revision is the first outline. The final revision gives up a 12 um strip along the full east edge to the grown trace-memory controller. Both revisions are judged against the same limits (signoff/scb_channel.limits.toml and signoff/scb_top.limits.toml). The final revision has sign-off configurations of its own (signoff/scb_channel_final.toml, signoff/scb_top_final.toml).
+Two revisions of the layout are built from the same RTL and the same synthesized netlists. The base revision has the outline derived in Floorplan. The final revision gives up a 12 um strip along the full east edge to the grown trace-memory controller. Both revisions are judged against the same limits (signoff/scb_channel.limits.toml and signoff/scb_top.limits.toml). The final revision has sign-off configurations of its own (signoff/scb_channel_final.toml, signoff/scb_top_final.toml).
 
-The number of hash banks is the parameter ``NUM_BANKS`` (3 to 6). A channel holds 2 x NUM_BANKS + 2 macros. The channel was synthesized at every value:
+The number of hash banks is the parameter ``NUM_BANKS`` (3 to 6). A channel holds 2 x NUM_BANKS + 2 macros. The channel was synthesized at every value on one RTL (run record "Channel cell count against NUM_BANKS"):
 
 ========= ======= ====== ===================
 NUM_BANKS cells   macros cell area (um2)
@@ -30,7 +30,7 @@ NUM_BANKS cells   macros cell area (um2)
 6         24,357  14     3,689
 ========= ======= ====== ===================
 
-NUM_BANKS stays 4. The specification's size figures count placed cells and 80 macros, which is ten macros a channel. Four banks place at 22,153 cells, 3.7% under 23,000. Five banks would place near 24,200 cells (an estimate from the four-bank ratio) with 96 macros.
+NUM_BANKS stays 4. The specification's size figures count placed cells and 80 macros, which is ten macros a channel. Four banks place at 22,153 cells, 3.7% under 23,000 (run record "Channel placement timing"). Five banks would place near 24,200 cells (an estimate from the four-bank ratio) with 96 macros.
 
 Clocks, resets and modes
 ------------------------
@@ -147,7 +147,7 @@ Memories
 
 Every SRAM is fakeregfile_128x64 (1R1W, 8.36 x 33.6 um, pins on the west edge in M4, obstructions on M1 to M4). wmask_in is tied high. The platform ships only a typical view of the macro (tt_1.0_25.0), so the macro timing figures carry a 10% derate and are estimates. Derated, the read takes 240 ps from clock to data and setup and hold are 55 ps. The simulation model of the project has the LEF's pins and returns X for a read of the address written on the same edge, so that a missing forward fails the testbench.
 
-The macro's clocks are gated. In scb_ram_128x64, rclk and wclk each pass a clock gate of their own, enabled by the same signal as ren_in or wen_in, so a port is clocked only in the cycles in which it is accessed. The Liberty view charges 1.345 pJ for every edge at each clock pin, which made the two clock pins of the ten macros most of the channel's power while they ran on every cycle. ren_in and wen_in stay connected, because in shift the gates pass every edge.
+The macro's clocks are gated. In scb_ram_128x64, rclk and wclk each pass a clock gate of their own, enabled by the same signal as ren_in or wen_in, so a port is clocked only in the cycles in which it is accessed. The Liberty view charges 1.345 pJ for every edge at each clock pin, so ungated clocks made the macros most of the channel's power (run record "Channel closure at the second RTL freeze"). ren_in and wen_in stay connected, because in shift the gates pass every edge.
 
 ============== ======= ============================= ===========================================
 macros         count   rclk enabled by               wclk enabled by
@@ -156,7 +156,7 @@ hash banks     8       always (tied high)            the bank's write_enable, fr
 trace log      2       log_read                      log_write
 ============== ======= ============================= ===========================================
 
-A lookup or the scanner reads every bank in every cycle, so the banks' read clocks still run on every cycle. Synthesis removes their gates, whose enable is tied high, and the clock tree stage drives each bank read clock with a buffer at the macro. The read data holds between read edges, because the macro's only arc to rdata_out is from the rising rclk. The trace log relies on this when it loads its output register from a read made cycles earlier. Both gates of a macro pass the same clk edge, and wclk rises in exactly the cycles in which wen_in is high, so the model's read-during-write rule holds as before.
+A lookup or the scanner reads every bank in every cycle, so the banks' read clocks still run on every cycle. Synthesis removes their gates, whose enable is tied high, and the clock tree stage drives each bank read clock with a buffer at the macro. The read data holds between read edges, because the macro's only arc to rdata_out is from the rising rclk. The trace log relies on this when it loads its output register from a read made cycles earlier. Both gates of a macro pass the same clk edge, and wclk rises in exactly the cycles in which wen_in is high, so the model's read-during-write rule holds with the gated clocks.
 
 Each channel holds 2 x NUM_BANKS bank macros and two trace-log macros, which is 10 a channel and 80 on the die at four banks.
 
@@ -174,7 +174,7 @@ The synthesized four-bank channel has 3,593 um2 of standard cells after the scan
    A = 3,593 / 0.54 + 10 x 15.36 x 33.6
      = 6,654 + 5,161 = 11,815 um2
 
-The core is inset by 1.08 um (four rows) on every side of the outline. The die's aspect of 1.2:1, with the strips and spacings below, ties the channel width to its height as W = 2.4 H + 18.3 um. Solving (W - 2.16)(H - 2.16) = 11,815 um2 gives H = 68.0 um and W = 181.6 um, which is taken as 182 x 68 um. After snapping to rows and sites the core is 11,798 um2. OpenROAD counts the macros as cells, and it reports 54.3% for that core (6,402 of 11,798 um2), within a point of the definition above. The first outline of 168 x 62 um reached 64.9% and was replaced.
+The core is inset by 1.08 um (four rows) on every side of the outline. The die's aspect of 1.2:1, with the strips and spacings below, ties the channel width to its height as W = 2.4 H + 18.3 um. Solving (W - 2.16)(H - 2.16) = 11,815 um2 gives H = 68.0 um and W = 181.6 um, which is taken as 182 x 68 um. After snapping to rows and sites the core is 11,798 um2.
 
 Macro row. The ten macros stand in one row along the south edge of the channel, each R0 with a 7 um channel on its pin side for pin access and hold buffers. Bank macros are placed west and in the middle, and the two trace-log macros east, next to the trace pins. The row takes 10 x 15.36 = 153.6 um of the 179.8 um core width (174.6 um in the final revision). A soft blockage covers each pin channel, so that global placement leaves it to repair and hold buffers. The macros span y = 1.10 to 34.70 um, and logic fills the band of about 31 um above them (32.6 um in the final revision). At five or six banks the row would need 184.3 or 215.0 um and the macro loop would start a second row, so the outline and die would be derived again.
 
@@ -207,18 +207,7 @@ north         expected slices, ring node, timestamp          10 um  12 um
 south         clock entry, reset synchronizers, scan         8 um   10 um
 ============= ============================================== ====== ======
 
-The top's registers are not fenced into the strips. With fences, legalization left 127 to 710 cells unplaced, while the same netlist without fences placed legally in about a minute. The placer puts each register next to what it connects to, so the registers of the west column stay in the strips and those of the east column sit in the 15 um gap beside their channel's pins (run record "Top placement and the strip fences"). The observed port registers are the exception. Placed freely, the east column's slices sat 200 um from their pins, and the input took the whole wire (run record "Post-route ECO rounds"). The place stage therefore puts each observed register on a legal site in the west strip, in the row nearest its pin, with each slice's clock gate and valid register at the middle of its registers, and holds them there through global placement (run record "Port registers at their pins"). Counts of the placement before that change:
-
-========================================= ============= =======
-unit                                      in its strip  in gaps
-========================================= ============= =======
-u_obs_ports                               748 (west)    748
-u_exp_ports                               829 (north)   729
-u_trace_merge                             810 (east)    1,363
-u_ring_node, u_reg_master, u_timestamp    0 (north)     377
-========================================= ============= =======
-
-With the change, the 1,480 observed registers, the 8 valid registers and the 8 clock gates all stand in the west strip.
+The top's registers are not fenced into the strips, because legalization left cells unplaced inside fences (run record "Top placement and the strip fences"). The placer puts each register next to what it connects to, so the registers of the west column stay in the strips and those of the east column sit in the 15 um gap beside their channel's pins. The observed port registers are the exception, because placed freely the east column's slices sit beside their channel, far from their pins, and the outside driver then takes the whole wire (run record "Post-route ECO rounds"). The place stage therefore puts each observed register on a legal site in the west strip, in the row nearest its pin, with each slice's clock gate and valid register at the middle of its registers, and holds them there through global placement (run record "Port registers at their pins").
 
 No cell lies over a channel or within 1 um of one. The channels route on M1 to M5. The top routes over them on M6 and M7 and places its repeaters in the spacings and strips. The east 12 um of the base die holds no pin and no fixed cell, so the final revision can give it up. In the final revision the east pins keep their order and vertical positions and move 12 um west with the edge, and the west, north and south pins stay where they are. The frozen netlists are placed, scan-stitched in the same chain order, clocked and routed again.
 
@@ -227,7 +216,7 @@ Clock tree
 
 The south clk pin drives a trunk up the spacing between the two columns, with a tap in the north strip and in each horizontal spacing. Each tap feeds the north-centre clock pins of the two channels below it and the top registers of its strip. The spacing between the columns runs from x = 194 to 209 um in the base and from 188.8 to 199.8 um in the final revision. A trunk without a jog in both revisions needs the pin between 194 and 199.8 um. The floorplan places it 3.5 um east of the west column (x = 197.5 um), inside the spacing of both revisions.
 
-The 595 ps insertion cap and the 100 ps skew limit count every flop and SRAM clock pin of the die at once, so the die window runs from 495 to 595 ps at the slow corner, centred on 545 ps. It is shared between the levels:
+The insertion cap and the skew limit (Timing budget) count every flop and SRAM clock pin of the die at once, so the die window runs from 495 to 595 ps at the slow corner, centred on 545 ps. It is shared between the levels:
 
 ================================== ================ ==========================================================
 share                              budget           set by
@@ -236,7 +225,7 @@ channel window after its pin       60 ps, routed    the channel's tree; SRAM pin
 spread of the eight channel pins   15 ps            the top's trunk and its padding
 top registers                      inside the die   the top's register branches and their padding
                                    window
-port registers                     560 to 590 ps    below the neighbours' 595 ps (DR-15)
+port registers                     560 to 590 ps    below the neighbours' latency (DR-15)
 die window                         495 to 595 ps    both levels, flat
 ================================== ================ ==========================================================
 
@@ -247,12 +236,12 @@ Top clock tree
 
 The top's clock tree stage (flow/scb_top/cts.tcl) builds the trunk of SLVT BUFx24 buffers with a tap at the south strip (4 um above the die edge) and one 5 um above each row of channel pins. Each channel pin gets a branch and a repeater right above the pin. Every top register is served by the tap nearest its height: the south strip's registers (the reset synchronizers and the scan ends) by the south tap, the others by the tap of their strip or spacing. Ungated registers are grouped by tap, side and 50 um of distance from the trunk behind a group buffer. Clock gates, group buffers and the test clock mux are the branches. The branches of one tap and side hang on a spine of repeaters 50 um apart at the tap's height, through a drop for the branches within 20 um of each other, and a gate whose registers spread over more than 60 um is split into parts behind buffers. The tree builder fills in below each branch only.
 
-Each spine's root takes a delay chain that its register branches share, as long as 85% of the smallest gap among them, and each branch is then padded with BUFx4f buffers to the centre of the die window (545 ps). A branch with registers at the die's data ports, found from the timing paths that start or end at those ports, is padded to 575 ps instead, the middle of the port registers' 560 to 590 ps. The padding chains are placed at one point and read short until they are legalized, so after legalization a branch more than 6 ps past its target loses pads from its chain. The test clock mux branch, which carries clk to the ring node in the shift mode, is timed with test_mode at 1 and padded like the others. The channel pins are padded with SLVT buffers to the latest channel pin and trimmed by the size of their repeater.
+Each spine's root takes a delay chain that its register branches share, as long as 85% of the smallest gap among them, and each branch is then padded with BUFx4f buffers to the centre of the die window (545 ps). A branch with registers at the die's data ports, found from the timing paths that start or end at those ports, is padded to 575 ps instead, the middle of the port registers' share. The padding chains are placed at one point and read short until they are legalized, so after legalization a branch more than 6 ps past its target loses pads from its chain. The test clock mux branch, which carries clk to the ring node in the shift mode, is timed with test_mode at 1 and padded like the others. The channel pins are padded with SLVT buffers to the latest channel pin and trimmed by the size of their repeater.
 
 Channel clock tree
 ~~~~~~~~~~~~~~~~~~
 
-The channel's clock is built by its clock tree stage (flow/scb_channel/cts.tcl), by query on the placed netlist, in both revisions. The channel outline is 182 x 68 um (176.8 x 70 um in the final revision) with the clk pin at the north centre and the ten SRAMs in one row along the south edge. Its 4,730 registers fill the band of about 31 um above the SRAMs and the trace log's corner east of the macro row, at about 0.7 registers a square micron, unevenly: 1,321 are ungated, and 31 clock gates drive from 32 to 832 registers each, spread over up to 137 um. Twelve more gates drive one SRAM clock pin each. The banks' read-clock gates have their enable tied high, and synthesis removes them, so the eight bank read clocks hang on clk in the netlist.
+The channel's clock is built by its clock tree stage (flow/scb_channel/cts.tcl), by query on the placed netlist, in both revisions. The channel outline is 182 x 68 um (176.8 x 70 um in the final revision) with the clk pin at the north centre and the ten SRAMs in one row along the south edge. Its registers fill the band of about 31 um above the SRAMs and the trace log's corner east of the macro row, at about 0.7 registers a square micron, unevenly: 1,321 are ungated, and 31 clock gates drive from 32 to 832 registers each, spread over up to 137 um. Twelve more gates drive one SRAM clock pin each. The banks' read-clock gates have their enable tied high, and synthesis removes them, so the eight bank read clocks hang on clk in the netlist.
 
 A fixed H-tree or a spine over the outline would put taps over the macro row, where no register stands, and leave the trace log's corner 45 um from its nearest tap. The channel's tree is therefore a tree of halves over its leaf drivers: the set of leaf drivers is cut in two at the median of its wider side, each half again, down to taps of four or five leaf drivers, and each branch point is a buffer at the centre of the two below it. Every register has the same structure from the clk pin:
 
@@ -270,22 +259,11 @@ A clock gate whose registers spread wider than one leaf is split by location: it
 
 The SRAM clocks have a shorter tree of their own from the root: four levels of halves over the ten macros, one tap a macro, which feeds the macro's two pins. Each pin is driven at the macro: a read or write gate sized ICGx8DC, or a BUFx12f at an ungated bank read clock. A 25 fF macro clock pin is as much load as forty registers. The SRAM taps are padded so that the SRAM pins arrive 15 ps ahead of the registers' mean, which keeps them inside the channel's window and covers part of the macro's hold time; the rest of the hold at the SRAM inputs is met on the data side by hold buffers.
 
-The gate copies add their SE pins to the scan enable tree, which the stage buffers with the functional mode's case analysis lifted, as the place stage does. The stage balances at the slow corner with the placement's parasitics. Leaf drivers are sized one step at a time until their own delay is the median leaf delay, and a leaf still early at the smallest size gets a BUFx2 in front. Taps are then sized to the median arrival of their registers, the leaves sized again to the median register arrival, every leaf whose registers see more than 70 ps of slew sized up, and the SRAM taps padded. The nets above the taps (79 in the base channel) carry a non-default rule of double spacing on M4 and M5. The kit allows wires of 24 or 120 nm only on these layers. A double-width rule left the router about 160 markers on those nets that it did not clear in twelve iterations, and 120 nm wires, which routed with no marker and kept the routed window at 42.1 ps, broke the kit's 72 nm wide-metal spacing at 138 places in sign-off's routing check (run record "Channel clock tree"). The global router takes clock nets ahead of signal nets, on the clock layers M4 and M5.
+The gate copies add their SE pins to the scan enable tree, which the stage buffers with the functional mode's case analysis lifted, as the place stage does. The stage balances at the slow corner with the placement's parasitics. Leaf drivers are sized one step at a time until their own delay is the median leaf delay, and a leaf still early at the smallest size gets a BUFx2 in front. Taps are then sized to the median arrival of their registers, the leaves sized again to the median register arrival, every leaf whose registers see more than 70 ps of slew sized up, and the SRAM taps padded. The nets above the taps (79 in the base channel) carry a non-default rule of double spacing on M4 and M5. The kit allows wires of 24 or 120 nm only on these layers. Double width is not used, because the router does not clear its markers on those nets, and 120 nm wires break the kit's 72 nm wide-metal spacing in sign-off's routing check (run record "Channel clock tree"). The global router takes clock nets ahead of signal nets, on the clock layers M4 and M5.
 
-Measured at the slow corner after the channel's clk pin, from the channel's routed extraction (run record "Channel clock tree"):
+The deepest gate enables are the banks' write enables, the output of the I2 free-bank choice, and the enables of the ingest stage's gate, which drives its copies as well. The routed channel window of each revision is given in the README ("Targets and results").
 
-=============================== ===================== ===================== =====================
-build                           clock tree stage      registers, routed     window, routed
-=============================== ===================== ===================== =====================
-tree builder, e73ec20 (base)    124.4 ps              255.1 to 388.5 ps     169.6 ps
-designed, wide wires, base      31.1 ps               216.7 to 258.8 ps     42.1 ps (29.3 fast)
-designed, wide wires, final     34.5 ps               241.2 to 273.1 ps     39.3 ps (22.3 fast)
-designed, double spacing, base  31.1 ps               245.3 to 277.5 ps     48.8 ps, at 5_3_eco
-=============================== ===================== ===================== =====================
-
-The clock gates are at one depth with the leaf drivers, one leaf driver's delay (about 40 ps at the slow corner) ahead of their registers, where the tree builder had clocked them about 80 ps ahead. The deepest gate enables are the banks' write enables, the output of the I2 free-bank choice, and the enables of the ingest stage's gate, which now drives its copies as well.
-
-Core ports are timed against a neighbour clock latency of 595 ps, for setup and for hold, so that outputs do not change before the neighbours capture them. The port registers are therefore padded close below that figure (575 ps, in the planned 560 to 590 ps). The SDCs count every port budget from the mean clock arrival at the registers (at_mean_arrival of the sign-off library), and the 595 ps figure does not appear in them. Flat timing (scripts/flat_timing.tcl) reports the latency of the port registers on the built trees of both levels. Release 1.0, with the tree builder's channel, read 514.6 to 569.9 ps in the base revision and 528.5 to 576.7 ps in the final one (signoff/pending, port_latency).
+Core ports are timed against the neighbours' clock latency (Integration notes, "Neighbour clock latency"), for setup and for hold, so that outputs do not change before the neighbours capture them. The port registers are therefore padded close below it, to 575 ps in their share. The SDCs count every port budget from the mean clock arrival at the registers (at_mean_arrival of the sign-off library), and the neighbours' latency does not appear in them. Flat timing (scripts/flat_timing.tcl) reports the latency of the port registers on the built trees of both levels.
 
 Power grid
 ----------
@@ -314,35 +292,18 @@ scb_top     1.5%     10.5 mV
 total       2.5%     17.5 mV
 =========== ======== ========
 
-The first full pass measured 3.11% in the channel and 4.54% in the top at the same power, about 41:59, which set this split. The command adds power.macro_mw (2 mW, the specification's estimate) to each SRAM's own Liberty power, which is 1.345 pJ for each edge on each clock pin in the kit's view. Its IR figure is therefore stricter than the specification's 2 mW estimate. Before the SRAM clocks were gated, the ten macros drew about 75 of the channel's 81 mW.
+The split follows the drops that the two levels measured on one grid at the same power, about 41:59 (run record "Power grid and IR feed"). The command adds power.macro_mw (2 mW, the specification's estimate) to each SRAM's own Liberty power, which is 1.345 pJ for each edge on each clock pin in the kit's view. Its IR figure is therefore stricter than the specification's 2 mW estimate.
 
 The top is fed at the chip's bumps as the integration notes state them. Each rail's bumps stand 50 um apart, the VDD array from (26.5, 17.5) um and the VSS array half a pitch from it in x and y, and each bump feeds the M9 straps of its rail under its 16 um pad (scripts/top_ir_sources.py writes these points). The channel is fed only where the top's via stacks land on its M5 straps, at the crossings with the M8 rows (scripts/channel_ir_sources.py), so the drop along a strap between two stacks is counted in the channel. With M8 rows every 2.7 um a rail, no channel point lies more than 2.9 um from a feed row.
 
-The grid was judged on the routed databases of the first full pass with the new grid put in place of the old one, at the channels' power before the gating (80.97 mW):
-
-============================ =========== =========== ===========
-grid                         channel VDD top VDD     top VSS
-============================ =========== =========== ===========
-first pass, top fed on M9    3.11%       4.30%       4.54%
-M8 5.4 um, M9 1.6 um, bumps  \-          2.30%       2.76%
-M8 2.7 um, M9 2.8 um, bumps  0.64%       1.06%       1.30%
-============================ =========== =========== ===========
-
-A channel grid with M5 straps every 2.16 um gave 0.34%, at twice the M5 tracks, so the channel keeps 4.32 um. The figures of the routed design are in the run records.
+The channel keeps its M5 straps every 4.32 um, because half that pitch takes twice the M5 tracks of the channel's top routing layer for a drop already inside its share (run record "Power grid and IR feed"). The routed drops are given in the README ("Targets and results").
 
 Scan
 ----
 
 Every flop is a scan flop. Flops are swapped to SDFHx1_ASAP7_75t_R after synthesis and stitched by location after global placement by flow/common/scan.tcl. A chain never ends on the first stage of a synchronizer. Top chains are scan_in[3:0], and chain c of channel p is at index 4 + 8p + c.
 
-=========== ====== ======= ===============
-level       chains flops   chain length
-=========== ====== ======= ===============
-scb_channel 8      4,730   591 to 592
-scb_top     4      6,000   1,500
-=========== ====== ======= ===============
-
-The lengths are those that the place stage writes (scan_chains.txt) for the netlists of the second freeze. The longest chain shifts in 15.0 us at 100 MHz. Each SDFHx1 drives only QN, so every flop inverts, and the polarity at scan_out follows from the chain length.
+Each channel has eight chains and the top four. The place stage writes the chains and their lengths to scan_chains.txt, and the lengths are given in the README ("Targets and results"). Each SDFHx1 drives only QN, so every flop inverts, and the polarity at scan_out follows from the chain length.
 
 Timing budget
 -------------
@@ -411,71 +372,19 @@ run                stimulus
 
 The workload run prints three figures, each the least over the eight channels. Each is 1,000 times the count divided by the cycles from the first event to the cycle after the last, so a burst with no bubble gives exactly the bound.
 
-================== =============================================================== ============== ========
-figure             count                                                           bound          measured
-================== =============================================================== ============== ========
-insert_per_kcycle  inserts accepted, in a burst of 128 inserts to free slots       at least 1,000 1,000
-lookup_per_kcycle  lookups decided, over back-to-back two-beat responses           at least 500   501
-beat_per_kcycle    observed beats checked, with obs_valid held high                at least 1,000 1,000
-================== =============================================================== ============== ========
+================== =============================================================== ==============
+figure             count                                                           bound
+================== =============================================================== ==============
+insert_per_kcycle  inserts accepted, in a burst of 128 inserts to free slots       at least 1,000
+lookup_per_kcycle  lookups decided, over back-to-back two-beat responses           at least 500
+beat_per_kcycle    observed beats checked, with obs_valid held high                at least 1,000
+================== =============================================================== ==============
 
 Each level is signed off with ``signoff`` in every mode at the slow and fast corners. Project scripts cover the rest (Verification scripts): a scan shift simulation through every chain, a four-state reset simulation in Icarus in which no control output is unknown, flat timing of the die with both levels' netlists and parasitics (insertion, skew and the channel port split), and the targets that the sign-off command does not measure. scripts/check_floorplan.py holds the placed design to the utilization, keep-outs, pin sides, macro orientation, chains and routing layers above. CI runs ``signoff run --only lock,design,bench`` on each level, the channel flow through placement with the floorplan check and ``signoff run --early`` on the placed channel, and ``signoff run --early`` on the top's synthesized netlist.
 
-Results so far:
-
-============================== ====================================================================== =======
-check                          result                                                                 verdict
-============================== ====================================================================== =======
-testbench, RTL                 12 of 12 runs                                                          pass
-coverage                       99.7% of lines, 99.6% of branches                                      pass
-mutants                        top 30 of 30 (all), 18 of 20 (control), channel 30 of 30 and 19 of 20  pass
-ordering models                messages 87,584 states, pipeline 314,128 states, no error              pass
-pairing proof                  heads of the check's two queues always pair, at most two finals and    pass
-                               one context
-channel placement              WNS +3.2 ps, no failing endpoint (ideal clocks)                        pass
-top placement                  WNS +1.4 ps, no failing endpoint (ideal clocks, placed channel views)  pass
-floorplan check                both placed levels                                                     pass
-early sign-off                 lock, placement, SDC, constraints, exceptions, both modes and levels   pass
-scan shift                     every chain of both levels, lengths as in Scan                         pass
-reset X check                  RTL and synthesized netlists, 72 control outputs                       pass
-targets                        5 of 9 met, channel spacing 14.99 to 15.04 um against 15 um            fail
-============================== ====================================================================== =======
-
-The placement figures are from the run records "Channel placement timing" and "Top placement and the strip fences". The targets check has no placement tolerance, and the snapped east column leaves a gap of 15.04 um. Its IR targets were not run, and its decision-bound target read an older bench run.
-
-The first full pass took both levels to GDS and a whole sign-off run in both modes (run records "Channel global and detailed routing" and "Top route and the first whole sign-off"). Both revisions are built from the RTL freeze below and closed with a post-route ECO and incremental ECO rounds (run record "Post-route ECO rounds"). The final channel ends with a marker stage, which moves a buffer off an SRAM's edge when the rounds leave a router marker there. Both tops end with a setup stage, which steps delay cells down in size on paths short of 10 ps of setup where hold keeps 10 ps (run record "Channel clock tree"). The README gives the verdict of every level and revision, and signoff/pending lists each remaining miss with its figure.
+Both revisions are closed with a post-route ECO and incremental ECO rounds (run record "Post-route ECO rounds"). The final channel ends with a marker stage, which moves a buffer off an SRAM's edge when the rounds leave a router marker there. Both tops end with a setup stage, which steps delay cells down in size on paths short of 10 ps of setup where hold keeps 10 ps (run record "Channel clock tree"). The README gives the verdict of every level and revision, and signoff/pending lists each remaining miss with its figure.
 
 RTL freeze
 ----------
 
-The RTL was frozen again at commit f95075b ("Pipeline the trace merge over the die"). The first freeze (commit daa3df6) carried the first full pass. Three changes followed it, each for a finding of that pass:
-
-======= ============================================= ====================================================================================================
-commit  change                                        reason
-======= ============================================= ====================================================================================================
-f16db56 each SRAM port clock behind its own gate      the SRAMs drew about 75 of the channel's 81 mW, every macro clocking both ports on every cycle (channel IR 3.11% against 1.0%)
-0abb1f4 core reset as an event flag and its echo      review finding DR-11: a second core reset within about 100 ns was missed by the ring side
-f95075b trace merge pipelined by column, output skid  top setup -284.4 ps: trace_ready into the slices' gate enables and the 8-way select across the die
-======= ============================================= ====================================================================================================
-
-The bench, coverage and mutants were run again on the changed RTL. Both revisions are built from the synthesized netlists of this freeze. A data-enable change to the trace merge (commit 3b3786b) was tried in the first pass and reverted in commit 58aeaf3, because it raised the top's failing endpoints at the clock tree stage from 257 to 2,391.
-
-One change to scb_top follows this freeze, for a finding of sign-off's gate-level simulation:
-
-======= ============================================= ====================================================================================================
-commit  change                                        reason
-======= ============================================= ====================================================================================================
-71eef1e ring reset flag raised from ring_rst_n        review finding DR-19: at power-up the core side performed an access that no ring request made, and sign-off's gatesim of the synthesized top failed 8 of 11 runs from seed2 with ACCESSES one too high
-======= ============================================= ====================================================================================================
-
-The change adds one gate term in scb_top and no flop, and the channel's RTL and netlist are unchanged. The synthesized top has 14,398 cells of its own against 14,393 at f95075b, with 2,424.3 against 2,423.6 um2 of cell area, and its sequential area is the same. The bench (then 12 runs), coverage and mutants were run on the changed RTL, and sign-off's gatesim passes every run on the synthesized top netlist from all four start states.
-
-One change to scb_channel follows, for a defect found after release 1.0:
-
-======= ============================================= ====================================================================================================
-commit  change                                        reason
-======= ============================================= ====================================================================================================
-613fdac check kept across a disable                   a disable at the decision edge of a matched lookup, or up to two edges after the last beat of its response, retired the entry with no check, record or count
-======= ============================================= ====================================================================================================
-
-The RTL freeze now stands at 613fdac. The check's queues and record register are no longer cleared by the enable, and the first cycle with the enable low takes back only what Interface ("Enable") discards. The synthesized channel has 20,663 cells against 20,714, with 5,904.6 against 5,904.4 um2 of cell area and 4,732 flops against 4,730, and scb_top is unchanged. The bench (12 runs, +case=enable now with four rounds of disables), coverage, mutants and the pairing proof were run on the changed RTL (run record "Check across a disable"). Both revisions of both levels are laid out again from the synthesized netlists of this freeze.
+The RTL is frozen at commit 613fdac. Both revisions of both levels are laid out from the synthesized netlists of this freeze.
