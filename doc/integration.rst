@@ -15,7 +15,7 @@ Both revisions are built from the synthesized netlists of the current RTL freeze
 Status
 ------
 
-The base revision is signed off as a whole: both its levels, laid out from an empty build folder on the current flow, pass sign-off, and the project's own checks pass, flat timing across both levels among them, with the clock window met (run record "Build from an empty folder on the feeder rule"). The final revision is not signed off: its channel passes sign-off in the same build, and its top is not finished. Every open item is listed in signoff/pending with its figure. The README gives the verdict of each level and revision and the run of every figure. Figures that rest on the typical-only SRAM view (SRAM timing, SRAM power and with it the IR drop) are estimates.
+The base revision is signed off as a whole: both its levels pass sign-off, and the project's own checks pass, flat timing across both levels among them (run record "Build from an empty folder on the feeder rule"). The final revision is not signed off: its channel passes sign-off in the same build, and its top is not finished. Every open item is listed in signoff/pending with its figure. The README gives the verdict of each level and revision and the run of every figure. Figures that rest on the typical-only SRAM view (SRAM timing, SRAM power and with it the IR drop) are estimates.
 
 Pins
 ----
@@ -49,7 +49,7 @@ clk       100 MHz in shift  the chip's test clock                               
 ring_clk  100 MHz           the chip's register ring, asynchronous to clk            north
 ========= ================= ======================================================== ======
 
-With test_mode high the ring node runs on clk, and ring_clk is not used. The insertion delay from the clk pin to any flop or SRAM clock pin must be at most 595 ps, with skew within 100 ps. The planned latency is 550 ps at the channel flops and 560 to 590 ps at the port registers. Measured flat on the routed base revision (RTL 613fdac, built from an empty folder on the flow of 82aa27d), every flop and SRAM clock pin lies between 503.8 and 583.2 ps at the slow corner (skew 79.4 ps) and between 311.3 and 382.4 ps at the fast corner (skew 71.1 ps), which meets the cap and the skew (run record "Build from an empty folder on the feeder rule"). The channel's routed window is 54.0 ps against its 60 ps share. The top's clock feeders are routed on a spacing rule with a free track each side, and the clock round pads each branch again on the routed extraction (run record "Channel clock tree", "Feeder spacing"). The final top on this flow is not finished, so the final revision's window is not measured.
+With test_mode high the ring node runs on clk, and ring_clk is not used. The insertion delay from the clk pin to every flop and SRAM clock pin is held to the cap and skew of the Plan ("Timing budget"), and the Plan ("Clock tree") sets the latencies of the channel flops and the port registers. Measured flat on the routed base revision, every flop and SRAM clock pin lies between 503.8 and 583.2 ps at the slow corner (skew 79.4 ps) and between 311.3 and 382.4 ps at the fast corner (skew 71.1 ps), which meets the cap and the skew (run record "Build from an empty folder on the feeder rule"). The top's clock feeders are routed on a spacing rule with a free track each side, and the clock round pads each branch again on the routed extraction (run record "Channel clock tree", "Feeder spacing"). The final top on this flow is not finished, so the final revision's window is not measured.
 
 Neighbour clock latency
 -----------------------
@@ -76,7 +76,7 @@ scan_en, test_mode, scan_in, scan_out       both      400 ps                0
 
 In the functional mode scan_in is given two cycles, because scan_en holds every scan mux on its functional input there. rst_n and ring_rst_n are asynchronous and are only held to 1.0 ns to their first synchronizer stage.
 
-The 595 ps is a slow-corner figure. At the fast corner the neighbours' latency is taken to scale with the block's own. Measured flat at the slow corner on the routed base revision, the port registers lie at 563.8 to 583.2 ps (observed inputs 571.0 to 583.2 ps, expected inputs 568.9 to 582.5 ps, trace_ready 572.9 to 573.7 ps, exp_ready 573.2 to 578.8 ps, trace outputs 563.8 to 574.9 ps, status outputs 567.9 to 578.6 ps), within the planned 560 to 590 ps (run record "Build from an empty folder on the feeder rule"). Flat timing fails a functional session at the slow corner when a port register is clocked after 590 ps. The final revision's port registers are not measured on the current flow.
+The 595 ps is a slow-corner figure. At the fast corner the neighbours' latency is taken to scale with the block's own. Measured flat at the slow corner on the routed base revision, the port registers lie at 563.8 to 583.2 ps (observed inputs 571.0 to 583.2 ps, expected inputs 568.9 to 582.5 ps, trace_ready 572.9 to 573.7 ps, exp_ready 573.2 to 578.8 ps, trace outputs 563.8 to 574.9 ps, status outputs 567.9 to 578.6 ps), inside their share of the Plan ("Clock tree"), which flat timing checks at the slow corner (run record "Build from an empty folder on the feeder rule"). The final revision's port registers are not measured on the current flow.
 
 Resets
 ------
@@ -103,14 +103,14 @@ The supply nets are VDD and VSS at 0.63 V (slow corner). The block's grid is an 
 - each bump feeding the M9 straps of its rail under its 16 um pad (two straps), at points 2 um apart along the pad, not at a single point,
 - the bumps as ideal sources, so the drop in the package and the bump network is the chip's.
 
-The final revision keeps the same bump map and loses the bumps over its ceded east strip. The specification's static IR-drop limit of 2.5% of the supply is shared as 1.0% inside each channel and 1.5% in the top grid. Each channel is analysed fed at the top's via stacks. The command counts every SRAM at its Liberty power plus 2 mW. Bumps further apart, or feeds at single points, are outside the analysis.
+The final revision keeps the same bump map and loses the bumps over its ceded east strip. The specification's static IR-drop limit is shared between each channel and the top grid (Plan, "Power grid"). Each channel is analysed fed at the top's via stacks. The command counts every SRAM at its Liberty power plus 2 mW. Bumps further apart, or feeds at single points, are outside the analysis.
 
 Scan
 ----
 
-Scan is full, with every flop a scan flop, and shifts at 100 MHz with test_mode and scan_en high. The top has four chains and each channel eight, 68 in all. scan_in[3:0] and scan_out[3:0] are the top's chains, and chain c of channel p is scan_in[4 + 8p + c] to scan_out[4 + 8p + c]. The top's chains hold 1,500 flops each and a channel's 591 to 592. Every scan flop drives only QN, so a chain of odd length inverts its pattern at scan_out. The final revision keeps the chain order of the base revision.
+Scan is full, with every flop a scan flop, and shifts at 100 MHz with test_mode and scan_en high. The top has four chains and each channel eight, 68 in all. scan_in[3:0] and scan_out[3:0] are the top's chains, and chain c of channel p is scan_in[4 + 8p + c] to scan_out[4 + 8p + c]. The chain lengths are given in the README ("Targets and results"). Every scan flop drives only QN, so a chain of odd length inverts its pattern at scan_out. The final revision keeps the chain order of the base revision.
 
-scan_en reaches the top's 6,000 scan flops and the eight channels through a buffer tree of four levels from the middle of the die. Inside a channel it passes a chain of repeaters of about 2.2 ns to the farthest scan enable (flat timing of the base revision, run record "Scan enable tree"). The channel's timing views are written in the functional mode, where scan_en and test_mode are held at 0, so they carry no check at the channels' scan_en pins, and the top's own timing in the shift mode does not see the path into the channels. Flat timing in the shift mode does, and it is the figure for that path.
+scan_en reaches the top's scan flops and the eight channels through a buffer tree of four levels from the middle of the die. Inside a channel it passes a chain of repeaters of about 2.2 ns to the farthest scan enable (flat timing of the base revision, run record "Scan enable tree"). The channel's timing views are written in the functional mode, where scan_en and test_mode are held at 0, so they carry no check at the channels' scan_en pins, and the top's own timing in the shift mode does not see the path into the channels. Flat timing in the shift mode does, and it is the figure for that path.
 
 Routing layers
 --------------
@@ -144,6 +144,6 @@ final            make final-views        build/handoff/final
 
 Each folder holds, for scb_channel and scb_top: the GDS (LEVEL.gds, the channel's layout merged into the top's), the LEF abstract (LEVEL.lef), Liberty timing models at the slow, fast and typical corners (LEVEL_slow.lib and so on, each written in a session of its own with no derate and no driving cell), the final netlist (LEVEL.v), SPEF for each corner (LEVEL_slow.spef and so on, one extraction, since the kit has one set of rules), the SDC of each mode (LEVEL_func.sdc, LEVEL_shift.sdc) and the pin file (LEVEL.pins: name, direction, edge, layer and centre in um of every pin).
 
-Each Liberty model holds one delay an arc, the late one. Timed with the SDC's 5% early derate, a clock-to-output arc can read later than the fastest path through the block: flat timing read channel 4's trace_data[117] 13.5 ps sooner than the top did with the channel's model (run record "Final top hold round"). The final top's hold round therefore times the channels' early arcs at 0.92. Hold against these models' outputs needs the same allowance, or flat timing with the SPEF.
+Each Liberty model holds one delay an arc, the late one. Timed with the SDC's 5% early derate, a clock-to-output arc can read later than the fastest path through the block (run record "Final top hold round"), so the hold round of both tops times the channels' early arcs at 0.92. Hold against these models' outputs needs the same allowance, or flat timing with the SPEF.
 
 The SRAM (fakeregfile_128x64) has only a typical Liberty view. Its timing at the slow and fast corners is the typical view with a 10% derate, and its power is the typical view's clock-pin energy plus the specification's 2 mW. SRAM timing, the block's power and its IR drop rest on that view and are estimates.
