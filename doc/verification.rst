@@ -51,7 +51,7 @@ One OpenSTA session is run for each mode (func, shift) and corner (slow with the
 
 The session reports WNS and TNS for setup and hold, and the worst setup and hold paths through an input pin of a channel and through an output pin of a channel. A session fails on negative slack. Until both levels have a current 6_final.v and 6_final.spef, it runs on the latest databases without parasitics, prints which stages it read, and fails. Clocks are ideal until both levels have a clock tree.
 
-The same session measures the clock tree from the clk pin to the CLK pin of every flop and to both clock pins (rclk, wclk) of every SRAM, at the top and in all eight channels. The arrival at each pin is taken midway between its early and late arrival. In the func mode the latest arrival must be at most 595 ps and the spread of arrivals at most 100 ps at both corners. The shift mode is reported only. The session also prints the latency of the port registers at the top: those reached from the observed, expected and trace_ready inputs, and those that drive exp_ready, trace and status. Interface times the core ports against a neighbour latency of 595 ps, so these registers are expected close below it.
+The same session measures the clock tree from the clk pin to the CLK pin of every flop and to both clock pins (rclk, wclk) of every SRAM, at the top and in all eight channels. The arrival at each pin is taken midway between its early and late arrival. In the func mode the latest arrival and the spread of arrivals must meet the insertion cap and skew limit of the Plan ("Timing budget") at both corners. The shift mode is reported only. The session also prints the latency of the port registers at the top: those reached from the observed, expected and trace_ready inputs, and those that drive exp_ready, trace and status. The core ports are timed against the neighbours' clock latency (Integration notes, "Neighbour clock latency"), so these registers are expected close below it.
 
 The top's SDC takes the mean clock arrival over every register of the session for its port budgets. In the flat session that mean includes the channels' flops and SRAMs, so port paths can differ from the top-level sign-off timing by the difference of the two means. Both means are printed.
 
@@ -63,13 +63,15 @@ scripts/targets.py reads the databases, the traced netlists and the sign-off rep
 ======================== ================================ ==============================================================================
 target                   limit                            read from
 ======================== ================================ ==============================================================================
-channel utilization      54%, within 3 points             cells and macros over the core, in the channel's floorplan database (scan flops in)
+channel utilization      Plan, "Floorplan", within 3      cells and macros over the core, in the channel's floorplan database (scan flops in)
+                         points
 channel spacing (base)   at most 15 um                    gap from each channel to its nearest neighbour east and north, top database
-SLVT share               at most 32% of cells per level   latest database of each level, without taps, fill and macros
+SLVT share               Plan, "Timing budget", per level latest database of each level, without taps, fill and macros
 scan chains              8 per channel, 4 at the top,     the trace of scan-shift on the latest stitched netlist
                          longest within 10% of shortest
-IR drop                  0.5% in the channel,             ir figures in build/signoff/NAME/report.json of each level
-                         2.0% at the top
+IR drop                  the level's share (Plan,         ir figures in build/signoff/NAME/report.json of each level
+                         "Power grid"), read from
+                         signoff/LEVEL.limits.toml
 match decision           at most 7 cycles                 the testbench's decision_bound assertion, from the bench logs of the top's sign-off run
 ======================== ================================ ==============================================================================
 
@@ -120,9 +122,9 @@ E >= t + 4 and c + 1 >= E           open response discarded, the entry is retire
 
 A check-mismatch record must carry the observed signature, count, response code and direction and the entry's insert time, and enter the event queue two edges after the later of the decision and the final signature. After the channel is enabled again every key is answered once more with its entry's own beats. The answer must match a live entry and count in MATCHES, and otherwise give one unmatched record with the time of its decision. MATCHES and MISMATCHES of each channel are read after every round of disables, and UNMATCHED at the end, against the counts that the judged responses account for.
 
-One- and two-beat streams start a response every two edges, the others every five. Both periods divide the ten clk cycles of a ring_clk cycle, so every disable of a round falls at the same phase of its stream, and the phases of one shape are spread over the channels of a round. For each shape the testbench lists the edges of E that it reached, and fails unless E fell at every edge from t to three edges past the check (t + 9, t + 10 for a cut response, t + 11 for four beats). The rounds have 1,100 responses in 23,761 cycles, and a write then clears MATCHES, MISMATCHES and UNMATCHED. Every channel is then disabled twice in a row with a matched response open, so that no response closes between the two disables, and a one-beat response with a wrong signature and a two-beat response with the right one follow. Their records and counts are judged against the reference model like the rest of the run, so a context that a disable failed to discard shows as a record that leaves late. In the passing run 758 entries stayed live, 340 responses were checked and 2 four-beat responses were retired with the disable on their last beat.
+One- and two-beat streams start a response every two edges, the others every five. Both periods divide the ten clk cycles of a ring_clk cycle, so every disable of a round falls at the same phase of its stream, and the phases of one shape are spread over the channels of a round. For each shape the testbench lists the edges of E that it reached, and fails unless E fell at every edge from t to three edges past the check (t + 9, t + 10 for a cut response, t + 11 for four beats). The rounds have 1,100 responses in 23,761 cycles, and a write then clears MATCHES, MISMATCHES and UNMATCHED. Every channel is then disabled twice in a row with a matched response open, so that no response closes between the two disables, and a one-beat response with a wrong signature and a two-beat response with the right one follow. Their records and counts are judged against the reference model like the rest of the run, so a context that a disable failed to discard shows as a record that leaves late.
 
-Each of these checks failed once on a copy of the RTL changed on purpose, or on a stimulus changed on purpose:
+Each of these checks fails on a copy of the RTL or of the stimulus changed on purpose:
 
 ================================================================= =========================================================================
 bad input                                                         result
@@ -143,10 +145,10 @@ the ring node's failure term taken in every state                  FAIL, ring re
                                                                    gave 00000000, expected 5cb00008
 the skid buffer's valid bit kept through a core reset              FAIL on every channel, unexpected trace record, INSERTS 1, MATCHES 1 and
                                                                    UNMATCHED 2 against 0, 0 and 3
-ring reset seen by the core only through the ring node (f95075b)   FAIL, ACCESSES read 00000001 fits no history of performed accesses
+ring reset seen by the core only through the ring node             FAIL, ACCESSES read 00000001 fits no history of performed accesses
                                                                    (first candidate 00000000), and SCRATCH read 770000ff, the write
                                                                    cut off by the ring reset, in +case=powerup
-scb_check.sv of 73b6091, which drops a decided check at a disable  FAIL in +case=enable, 24 failures: no check-mismatch record and
+scb_check dropping a decided check at a disable                    FAIL in +case=enable, 24 failures: no check-mismatch record and
                                                                    MISMATCHES one short for wrong signatures with E at t + 4 (one and
                                                                    two beats), t + 4 and t + 5 (cut), t + 5 and t + 6 (four beats), and
                                                                    MATCHES 75 against 76 on a channel of four-beat responses with the
@@ -158,7 +160,7 @@ The skid buffer's fault is kept as tests/faults/skid_valid_reset.patch and decla
 Failure on a bad input
 ----------------------
 
-Each script was run once on an input that was broken on purpose, in build/checks/bad/, and failed as it should. The scripts can be pointed at other inputs for this: scan_shift.py takes ``--netlist LEVEL=FILE``, reset_xcheck.py ``--rtl DIR``, targets.py ``--build DIR``, and flat_timing.tcl the variables SDC and CHECK_BUILD.
+Each script fails on an input broken on purpose. The scripts can be pointed at such inputs, kept in build/checks/bad/: scan_shift.py takes ``--netlist LEVEL=FILE``, reset_xcheck.py ``--rtl DIR``, targets.py ``--build DIR``, and flat_timing.tcl the variables SDC and CHECK_BUILD.
 
 =============== ================================================================== ====================================================================
 script          bad input                                                          result
@@ -167,8 +169,8 @@ scan_shift      copy of the channel's 4_cts netlist with the SI pin of one flop 
                 (g_bank[2].u_bank.forward_entry[52]_reg) left open                 connection``, 557 flops off every chain, pattern not seen at scan_out
 reset_xcheck    copy of the RTL without the reset of skid_valid in scb_ingest      FAIL, 9 unknown samples: status_backpressure of every channel at
                                                                                    44 ns and of the top at 45 ns
-flat_timing     copy of the shift SDC with a clk period of 1.5 ns instead of       FAIL on negative slack, setup WNS -7,156.9 ps against 210.6 ps with
-                10 ns, on the same netlists (slow corner)                          the project's SDC
+flat_timing     copy of the shift SDC with a clk period of 1.5 ns instead of       FAIL on negative slack, setup WNS -7,156.9 ps
+                10 ns, on the same netlists (slow corner)
 targets         a copy of the top's 3_place database with u_channel_1 moved 5 um   FAIL, channel spacing 14.99 to 20.04 um, widest east of u_channel_0
                 east, read through ``--build`` with copies of the channel's files
 =============== ================================================================== ====================================================================
@@ -176,7 +178,7 @@ targets         a copy of the top's 3_place database with u_channel_1 moved 5 um
 Latest results
 --------------
 
-The base revision's checks ran on the routed layout of RTL 613fdac built from an empty folder on the flow of 82aa27d, with the commands of ``make own-checks`` on that build's databases (run record "Build from an empty folder on the feeder rule"). The final revision's top is not finished on that flow, so its checks have not run on it.
+The base revision's checks ran with the commands of ``make own-checks`` on the routed databases of the build from an empty folder on the current flow (run record "Build from an empty folder on the feeder rule"). Their figures are in that run record and in the README ("Targets and results"). The final revision's top is not finished on that flow, so its checks have not run on it.
 
 .. list-table::
    :header-rows: 1
@@ -187,23 +189,21 @@ The base revision's checks ran on the routed layout of RTL 613fdac built from an
      - base
      - final
    * - scan_shift
-     - 68 chains shifted on 6_final.v: 4 top chains of 1,500 flops and 64 channel chains of 591 to 592 flops, every pattern seen after exactly the chain's length with the predicted polarity, no flop off a chain
+     - every chain of both levels shifted on 6_final.v, every pattern seen after exactly the chain's length with the predicted polarity, no flop off a chain
      - PASS
      - not run
    * - reset_xcheck
-     - RTL and final netlist: 72 control outputs over 361 core cycles, no unknown sample
+     - RTL and final netlist: no unknown sample
      - PASS
      - not run
    * - flat_timing
-     - func slow: setup +1.5 ps, hold +3.4 ps, insertion 503.8 to 583.2 ps, skew 79.4 ps, port registers 563.8 to 583.2 ps; func fast: setup +180.2 ps, hold +3.9 ps, 311.3 to 382.4 ps, skew 71.1 ps; shift slow: +319.2 / +3.4 ps; shift fast: +572.1 / +4.2 ps; no partially annotated driver
+     - setup and hold met in all four sessions, clock window and port registers within their limits, no partially annotated driver
      - PASS
      - not run
    * - targets
-     - 9 of 9 met, read after the base top's sign-off run of that build
+     - every target met, read after the base top's sign-off run of that build
      - PASS
      - not run
-
-Before the merged SPEF the session read each level's SPEF by instance path, and the 3,873 nets that cross a channel pin lost the top's part of the wire (run record "Top at the second freeze"). On the same databases the merge left no partially annotated driver, took the worst flat hold from -56.3 to -7.2 ps at the slow corner, and the trace path that had read 0.0 ps of top wire then read 39.4 ps over 18.9 fF. The 3,155 drivers still without parasitics then (3,162 before the port registers moved) drive no load: the tree builder's dummy clock loads, the SRAMs' unconnected read-data bits and the reserved header inputs. The base revision's latest sessions found 1,118 drivers without parasitics, none of them with a load, which the session checks. The check of the annotation was seen to fail on a channel SPEF cut short and on one with a net renamed.
 
 scripts/final_targets.py has not run on the final revision of the current flow.
 
