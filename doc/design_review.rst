@@ -108,7 +108,7 @@ A cover marked PASSED has passed in this checkout. Testbench runs are named by t
      - At power-up the ring side's reset synchronizer (u_ring_reset) has no reset, so the ring node runs two ring_clk edges on its power-up state before it enters reset. If the core leaves reset in that window, the ring node can echo the core's reset flag from its stale synchronizer and hold a request from its power-up state. The register master then accepts and performs an access that no ring request made, and ACCESSES reads one too high. The testbench releases rst_n at 8.3 ns and ring_rst_n at 62 ns, with both asserted at 0 ns, and the ring node enters reset at 25.3 ns.
      - serious
      - The ring reset flag that the register master synchronizes (ring_reset_pending) is also raised while ring_rst_n or the ring side's synchronizer output is low, so the ring side's reset reaches the core side with asynchronous assertion and synchronous release. The core side takes no request from edge j + 2 after ring_rst_n falls until the ring node has left its own reset and the flag's acknowledge has cleared it, so no request from the ring node's power-up state is accepted. Only this flag is taken from the pin, the ring node keeps its synchronous reset, and no flop needs an asynchronous reset. The power-up rule is that ring_rst_n is low no later than the first release of rst_n, and the release order is free. A register-master flag that waits for the synchronized request to be seen low was not taken, because it misses a request that the ring node raises in its two power-up edges.
-     - +case=powerup, which starts every register at a random value with ring_rst_n low only from the release of rst_n, PASSED on the RTL, and sign-off gatesim of the base top's synthesized and final netlists from every start state, PASSED (run record "Build from an empty folder on the feeder rule"), closed for the base revision
+     - +case=powerup, which starts every register at a random value with ring_rst_n low only from the release of rst_n, PASSED on the RTL, and sign-off gatesim of the base top's synthesized and final netlists in its sign-off run, PASSED (run record "Build from an empty folder on the feeder rule"), closed for the base revision
    * - DR-20
      - Splitting a clock gate by location adds gate cells to a frozen netlist. At 24 registers a leaf the 3,409 gated registers need at least 143 gates where synthesis gave 31, and the plan does not say how equivalence with the synthesized netlist and the final revision's frozen check accept them.
      - serious

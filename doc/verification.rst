@@ -124,7 +124,7 @@ A check-mismatch record must carry the observed signature, count, response code 
 
 One- and two-beat streams start a response every two edges, the others every five. Both periods divide the ten clk cycles of a ring_clk cycle, so every disable of a round falls at the same phase of its stream, and the phases of one shape are spread over the channels of a round. For each shape the testbench lists the edges of E that it reached, and fails unless E fell at every edge from t to three edges past the check (t + 9, t + 10 for a cut response, t + 11 for four beats). The rounds have 1,100 responses in 23,761 cycles, and a write then clears MATCHES, MISMATCHES and UNMATCHED. Every channel is then disabled twice in a row with a matched response open, so that no response closes between the two disables, and a one-beat response with a wrong signature and a two-beat response with the right one follow. Their records and counts are judged against the reference model like the rest of the run, so a context that a disable failed to discard shows as a record that leaves late.
 
-Each of these checks fails on a copy of the RTL or of the stimulus changed on purpose:
+Each of these checks was seen to fail once on a copy of the RTL or of the stimulus changed on purpose:
 
 ================================================================= =========================================================================
 bad input                                                         result
@@ -160,7 +160,7 @@ The skid buffer's fault is kept as tests/faults/skid_valid_reset.patch and decla
 Failure on a bad input
 ----------------------
 
-Each script fails on an input broken on purpose. The scripts can be pointed at such inputs, kept in build/checks/bad/: scan_shift.py takes ``--netlist LEVEL=FILE``, reset_xcheck.py ``--rtl DIR``, targets.py ``--build DIR``, and flat_timing.tcl the variables SDC and CHECK_BUILD.
+Each script was run once on an input broken on purpose, in build/checks/bad/, and failed. The scripts can be pointed at such inputs: scan_shift.py takes ``--netlist LEVEL=FILE``, reset_xcheck.py ``--rtl DIR``, targets.py ``--build DIR``, and flat_timing.tcl the variables SDC and CHECK_BUILD.
 
 =============== ================================================================== ====================================================================
 script          bad input                                                          result

@@ -33,15 +33,15 @@ Figures below are from the sign-off runs of that build (`build/signoff`; each ru
 | target | specification | base | final | source |
 |---|---|---|---|---|
 | clock, slow corner | 1.0 GHz, setup uncertainty 30 ps, hold 8 ps, 5% OCV | channel setup +11.8 ps, hold +8.5 ps; top setup +5.3 ps, hold +3.6 ps; flat setup +1.5 ps, hold +3.4 ps (func, slow), +319.2 / +3.4 ps (shift, slow) | channel setup +10.7 ps, hold +8.1 ps; top not finished | `signoff run`, `make flat-timing` |
-| insertion delay, skew | Plan, "Timing budget", SRAM pins included | flat 503.8 to 583.2 ps, skew 79.4 ps (slow); 311.3 to 382.4 ps, skew 71.1 ps (fast) | not measured on the current flow | `make flat-timing` |
-| channel clock window | its share of the skew (Plan, "Clock tree") | 54.0 ps routed (228.7 to 282.7 ps after the pin) | 36.2 ps routed | `build/*/clock_tree.txt` |
-| port registers | below the neighbours' clock latency (Plan, "Clock tree") | flat 563.8 to 583.2 ps; sign-off port skew 30.6 ps at most against 50 | not measured on the current flow | `make flat-timing`, `signoff run` |
-| partition utilization | Plan, "Floorplan" | channel 53.5% at the floorplan, 57.6% after routing | channel 53.3% at the floorplan, 57.2% after routing | `scripts/targets.py` |
+| insertion delay, skew | at most 595 ps, 100 ps, SRAM pins included | flat 503.8 to 583.2 ps, skew 79.4 ps (slow); 311.3 to 382.4 ps, skew 71.1 ps (fast) | not measured on the current flow | `make flat-timing` |
+| channel clock window | 60 ps share of the skew | 54.0 ps routed (228.7 to 282.7 ps after the pin) | 36.2 ps routed | `build/*/clock_tree.txt` |
+| port registers | under the neighbours' 595 ps (plan 560 to 590 ps) | flat 563.8 to 583.2 ps; sign-off port skew 30.6 ps at most against 50 | not measured on the current flow | `make flat-timing`, `signoff run` |
+| partition utilization | 54% | channel 53.5% at the floorplan, 57.6% after routing | channel 53.3% at the floorplan, 57.2% after routing | `scripts/targets.py` |
 | channel spacing | at most 15 um (base), 11 um (final) | 14.99 um | not measured on the current flow | `scripts/targets.py`, `scripts/final_targets.py` |
 | final outline | 391 um wide, east pins 12 um west, others unchanged, channel area equal | \- | not measured on the current flow | `scripts/final_targets.py` |
-| SLVT share | Plan, "Timing budget" | channel 0.2%, top 2.6% | channel 0.2%, top not finished | `scripts/targets.py`, stage reports |
+| SLVT share | at most 32% of cells | channel 0.2%, top 2.6% | channel 0.2%, top not finished | `scripts/targets.py`, stage reports |
 | layers | partitions M1-M5, top to M7, power M8-M9 | held | channel held | `signoff run` |
-| static IR drop | the levels' shares (Plan, "Power grid") | channel 0.55%; top 0.79% | channel 0.55%; top not finished | `signoff run` |
+| static IR drop | 1.0% channel, 1.5% top | channel 0.55%; top 0.79% | channel 0.55%; top not finished | `signoff run` |
 | power | (estimate) | channel 49.19 mW, top 398.8 mW | channel 49.09 mW, top not finished | `signoff run` |
 | scan | 8 chains per channel, 4 at the top, within 10% | 8 x 591-592, 4 x 1,500; shift simulation of all 68 chains passes | channel 8 x 591-592 in the base's order; top not finished | `scripts/scan_shift.py` |
 | reset | no control output unknown after reset | 72 outputs, none unknown, RTL and final netlist | not run on the current flow | `scripts/reset_xcheck.py` |
