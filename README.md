@@ -8,7 +8,7 @@ The routed top level (403 x 335 um) with its eight channels, the trunk up the sp
 
 ## Status
 
-**The base revision of the RTL freeze at `613fdac` (doc/plan.rst, "RTL freeze") is signed off as a whole; the final revision is not finished.** Both revisions are built from an empty build folder with `make -j 4 signoff` (run record "Build from an empty folder on the feeder rule"). In that build both base levels reach SIGNOFF PASS and the base revision's own checks pass, flat timing among them, with the clock window met. The final channel reaches SIGNOFF PASS; the final top was in its ECO rounds when this status was written, so its sign-off run and the final revision's own checks have not run.
+**The base revision of the RTL freeze at `613fdac` (Plan, "RTL freeze") is signed off; the final revision is not.** The figures below are from the build of both revisions from an empty build folder with `make -j 4 signoff` (run record "Build from an empty folder on the feeder rule"). In it both base levels and the final channel reach SIGNOFF PASS and the base revision's own checks pass. The final top was not laid out to the end in that build, so its sign-off run and the final revision's own checks have no result on the current flow.
 
 | revision | level or check | verdict | open |
 |---|---|---|---|
@@ -16,12 +16,12 @@ The routed top level (403 x 335 um) with its eight channels, the trunk up the sp
 | base | scb_top | SIGNOFF PASS, 30 passed | \- |
 | base | own checks | pass: scan shift, reset, flat timing in all four sessions, targets (9 of 9) | \- |
 | final | scb_channel | SIGNOFF PASS, 30 passed | \- |
-| final | scb_top | not finished on the flow of `82aa27d` | layout, sign-off |
-| final | own checks | not run on the flow of `82aa27d` | flat timing, clock window, port registers |
-| final | outline targets | not run on the flow of `82aa27d` | \- |
+| final | scb_top | not laid out on the current flow | layout, sign-off |
+| final | own checks | not run on the current flow | flat timing, clock window, port registers |
+| final | outline targets | not run on the current flow | \- |
 
 Open across the levels (signoff/pending):
-- The final revision: its top's layout and sign-off run, and its own checks (flat timing, the clock window and the port registers) on the current flow. On the flow of `0575dcd` its flat timing failed on the clock window (509.0 to 612.1 ps, skew 103.0 ps) and on -14.0 ps of setup to scan_out[10].
+- The final revision: its top's layout and sign-off run, and its own checks (flat timing, the clock window and the port registers) on the current flow.
 - The channels' timing views carry no check at their scan_en pins (they are written in the functional mode), so only flat timing times scan_en into the channels (Integration notes, "Scan").
 
 The sign-off runs of that build ran an earlier +case=resets, without the core reset that holds every channel's expected stream (run record "Skid buffer reset"). The current case passes in both configurations in the checks that need no layout (bench, coverage, mutants, and at the top the planted fault) and in the channel's gate-level run of its synthesized netlist. The other gate-level runs have not run it.
