@@ -63,7 +63,7 @@ Figures below are from the sign-off runs of that build (`build/signoff`; each ru
 | `make ir-sources`, `make final-ir-sources` | the IR feed points of each revision (generated, committed): the channel's at the top's via stacks, the top's at the bump map |
 | `make own-checks`, `make final-targets` | the project's own checks of the base revision (scan shift, reset, flat timing, targets) and the final revision's outline targets |
 | `make model` | the two Murphi ordering models (needs the Debian package rumur; not run in CI) |
-| `make -j 4 signoff` | both revisions of every level from a clean checkout to GDS and views, `signoff run` on each configuration once its level is built (a top's after its channel's), and the own checks of each revision after its top's run; the verdict lists every item that did not pass (exit status of each in `build/signoff/status`) |
+| `make -j 4 signoff` | both revisions of every level from a clean checkout to GDS and views, `signoff run` on each configuration once its level is built (a top's after its channel's), and the own checks of each revision after its top's run; the verdict lists every item that did not pass (exit status of each in `build/signoff/status`); with `SIGNOFF_ARGS=--record` each run writes its figures into `runs/signoff.csv` |
 | `python3 model/test_scb_model.py` | the reference model's unit tests |
 
 Tools: the installed `signoff` command is the project's sign-off and is required. `make images` uses ImageMagick's convert for the side-by-side picture. The flow uses Yosys (with read_slang), OpenROAD, OpenSTA, KLayout, Verilator and Icarus Verilog as installed, and the ASAP7 platform of OpenROAD-flow-scripts read in place from `$FLOW_HOME/platforms/asap7`. Build output goes to `build/`. Stages run on 8 threads (`THREADS` in the Makefile) and the final channel's on 4 (`flow/final.mk`); detailed routing depends on the thread count, so the recorded figures repeat at those settings.
